@@ -1,0 +1,558 @@
+Picabo-TXC specification
+========================
+
+Picabo-TXC is the texture LOD cache of one ray-tracing core. Hit shaders send
+texture requests on two request lanes. Each request names a texture, a texture
+coordinate and the width of the ray cone at the hit. The cache picks a mip
+level from the cone width, fetches the 2x2 texels around the coordinate and
+returns their bilinear weighted sum on one of two response lanes. Requests
+that touch the same 4x4-texel tile are collected in bins, so that a tile is
+looked up once for a whole batch of rays.
+
+The design is built in ASAP7 at 1.125 GHz (889 ps) as a top level
+(``txc_top``) with four instances of one hardened bank partition
+(``txc_bank``). The ports, registers and ordering rules seen from outside are
+in the interface specification. The filter keeps no more precision than its
+output needs, as M. Taherzadeh-Sani and A. A. Hamoui argue for a calibration
+datapath in "Power Optimization of Pipelined ADCs with High-Order Digital
+Gain Calibration", section V (Design methodology for power optimization).
+
+Data flow
+---------
+
+A request passes these units in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - level
+     - function
+   * - ``txc_req_in``
+     - top
+     - one per lane; input register and skid buffer
+   * - ``txc_lod``
+     - top
+     - one per lane; reads the lane's descriptor replica, picks the mip
+       level, computes texel coordinates and the 2x2 footprint
+   * - ``txc_split``
+     - top
+     - cuts a footprint that crosses a tile edge into two or four tile
+       requests and allocates a fragment tracker entry for it
+   * - ``txc_bin``
+     - top
+     - matches both lanes' tiles against the open bins in one cycle,
+       updates counts and ages, allocates and closes bins
+   * - ``txc_bin_store``
+     - top
+     - four 1R1W 128x64 register files with a one-entry write buffer each
+   * - ``txc_flush``
+     - top
+     - runs two flush streams, each reading one bin's entries and sending
+       them with the bin's line address to the bin's bank
+   * - ``txc_bank``
+     - partition
+     - four-way 16 KB cache bank with tag lookup, miss and replay, data
+       array and bilinear filter
+   * - ``txc_rsp``
+     - top
+     - lands the four banks' responses, puts up to two on the response
+       lanes and sets ``last`` from the fragment tracker
+   * - ``txc_tracker``
+     - top
+     - fragment counts of split requests
+   * - ``txc_l2``
+     - top
+     - sends the banks' misses to the L2 request port and distributes fills
+   * - ``txc_ctl``
+     - top
+     - control port, descriptor writes, settings, invalidate and counters
+   * - ``txc_clock_ctl``
+     - top
+     - first-level clock gates with their enable registers
+
+Texture addressing
+------------------
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor table holds 256 descriptors of 64 bits, indexed by the texture
+ID of a request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [27:0]
+     - ``base``
+     - line address of mip level 0, tile (0, 0)
+   * - [31:28]
+     - ``log2_width``
+     - texture width at level 0 is 2^log2_width texels, 2 to 15
+   * - [35:32]
+     - ``log2_height``
+     - texture height at level 0 is 2^log2_height texels, 2 to 15
+   * - [39:36]
+     - ``max_level``
+     - highest mip level present
+   * - [63:40]
+     - reserved
+     - stored, ignored
+
+A line address counts 64-byte lines. The byte address of line A is A x 64,
+which is the 34-bit ``l2_req_addr``. A line holds one 4x4-texel tile of
+RGBA8 texels. Texel (x, y) of a tile is byte 16y + 4x of the line, with red
+in the lowest byte and alpha in the highest.
+
+Mip level
+~~~~~~~~~
+
+The cone width is an FP16 number with exponent e (5 bits, bias 15) and
+mantissa m (10 bits); its sign is ignored. We form a level in 4.4 fixed
+point (signed, 4 fraction bits):
+
+``lod = 16 (e - 15) + m[9:6] + 16 max(log2_width, log2_height) + bias``
+
+where ``bias`` is the request's signed 4.4 LOD bias, sign-extended. For a
+zero or subnormal width (e = 0) the level is 0, and for an infinite or NaN
+width (e = 31) it is the top level below. Otherwise the level is
+``floor(lod / 16)`` (an arithmetic shift) clamped to the range 0 to
+``min(max_level, log2_width - 2, log2_height - 2)``. The upper clamp keeps
+every level at least one tile wide and high.
+
+Note that m[9:6] is a linear approximation of the fraction of log2(1 + m).
+The error is below 0.09 of a level and only moves the boundaries between
+levels.
+
+Texel coordinates
+~~~~~~~~~~~~~~~~~
+
+u and v are FP32 and wrap (repeat addressing), so only their fraction is
+used. We convert u to an unsigned 24-bit fraction ``U = frac(u) x 2^24``,
+truncated: with the hidden bit, the 24-bit significand is shifted left by
+``E - 126`` places (right where that is negative) and the low 24 bits are
+kept, then negated modulo 2^24 for a negative u. Zero, subnormal, infinite
+and NaN inputs give 0, as does any shift of 24 places or more.
+
+At level L the level width is ``W = 2^(log2_width - L)``. The texel
+coordinate with 8 fraction bits, moved by half a texel so that texel centres
+fall on integers, is
+
+``P = (U >> (16 - log2_width + L)) - 128``, taken modulo 256 W,
+
+so that ``x0 = P >> 8`` and ``fx = P[7:0]``. The footprint covers the texels
+``x0`` and ``x1 = (x0 + 1) mod W``. The v axis is the same with
+``log2_height``, giving ``y0``, ``y1`` and ``fy``.
+
+Tiles, lines and banks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Texel (x, y) of level L lies in tile ``tx = x >> 2``, ``ty = y >> 2``. The
+line address of that tile is
+
+``line = base + offset(L) + ty x 2^(log2_width - L - 2) + tx`` (modulo 2^28)
+
+where ``offset(L)`` sums the tile counts of the levels below L:
+``offset(L) = sum over k < L of 2^(log2_width + log2_height - 4 - 2k)``.
+
+The bank of a tile is ``bank[0] = tx[0] xor ty[1]`` and
+``bank[1] = ty[0] xor tx[1]``, so the four tiles of any 2x2 group of tiles
+fall in four different banks. Inside a bank, the set is ``line[5:0]`` and
+the tag is ``line[27:6]``.
+
+Splitting
+~~~~~~~~~
+
+The footprint crosses a tile edge in x when ``x0 mod 4 = 3`` and W is more
+than 4, and in y alike. A request that crosses no edge gives one tile
+request, one that crosses one edge two, and one that crosses both four.
+They are issued in the order of their first footprint texel: texel (x0, y0)
+first, then (x1, y0), then (x0, y1), then (x1, y1). At a texture edge x1
+wraps to 0, which lies in tile 0 of the row, so the split is the same.
+
+Each tile request carries a texel mask, bit ``i + 2j`` for footprint texel
+(x_i, y_j), of the footprint texels that lie in its tile, and the position
+``(x0 mod 4, y0 mod 4)``. Footprint texel (i, j) lies at
+``((x0 + i) mod 4, (y0 + j) mod 4)`` inside whichever tile holds it, so the
+same position serves every tile request of the split.
+
+Bilinear weights
+~~~~~~~~~~~~~~~~
+
+The axis weights are ``wx0 = 256 - fx``, ``wx1 = fx``, ``wy0 = 256 - fy``
+and ``wy1 = fy``. The weight of footprint texel (i, j) is
+``w_ij = (wx_i x wy_j) >> 8``, 9 bits. Because of the truncation the four
+weights sum to at most 256. A tile request returns, for each channel c,
+
+``sum_c = sum over masked (i, j) of w_ij x texel_c(i, j)``
+
+which is at most 255 x 256 = 65,280 and fits 16 bits. The partial sums of
+the tile requests of one request add up to the full bilinear sum, which the
+shader divides by 256.
+
+Bins and the bin store
+----------------------
+
+Bin entry
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - ray ID
+   * - [16]
+     - split: the request was cut into two or four tile requests
+   * - [21:17]
+     - tracker index, valid when split is 1
+   * - [23:22]
+     - x0 mod 4
+   * - [25:24]
+     - y0 mod 4
+   * - [29:26]
+     - texel mask
+   * - [37:30]
+     - fx
+   * - [45:38]
+     - fy
+   * - [63:46]
+     - zero
+
+A tile request (from ``txc_split`` to ``txc_bin``) is the entry, the 28-bit
+line address and the 2-bit bank.
+
+Binning
+~~~~~~~
+
+There are ``NUM_BINS`` bins (16) of 32 entries. A bin is free, open or
+flushing. In each cycle ``txc_bin`` compares both lanes' tile requests with
+every open bin's line address. A request joins the open bin of its line, or
+allocates the lowest free bin, and both lanes can join or allocate in the
+same cycle. When both lanes carry the same line and no open bin has it, they
+share one new bin. Lane 0's entry takes the lower slot. The count of a bin
+goes up by the number of entries that join it in that cycle (0, 1 or 2).
+
+An open bin becomes flush-ready when it holds 32 entries, when its age (the
+cycles since its first entry) reaches the timeout setting, or when a lane
+needs a new bin and none is free, in which case the oldest open bin is
+closed. A flush-ready bin takes no more entries, and a later request for the
+same line opens a new bin. A lane stalls while it needs a bin and none is
+free, or while its entry's bin store write buffer is full.
+
+Bin store
+~~~~~~~~~
+
+Slot k of bin b is stored in register file ``k mod 4`` at row
+``8b + k / 4``, so four consecutive slots share one row. Each register file
+has one write port and one read port. Both lanes can append to the same
+register file in one cycle: one entry is written and the other waits in the
+register file's one-entry write buffer, which is written in the next cycle
+in which the port is free. A bin becomes flush-ready only after its buffered
+writes have been made.
+
+Flush
+~~~~~
+
+``txc_flush`` runs two streams. A stream takes the oldest flush-ready bin
+whose bank differs from the other stream's bank, and sends its entries, one
+per cycle, to that bank, together with the bin's line address. Slot k is
+read from register file ``k mod 4`` in the cycle in which the stream needs
+it. When both streams need the same register file in one cycle, the stream
+that started earlier reads, and the other waits one cycle with its valid
+low. The two streams are then in different phases and stay so for as long
+as both run. A stream picks its next bin ahead of time, so it switches from
+one bin to the next without a gap. The bin is freed after its last read.
+
+Each bank has a credit counter for its input queue (8 entries). A stream
+sends an entry only while its bank has a credit, and the bank returns one
+credit for each entry that leaves its queue.
+
+Bank
+----
+
+A bank is a 16 KB four-way set-associative cache with 64 sets of 64-byte
+lines and one miss outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - contents
+     - address
+   * - four ``fakeram7_64x28`` (one per way)
+     - tag in bits [21:0]
+     - set
+   * - four ``fakeram_256x128`` (one per texel row r)
+     - texel row r of every line, texel x at bits [32x+31:32x]
+     - {set, way}
+
+Valid bits (one per line) and the pseudo-LRU state (three bits per set) are
+flip-flops. The pipeline runs one entry per cycle at hit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - step
+   * - input
+     - input register at the port, then the 8-entry input queue (bypassed
+       when empty)
+   * - tag read
+     - the four tag SRAMs are read at the entry's set
+   * - compare
+     - tag compare with the valid bits, way select, LRU update, registered
+   * - data read
+     - the two data SRAMs of the footprint's texel rows are read at
+       {set, way}
+   * - select
+     - the footprint texels are selected, registered
+   * - weight
+     - weights and products
+   * - sum
+     - channel sums, output register at the port
+
+Entries leave the input queue in order and are issued speculatively. An
+entry returns its credit when it passes the compare stage with a hit. On a
+miss the entry and all younger issued entries are cancelled and issue stops,
+the bank sends one miss request with the line address and picks a victim
+way: the lowest invalid way of the set, else the pseudo-LRU way. When the
+fill arrives, all four data SRAMs and the victim's tag SRAM are written in
+one cycle, the line is made valid and issue starts again with the missed
+entry. Since every entry of a batch names the same line, a batch misses at
+most once.
+
+The bank's output queue holds four responses and is bypassed when empty. An
+entry is issued only if the output queue will have room for it. A response
+is sent to ``txc_rsp`` only against a credit from the bank's landing FIFO
+there.
+
+The bank's registered ``busy`` output is high while any of its port
+registers, queues or pipeline stages holds an entry or a miss is
+outstanding. Every bank port is registered just inside the bank.
+
+A bank response is the ray ID [15:0], the four channel sums [79:16] (red
+lowest), the split bit [80] and the tracker index [85:81].
+
+Bank ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - gated bank clock, synchronous reset (active low)
+   * - ``flush_valid``, ``flush_line[27:0]``, ``flush_entry[63:0]``
+     - in
+     - one bin entry with its line address
+   * - ``flush_credit``
+     - out
+     - one pulse for each entry that leaves the input queue for good
+   * - ``miss_valid``, ``miss_line[27:0]``
+     - out
+     - one pulse for each miss
+   * - ``fill_valid``, ``fill_data[511:0]``
+     - in
+     - the fill of this bank's miss; texel row r at bits [128r+127:128r]
+   * - ``rsp_valid``, ``rsp_data[85:0]``
+     - out
+     - one response
+   * - ``rsp_credit``
+     - in
+     - one pulse for each entry that leaves the bank's landing FIFO
+   * - ``inval_req``, ``inval_done``
+     - in, out
+     - clear every valid bit; ``inval_done`` is high for one cycle when done
+   * - ``busy``
+     - out
+     - the bank holds work
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - four scan chains
+
+Responses
+---------
+
+``txc_rsp`` keeps one landing FIFO of six entries for each bank, bypassed
+when empty, so that no response is lost when three banks answer in one
+cycle. In each cycle it takes up to two FIFO heads, oldest bank first in
+round-robin order, lane 0 first. The sizes cover the credit round trip at
+``ROUTE_STAGES`` of 2.
+
+A response of a request that was not split has ``last`` set. For a split
+request ``txc_tracker`` holds the number of its fragments still to come,
+and ``last`` is set on the response that takes it to 0. When both lanes
+carry fragments of the same request in one cycle the count falls by 2, and
+only lane 1 can carry ``last``. The tracker has 32 entries. ``txc_split``
+stalls a lane whose request needs an entry while none is free.
+
+Throughput and latency
+----------------------
+
+Throughput counts tile requests. With coherent requests that all hit, every
+stage handles two tile requests per cycle: both lanes append, the two flush
+streams send to two banks, and both response lanes carry a response. The
+sustained test prints ``FIGURE sustained_rsp_per_kcycle`` (responses per
+1,000 cycles over its measuring window) and the lane requests accepted per
+1,000 cycles in the same window. The goal is 2,000 responses per 1,000
+cycles.
+
+Latency is counted from cycle 0, in which the bin store drives the entry, to
+the cycle in which it appears on a response lane. In each row the named
+register or SRAM drives its output in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - spine
+     - bin store read, captured in the stream register
+   * - 1
+     - spine
+     - route register toward the bank (``ROUTE_STAGES`` = 1)
+   * - 2
+     - bank
+     - input register at the port
+   * - 3
+     - bank
+     - tag SRAM output
+   * - 4
+     - bank
+     - compare register
+   * - 5
+     - bank
+     - data SRAM output
+   * - 6
+     - bank
+     - select register
+   * - 7
+     - bank
+     - weight register
+   * - 8
+     - bank
+     - sum and output register at the port
+   * - 9
+     - spine
+     - route register (``ROUTE_STAGES`` = 1), landing FIFO bypassed
+   * - 10
+     - spine
+     - response register driving ``rspN_*``
+
+Every slot takes these 10 cycles, since a slot is read only when its stream
+sends it. Each further route stage adds one cycle on each side, so
+``ROUTE_STAGES`` of 2 gives 12 cycles against the limit of 13. Every bank
+has the same number of route stages.
+
+Clocks and clock gating
+-----------------------
+
+There is one clock, ``clk``, for the core, the L2 port and the control port.
+Scan shift runs the same clock at 100 MHz.
+
+``txc_clock_ctl`` holds one first-level gate (an integrated clock gate whose
+test enable is ``scan_en``) for each bank and for each gated top unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable, computed one cycle ahead
+   * - bank b
+     - a stream chose bank b, a stream register or route register holds an
+       entry for bank b, bank b is busy, or an invalidate is under way
+   * - lanes (``txc_lod``, ``txc_split``)
+     - a request is held at a lane input or in a lane stage
+   * - bins (``txc_bin``, ``txc_bin_store``)
+     - a tile request is coming, a bin is open or flushing, or a write is
+       buffered
+   * - flush
+     - a bin is flush-ready or a stream runs
+   * - responses (``txc_rsp``, ``txc_tracker``)
+     - a bank is busy, a route register or landing FIFO holds a response,
+       or a tracker entry is in use
+   * - L2 (``txc_l2``)
+     - a miss is pending or outstanding, a fill is at the port or the drain
+       runs
+
+Each gate's enable comes from a flip-flop placed beside the gate, on the
+free clock. The capture flops of the ports (request valid and ready, fill
+valid, control request), ``txc_ctl``, ``txc_clock_ctl`` and the reset logic
+run on the free clock. Wide port data registers are gated at the leaf by the
+port's own valid. Every enable flip-flop resets to 1, and every gate stays
+open while reset is asserted and for two cycles after the banks' reset is
+released, so that every synchronous reset takes effect.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released synchronously by a
+two-flop synchronizer in the top, whose output resets the top's units
+synchronously. Each bank's reset passes one more register placed beside the
+bank's pin, and one inside the bank at its port. The synchronized reset
+gates ``reqN_ready`` and ``ctl_ack`` directly, so no port accepts a
+transfer while the logic behind it is in reset.
+
+A reset drops every request in flight: no response is given for a request
+accepted before the reset. All bins, trackers, queues and valid bits are
+cleared, the settings take their reset values, and the descriptor table
+keeps its contents. The timing of a reset at the ports is given in the
+interface specification.
+
+A reset does not reach the L2, which will still answer the misses that it
+holds. After every reset ``txc_l2`` therefore sends no request and drops
+every fill for a drain time of 512 cycles, which covers the L2's longest
+latency of 500 cycles. A fill for a bank with no miss outstanding is dropped
+and counted at any time.
+
+Scan
+----
+
+Full scan covers every flip-flop but the two stages of the reset
+synchronizer, which have an asynchronous clear. Each bank has four chains
+and the top four of its own, so the top has twenty chains of at most 2,000
+flip-flops. In the RTL the scan ports are declared and ``scan_out`` is tied
+low; chains are stitched in the layout.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - level
+   * - ``fakeram_256x64``
+     - descriptor table, one replica per lane
+     - 2
+     - top
+   * - ``fakeregfile_128x64``
+     - bin store
+     - 4
+     - top
+   * - ``fakeram7_64x28``
+     - tags, one per way
+     - 16
+     - bank
+   * - ``fakeram_256x128``
+     - data, one texel row per SRAM
+     - 16
+     - bank
+
+Each macro is used through a wrapper (``txc_sram_*``). The macros' own
+behavioural models are not usable as shipped, so the project has its own
+models of all four, with a read that returns the addressed word one cycle
+after the access and a write that replaces it.
