@@ -1,0 +1,24 @@
+{
+  "top": "txc_top",
+  "files": ["rtl/txc_pkg.sv", "rtl/txc_*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "txc_tb",
+    "files": ["tb/txc_tb_*.sv", "tb/txc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=smoke", "+test=sustained", "+test=idle", "+test=miss", "+test=split", "+test=timeout",
+                 "+test=bins", "+test=ctl", "+test=reset", "+test=rsp", "+test=random"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/txc_ref.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x28", "fakeram_256x128", "txc_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/txc_top.func.sdc"]},
+  "goal": {"figure": "bench_sustained_rsp_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,197 @@
+Picabo-TXC design review
+========================
+
+Before design work started, the plan was reviewed against the requirements by
+engineers who had no part in it. They worked concrete cases through the plan
+step by step (data flow, limits and errors, mode changes, budgets) and kept
+only faults that they could show with a failing case. Rows R1 to R13 come
+from the first plan. The changed plan was reviewed the same way, which gave
+rows S1 to S6. Pin counts on the bank and die edges, the enable slack of the
+first-level clock gates, idle leakage at the SLVT limit and the 40 to 60%
+split of bank port paths were checked too and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With plain 8-bit fractions the four bilinear weights sum to 65,536.
+       Four texels of 255 at fx = fy = 128 then sum to 0xFF0000, and the
+       16-bit red field reads 0.
+     - high
+     - Each texel weight is the product of its two axis weights truncated
+       to 9 bits, so the weights sum to at most 256 and a channel sum to at
+       most 65,280. The specification and the reference model define the
+       truncation.
+     - reference model unit test (all texels 255 at fx and fy of 0, 1, 128
+       and 255), smoke and random against the model
+   * - R2
+     - With slot k in bin store register file k mod 4, two appends to
+       different bins with counts 5 and 9 meet on one write port. Two
+       batches started together read the same register file on every read,
+       so the flush gives one entry per cycle instead of two.
+     - high
+     - Four consecutive slots share a row. A one-entry write buffer per
+       register file takes the second append, a lane stalls only while the
+       buffer it needs is full, and a bin is flush-ready only after its
+       buffered writes are made. The four-slot flush read of this fix was
+       later replaced (see S1 and S5).
+     - bins, sustained at 2,000 responses per 1,000 cycles
+   * - R3
+     - With the request stage gated off and ready high, a request completes
+       at an edge that the gate blocks, because the enable flop sees valid
+       only at that edge. The request is lost. A fill after a long miss is
+       lost the same way.
+     - high
+     - The capture flops of the ports run on the free clock, wide port data
+       registers are gated at the leaf by the port's own valid, and
+       ``txc_l2`` stays enabled while a miss is outstanding.
+     - idle
+   * - R4
+     - At power-up the gate enables come from scheduler state and a
+       ``busy`` flop that has never been clocked, so they are 0 or X. No
+       edge reaches the banks and their synchronous resets never act.
+     - high
+     - Every enable flop resets to 1, and every gate stays open while reset
+       is asserted and for two cycles after the banks' reset is released.
+     - reset on the RTL and the netlists, four-state reset simulation
+   * - R5
+     - A one-entry bin flushed on timeout holds the scheduler's choice of
+       its bank for one cycle only. The edge that loads the bank's input
+       register is gated off and the entry is lost.
+     - high
+     - A bank's enable also covers the stream and route registers bound for
+       it. ``busy`` covers the bank's port registers, queues, pipeline and
+       outstanding miss. ``ROUTE_STAGES`` is one parameter for every path.
+     - timeout
+   * - R6
+     - Bank 2 misses line A and the cache alone is reset. Bank 2 then
+       misses line B, and the late fill of A with id 2 is written under B's
+       tag.
+     - high
+     - After every reset ``txc_l2`` sends no L2 request and drops every fill
+       for 512 cycles, which covers the L2's 500-cycle limit. A fill for a
+       bank with no miss outstanding is dropped and counted.
+     - reset, Murphi model of the miss and fill protocol
+   * - R7
+     - Two fragments of one request leave two banks flushed as a pair in
+       the same cycle. Both lanes read tracker count 2 and write 1, so
+       ``last`` never comes and the tracker entry leaks until the split
+       unit stalls.
+     - high
+     - ``txc_rsp`` compares the tracker indices of both lanes, takes the
+       count down by the number that match, and lets only lane 1 carry
+       ``last``.
+     - split (exactly one ``last`` per request)
+   * - R8
+     - A near bank at 10 cycles and a far one at 12 overlap when a new
+       stream starts to the near bank, so three responses meet two
+       response lanes that have no ready.
+     - medium
+     - Every bank has the same number of route stages, and an output queue
+       for the responses of a replay after a fill. Its ready from
+       ``txc_rsp`` came too late and was replaced by credits (see S2).
+     - rsp
+   * - R9
+     - The registered ready falls one edge after the internal reset, so a
+       request is accepted and then wiped by the reset.
+     - medium
+     - The synchronized reset gates ``reqN_ready`` and ``ctl_ack``
+       directly. The interface specification gives the cycles from
+       ``rst_n`` to each port and the shortest ``rst_n`` pulse.
+     - reset (both lanes and the control port hold a request while reset
+       is asserted)
+   * - R10
+     - Coherent rays split into 1.56 tile requests per lane request on
+       average, so counted in lane requests the design reaches only 1.28
+       per cycle against a goal of 2.
+     - medium
+     - The throughput goal counts tile requests, which every stage handles
+       two of per cycle and which each return their own partial sum. The
+       testbench prints both figures, and the flush switches bins without a
+       gap.
+     - sustained (responses and lane requests per 1,000 cycles)
+   * - R11
+     - Over a bank the top has only vertical M7, so about 990 north-south
+       nets cross the middle of a 40 um spine against about 1,000 usable M5
+       and M7 tracks, which the bin store needs too.
+     - high
+     - The banks are made about square (120 x 120 um), the spine about
+       62 um wide, and the spine SRAMs stand in one column against one side.
+     - first top-level global route (overflow and mid-spine usage)
+   * - R12
+     - Insertion of 230 + 330 ps with 5% late derate and the port's 25 ps
+       driver gives 613 ps against 595 ps. Nominal skew of 100 ps leaves
+       nothing for the 33 ps of OCV on unshared branches.
+     - high
+     - Nominal insertion of 200 ps in the top and 300 ps in the bank (550 ps
+       derated) and nominal skew of 65 ps (25 ps top, 15 ps top to bank,
+       25 ps bank). The top's sinks branch off each bank trunk late.
+     - flat insertion and skew script at the slow corner with OCV
+   * - R13
+     - The macros alone draw 1.6 W/mm2. ASAP7 tops at that density show 1.3
+       to 2.7% static drop while a block's own drop is near 0.2%, so a top
+       share of 1.5% fails.
+     - medium
+     - The drop is shared as 2.1% in the top and 0.4% in the bank. Bumps
+       are at a pitch of 50 um or less, with feed points under each pad.
+     - signoff ``ir`` at both levels
+   * - S1
+     - A timed-out bin of six entries, or a bank stall, shifts the phase of
+       one flush stream, so both streams can read one bin store register
+       file in the same cycle. Nothing arbitrates, and one stream receives
+       the other's row.
+     - high
+     - Slot k is read from register file k mod 4 in the cycle in which its
+       stream sends it. When both streams need one register file, the
+       stream that started earlier reads and the other waits one cycle with
+       valid low.
+     - bins (timed-out bins of every length modulo 4, stalls on bank
+       credits)
+   * - S2
+     - Banks 0 and 1 stream while bank 2 replays after a fill. The ready
+       from ``txc_rsp`` reaches bank 2 after its port register has already
+       taken the next response, so one response is lost.
+     - high
+     - ``txc_rsp`` has a landing FIFO of six entries per bank, bypassed when
+       empty, and a bank sends a response only against a credit from it.
+     - rsp, Murphi model of the bank pipeline (credits on both sides)
+   * - S3
+     - When texture memory is rewritten, the cache keeps returning the old
+       texels and nothing can clear them.
+     - medium
+     - An INVALIDATE register. Its write holds new flush streams, waits for
+       every bank to go idle, clears every valid bit and then acknowledges.
+     - ctl
+   * - S4
+     - A 64-bit descriptor is written as two separate 32-bit words, so a
+       request between the two writes reads half the old descriptor and
+       half the new one.
+     - high
+     - The low word goes to a staging register, and the write of the high
+       word commits all 64 bits to both replicas in one cycle.
+     - ctl
+   * - S5
+     - The latency table left out the wait of the fourth entry of a
+       four-entry flush read. With a second route stage that entry takes
+       more than 13 cycles.
+     - medium
+     - A slot is read in the cycle in which it is sent, so every slot takes
+       10 cycles, or 12 with a second route stage.
+     - flush-to-response latency script, every slot and every bank
+   * - S6
+     - Two outstanding requests with one ray ID give responses that the core
+       cannot tell apart.
+     - medium
+     - No change to the design. The interface requires a ray ID to be
+       unique among outstanding requests and allows its reuse only after
+       its response with ``last``.
+     - the testbench checks the rule in every test
+
+A row counts as closed only when the test or run in its last column has
+passed. The results are kept in runs/.

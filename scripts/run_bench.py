@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Build the txc_top testbench once and run its tests."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TOP = "txc_tb"
+PERIOD_NS = 0.889
+RUN_SECONDS = 120
+DESIGN = "designs/txc_top.json"
+
+
+def expand(patterns):
+    """Globs in order, each file once."""
+    files = []
+    for pattern in patterns:
+        matches = sorted(glob.glob(os.path.join(ROOT, pattern))) if any(c in pattern for c in "*?[") \
+            else [os.path.join(ROOT, pattern)]
+        if not matches:
+            sys.exit(f"no file matches {pattern}")
+        for path in matches:
+            name = os.path.relpath(path, ROOT)
+            if name not in files:
+                files.append(name)
+    return files
+
+
+def all_files():
+    """Design and bench files as designs/txc_top.json lists them, with the macro and cell models."""
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        design = json.load(handle)
+    models = sorted(os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, "tb", "macros", "*.sv")))
+    files = expand(design["files"]) + models + ["tb/cells/icg_asap7.sv"] + expand(design["bench"]["files"])
+    missing = [name for name in files if not os.path.isfile(os.path.join(ROOT, name))]
+    if missing:
+        sys.exit("missing source files: " + " ".join(missing))
+    return files, design["bench"].get("plusargs", [])
+
+
+def simulator_command():
+    """SIM_CMD from the environment, else as tools/sim.mk sets it."""
+    command = os.environ.get("SIM_CMD", "")
+    if command:
+        return command
+    result = subprocess.run(
+        ["make", "-s", "--no-print-directory", "-f", "tools/sim.mk", "-f", "-", "print-sim-cmd"],
+        input="print-sim-cmd:\n\t@echo '$(SIM_CMD)'\n", text=True, capture_output=True, cwd=ROOT)
+    command = result.stdout.strip()
+    if result.returncode != 0 or not command:
+        sys.exit("SIM_CMD is not set and tools/sim.mk does not give it:\n" + result.stderr)
+    return command
+
+
+def verilator_build(files, build, jobs):
+    obj = os.path.join(build, "verilator")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", TOP, "-Mdir", obj, "-o", TOP, "-j", str(jobs)] + files
+    start = time.time()
+    with open(os.path.join(build, "build.log"), "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    print(f"build: {time.time() - start:.1f} s, log in {shown(build)}/build.log")
+    if result.returncode != 0:
+        sys.exit("Verilator build failed")
+    return os.path.join(obj, TOP)
+
+
+def shown(path):
+    """A path as the reader wants it: relative inside the project, else absolute."""
+    relative = os.path.relpath(path, ROOT)
+    return path if relative.startswith("..") else relative
+
+
+def judge(returncode, lines):
+    """A run passes only when it ends with BENCH PASS and printed no error."""
+    text = [line.strip() for line in lines if line.strip()]
+    if returncode != 0:
+        return f"exit {returncode}"
+    if any("BENCH FAIL" in line for line in text):
+        return "BENCH FAIL"
+    if any(re.search(r"^ERROR|%Error|\$error|[Aa]ssertion failed", line) for line in text):
+        return "error printed"
+    if not text or text[-1] != "BENCH PASS":
+        return "no BENCH PASS at the end"
+    return "pass"
+
+
+def run(command, log_path):
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_SECONDS)
+        output = result.stdout + result.stderr
+        returncode = result.returncode
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout or ""
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        returncode = f"timeout after {RUN_SECONDS} s"
+    seconds = time.time() - start
+    with open(log_path, "w") as log:
+        log.write(output)
+    lines = output.splitlines()
+    if isinstance(returncode, str):
+        verdict = returncode
+    else:
+        # The bench's own lines end before the simulator's closing report.
+        bench_lines = [line for line in lines if not line.startswith("- ")]
+        verdict = judge(returncode, bench_lines)
+    return verdict, seconds, lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sim", default="verilator",
+                        help="verilator, or any other name to run the command in SIM_CMD")
+    parser.add_argument("--tests", default="", help="comma-separated test names (default: the runs in the design file)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "tb"), help="build folder")
+    parser.add_argument("--jobs", type=int, default=8, help="threads of the Verilator build")
+    args = parser.parse_args()
+
+    files, runs = all_files()
+    if args.tests:
+        runs = [f"+test={name}" for name in args.tests.split(",") if name]
+    build = os.path.join(os.path.abspath(args.build), args.sim)
+    os.makedirs(build, exist_ok=True)
+
+    if args.sim == "verilator":
+        binary = verilator_build(files, build, args.jobs)
+    else:
+        file_list = os.path.join(build, "files.f")
+        with open(file_list, "w") as handle:
+            handle.write("\n".join(os.path.join(ROOT, name) for name in files) + "\n")
+        template = simulator_command()
+
+    results = []
+    for entry in runs:
+        plusargs = entry.split() + [f"+period_ns={PERIOD_NS}"]
+        name = ",".join(arg.lstrip("+") for arg in entry.split()).replace("test=", "")
+        if args.sim == "verilator":
+            command = [binary] + plusargs
+        else:
+            command = shlex.split(template.format(files=file_list, top=TOP, args=" ".join(plusargs)))
+        verdict, seconds, lines = run(command, os.path.join(build, f"{name}.log"))
+        figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
+        results.append((name, verdict, seconds))
+        print(f"{name:10s} {verdict:24s} {seconds:6.1f} s  {'  '.join(figures)}", flush=True)
+        if verdict != "pass":
+            for line in [line for line in lines if line.startswith("ERROR")][:5]:
+                print("    " + line)
+
+    passed = sum(1 for _, verdict, _ in results if verdict == "pass")
+    total_seconds = sum(seconds for _, _, seconds in results)
+    print(f"runs: {total_seconds:.1f} s together, logs in {shown(build)}")
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if passed == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

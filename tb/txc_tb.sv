@@ -1,0 +1,815 @@
+`timescale 1ns/1ps
+
+module txc_tb;
+  import txc_pkg::*;
+
+  localparam int MAX_REQ = 32768;
+  localparam int MAX_EXP = 65536;
+  localparam int MAX_CTL = 4096;
+  localparam int MAX_PHASE = 8;
+  localparam int ERROR_LIMIT = 20;
+  localparam int RUN_CYCLES = 400000;
+  localparam int STALL_CYCLES = 6000;
+  localparam int CTL_CYCLES = 3000;
+
+  // reset timing at the ports, in edges after the release of rst_n
+  localparam int REQ_FIRST_EDGE = 3;
+  localparam int CTL_FIRST_EDGE = 5;
+  localparam int DRAIN_CYCLES = 512;
+  localparam int L2_CLOSED_EDGES = 515;
+
+  // register map
+  localparam logic [11:0] ADDR_DESC = 12'h000;
+  localparam logic [11:0] ADDR_ID = 12'h200;
+  localparam logic [11:0] ADDR_STATUS = 12'h203;
+  localparam logic [11:0] ADDR_UNUSED = 12'hFFF;
+  localparam logic [31:0] ID_VALUE = 32'h5458_4301;
+  localparam int STATUS_DRAIN = 4;
+
+  // control action kinds
+  localparam int KIND_SETUP = 0;
+  localparam int KIND_TIMED = 1;
+  localparam int KIND_GENERATION = 2;
+  localparam int KIND_READ = 3;
+  localparam int KIND_READ_LOW = 4;
+
+  localparam logic [127:0] REQ_MARK = {8'h00, 4'hA, 116'd0};
+  localparam logic [63:0]  CTL_MARK = {8'h00, 8'hEE, 48'd0};
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  real  period_ns;
+  real  high_ns;
+  real  low_ns;
+  longint cycle = 0;
+
+  // ports of txc_top
+  logic [1:0]             req_valid = '0;
+  logic [1:0]             req_ready;
+  logic [1:0][REQ_W-1:0]  req_data = '0;
+  logic [1:0]             rsp_valid;
+  logic [1:0][RSP_W-1:0]  rsp_data;
+
+  logic              l2_req_valid;
+  logic              l2_req_ready;
+  logic [33:0]       l2_req_addr;
+  logic [1:0]        l2_req_id;
+  logic              l2_fill_valid;
+  logic [1:0]        l2_fill_id;
+  logic [FILL_W-1:0] l2_fill_data;
+
+  logic        ctl_req = 1'b0;
+  logic        ctl_we = 1'b0;
+  logic [11:0] ctl_addr = '0;
+  logic [31:0] ctl_wdata = '0;
+  logic        ctl_ack;
+  logic [31:0] ctl_rdata;
+
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // test settings
+  string test_name;
+  logic [3:0] generation = 4'd0;
+  int  latency_min = 20;
+  int  latency_max = 120;
+  int  ready_percent = 100;
+  int  hold_cycles = 0;
+  int  phase_latency_min [MAX_PHASE];
+  int  phase_latency_max [MAX_PHASE];
+  int  idle_before [MAX_PHASE];
+  int  idle_window_phase = -1;
+  int  reset_phase = -1;
+  int  measure_phase = -1;
+
+  // case files
+  logic [127:0] req_mem [MAX_REQ];
+  logic [63:0]  ctl_mem [MAX_CTL];
+  int  lane_list [2][$];
+  int  lane_next [2] = '{0, 0};
+  int  request_count;
+  int  ctl_count;
+  int  last_phase;
+
+  // bookkeeping
+  int     errors = 0;
+  int     accepted = 0;
+  longint stall_since = 0;
+  bit     watching = 1'b0;
+  int     watched_phase = 0;
+  int     rsp_per_cycle [$];
+  int     req_per_cycle [$];
+  longint last_accept_cycle = 0;
+
+  int     l2_outstanding;
+  int     l2_requests;
+  int     l2_fills;
+  int     l2_passed_fills;
+  int     both_lanes;
+  int     same_ray_pairs;
+  int     lane_stalls;
+  int     l2_waits;
+  int     l2_errors;
+  int     monitor_errors;
+  int     score_errors;
+  longint release_cycle;
+  longint first_req_after_reset [2];
+  longint first_ctl_after_reset;
+  int     received;
+  int     received_phase [MAX_PHASE];
+  int     dropped_phase [MAX_PHASE];
+  int     expected_phase [MAX_PHASE];
+  longint phase_start [MAX_PHASE];
+
+  txc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .req0_valid    (req_valid[0]),
+    .req0_ready    (req_ready[0]),
+    .req0_data     (req_data[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_ready    (req_ready[1]),
+    .req1_data     (req_data[1]),
+    .rsp0_valid    (rsp_valid[0]),
+    .rsp0_data     (rsp_data[0]),
+    .rsp1_valid    (rsp_valid[1]),
+    .rsp1_data     (rsp_data[1]),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_id    (l2_fill_id),
+    .l2_fill_data  (l2_fill_data),
+    .ctl_req       (ctl_req),
+    .ctl_we        (ctl_we),
+    .ctl_addr      (ctl_addr),
+    .ctl_wdata     (ctl_wdata),
+    .ctl_ack       (ctl_ack),
+    .ctl_rdata     (ctl_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  txc_tb_l2 l2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_id    (l2_fill_id),
+    .l2_fill_data  (l2_fill_data),
+    .generation    (generation),
+    .latency_min   (latency_min),
+    .latency_max   (latency_max),
+    .ready_percent (ready_percent),
+    .hold_cycles   (hold_cycles),
+    .outstanding   (l2_outstanding),
+    .requests      (l2_requests),
+    .fills         (l2_fills),
+    .passed_fills  (l2_passed_fills),
+    .errors        (l2_errors)
+  );
+
+  txc_tb_monitor #(
+    .REQ_W             (REQ_W),
+    .RSP_W             (RSP_W),
+    .REQ_CLOSED_EDGES  (REQ_FIRST_EDGE - 1),
+    .CTL_CLOSED_EDGES  (CTL_FIRST_EDGE - 1),
+    .L2_CLOSED_EDGES   (L2_CLOSED_EDGES)
+  ) monitor (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .req0_valid            (req_valid[0]),
+    .req0_ready            (req_ready[0]),
+    .req0_data             (req_data[0]),
+    .req1_valid            (req_valid[1]),
+    .req1_ready            (req_ready[1]),
+    .req1_data             (req_data[1]),
+    .rsp0_valid            (rsp_valid[0]),
+    .rsp0_data             (rsp_data[0]),
+    .rsp1_valid            (rsp_valid[1]),
+    .rsp1_data             (rsp_data[1]),
+    .l2_req_valid          (l2_req_valid),
+    .l2_req_ready          (l2_req_ready),
+    .l2_req_addr           (l2_req_addr),
+    .l2_req_id             (l2_req_id),
+    .ctl_req               (ctl_req),
+    .ctl_we                (ctl_we),
+    .ctl_addr              (ctl_addr),
+    .ctl_ack               (ctl_ack),
+    .ctl_rdata             (ctl_rdata),
+    .errors                (monitor_errors),
+    .both_lanes            (both_lanes),
+    .same_ray_pairs        (same_ray_pairs),
+    .lane_stalls           (lane_stalls),
+    .l2_waits              (l2_waits),
+    .release_cycle         (release_cycle),
+    .first_req_after_reset (first_req_after_reset),
+    .first_ctl_after_reset (first_ctl_after_reset)
+  );
+
+  txc_tb_score #(
+    .RSP_W     (RSP_W),
+    .MAX_EXP   (MAX_EXP),
+    .MAX_PHASE (MAX_PHASE)
+  ) score (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .rsp0_valid           (rsp_valid[0]),
+    .rsp0_data            (rsp_data[0]),
+    .rsp1_valid           (rsp_valid[1]),
+    .rsp1_data            (rsp_data[1]),
+    .errors               (score_errors),
+    .received             (received),
+    .received_phase       (received_phase),
+    .dropped_phase        (dropped_phase),
+    .expected_phase       (expected_phase)
+  );
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // failure handling
+  function automatic int all_errors();
+    return errors + l2_errors + monitor_errors + score_errors;
+  endfunction
+
+  task automatic finish_run();
+    if (all_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", all_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+  endtask
+
+  // watchdogs and the error limit
+  always @(posedge clk) begin
+    if (all_errors() >= ERROR_LIMIT) begin
+      $display("stopped after %0d errors", all_errors());
+      finish_run();
+    end
+    if (cycle > RUN_CYCLES) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", RUN_CYCLES));
+      finish_run();
+    end
+    if (!watching || (req_valid & req_ready) != 2'b00 || rsp_valid != 2'b00 || ctl_ack === 1'b1) begin
+      stall_since <= cycle;
+    end else if (cycle - stall_since > STALL_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles in phase %0d, %0d of %0d responses",
+                     STALL_CYCLES, watched_phase, received_phase[watched_phase] + dropped_phase[watched_phase],
+                     expected_phase[watched_phase]));
+      score.list_outstanding(watched_phase, 16);
+      finish_run();
+    end
+  end
+
+  // handshakes per edge, indexed by cycle
+  always @(posedge clk) begin
+    rsp_per_cycle.push_back(int'(rsp_valid[0] === 1'b1) + int'(rsp_valid[1] === 1'b1));
+    req_per_cycle.push_back(int'(req_valid[0] === 1'b1 && req_ready[0] === 1'b1) +
+                            int'(req_valid[1] === 1'b1 && req_ready[1] === 1'b1));
+  end
+
+  // case files
+  function automatic bit load_cases();
+    string path;
+    int count;
+    logic [127:0] record;
+    logic [63:0] action;
+
+    foreach (req_mem[i]) begin
+      req_mem[i] = REQ_MARK;
+    end
+    foreach (ctl_mem[i]) begin
+      ctl_mem[i] = CTL_MARK;
+    end
+
+    path = {"tests/cases/", test_name, ".req.hex"};
+    $readmemh(path, req_mem);
+    request_count = 0;
+    last_phase = 0;
+    while (request_count < MAX_REQ && req_mem[request_count] !== '1) begin
+      record = req_mem[request_count];
+      if ($isunknown(record) || record[119:116] != 4'd0) begin
+        $display("ERROR %s: record %0d is missing or malformed", path, request_count);
+        return 1'b0;
+      end
+      if (!score.is_known(record[15:0])) begin
+        $display("ERROR %s: ray %0d has no expected response", path, record[15:0]);
+        return 1'b0;
+      end
+      if (score.phase_of_ray(record[15:0]) != int'(record[115:113])) begin
+        $display("ERROR %s: ray %0d is in phase %0d here and %0d in the expected responses",
+                 path, record[15:0], record[115:113], score.phase_of_ray(record[15:0]));
+        return 1'b0;
+      end
+      if (lane_list[record[112]].size() > 0 &&
+          req_mem[lane_list[record[112]][$]][115:113] > record[115:113]) begin
+        $display("ERROR %s: record %0d goes back to an earlier phase", path, request_count);
+        return 1'b0;
+      end
+      lane_list[record[112]].push_back(request_count);
+      if (int'(record[115:113]) > last_phase) begin
+        last_phase = record[115:113];
+      end
+      request_count++;
+    end
+    if (request_count == 0 || request_count == MAX_REQ) begin
+      $display("ERROR %s: no requests or no end record", path);
+      return 1'b0;
+    end
+
+    path = {"tests/cases/", test_name, ".ctl.hex"};
+    $readmemh(path, ctl_mem);
+    ctl_count = 0;
+    while (ctl_count < MAX_CTL && ctl_mem[ctl_count] !== '1) begin
+      action = ctl_mem[ctl_count];
+      if ($isunknown(action) || action[55:48] > 8'd4) begin
+        $display("ERROR %s: record %0d is missing or malformed", path, ctl_count);
+        return 1'b0;
+      end
+      if (int'(action[47:44]) >= MAX_PHASE) begin
+        $display("ERROR %s: record %0d names phase %0d", path, ctl_count, action[47:44]);
+        return 1'b0;
+      end
+      if (int'(action[47:44]) > last_phase) begin
+        last_phase = action[47:44];
+      end
+      ctl_count++;
+    end
+    if (ctl_count == MAX_CTL) begin
+      $display("ERROR %s: no end record", path);
+      return 1'b0;
+    end
+
+    $display("case %s: %0d requests (%0d on lane 0, %0d on lane 1), %0d control actions, phases 0 to %0d",
+             test_name, request_count, lane_list[0].size(), lane_list[1].size(), ctl_count, last_phase);
+    return 1'b1;
+  endfunction
+
+  // test settings, chosen by name
+  task automatic configure();
+    int latency;
+    foreach (phase_latency_min[p]) begin
+      phase_latency_min[p] = 20;
+      phase_latency_max[p] = 120;
+      idle_before[p] = 0;
+    end
+    ready_percent = 100;
+
+    case (test_name)
+      "sustained": begin
+        measure_phase = 1;
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 10;
+          phase_latency_max[p] = 40;
+        end
+      end
+      "idle": begin
+        idle_window_phase = 1;
+        phase_latency_min[2] = 470;
+        phase_latency_max[2] = 490;
+      end
+      "miss": begin
+        ready_percent = 60;
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 1;
+          phase_latency_max[p] = 490;
+        end
+      end
+      "timeout": begin
+        foreach (idle_before[p]) begin
+          idle_before[p] = 200;
+        end
+      end
+      "bins": begin
+        ready_percent = 70;
+        hold_cycles = 300;
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 100;
+          phase_latency_max[p] = 300;
+        end
+      end
+      "reset": begin
+        reset_phase = 1;
+        phase_latency_min[1] = 300;
+        phase_latency_max[1] = 300;
+      end
+      "rsp": begin
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 30;
+          phase_latency_max[p] = 60;
+        end
+      end
+      "random": begin
+        ready_percent = 50;
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 1;
+          phase_latency_max[p] = 400;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // L2 timing overrides, for trying a test under other conditions
+    if ($value$plusargs("l2_latency_min=%d", latency)) begin
+      foreach (phase_latency_min[p]) begin
+        phase_latency_min[p] = latency;
+      end
+    end
+    if ($value$plusargs("l2_latency_max=%d", latency)) begin
+      foreach (phase_latency_max[p]) begin
+        phase_latency_max[p] = latency;
+      end
+    end
+    void'($value$plusargs("l2_ready=%d", ready_percent));
+    void'($value$plusargs("l2_hold=%d", hold_cycles));
+  endtask
+
+  // Inputs change at the falling edge and outputs are sampled at the rising
+  // edge, so no input moves in the time step in which the design samples it.
+
+  // control port
+  task automatic ctl_access(input logic write, input logic [11:0] address,
+                            input logic [31:0] data, output logic [31:0] rdata);
+    int waited = 0;
+    @(negedge clk);
+    ctl_req = 1'b1;
+    ctl_we = write;
+    ctl_addr = address;
+    ctl_wdata = data;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > CTL_CYCLES) begin
+        fail($sformatf("watchdog: no ctl_ack in %0d cycles for %0s of 0x%03h",
+                       CTL_CYCLES, write ? "write" : "read", address));
+        finish_run();
+      end
+    end while (ctl_ack !== 1'b1);
+    rdata = ctl_rdata;
+    if (write && rdata !== 32'd0) begin
+      fail($sformatf("ctl_rdata is 0x%08h in the ack of a write to 0x%03h", rdata, address));
+    end
+    @(negedge clk);
+    ctl_req = 1'b0;
+  endtask
+
+  // STATUS with the drain bit as the reset timing says, every other bit idle
+  task automatic check_status(input string when, input bit drain);
+    logic [31:0] rdata;
+    logic [31:0] wanted;
+    wanted = drain ? (32'd1 << STATUS_DRAIN) : 32'd0;
+    ctl_access(1'b0, ADDR_STATUS, 32'd0, rdata);
+    if (rdata !== wanted) begin
+      fail($sformatf("STATUS %0s is 0x%08h, expected 0x%08h", when, rdata, wanted));
+    end
+  endtask
+
+  task automatic check_reads_zero();
+    logic [31:0] rdata;
+    ctl_access(1'b0, ADDR_DESC + 12'd1, 32'd0, rdata);
+    if (rdata !== 32'd0) begin
+      fail($sformatf("descriptor word read as 0x%08h", rdata));
+    end
+    ctl_access(1'b0, ADDR_UNUSED, 32'd0, rdata);
+    if (rdata !== 32'd0) begin
+      fail($sformatf("unused address 0x%03h read as 0x%08h", ADDR_UNUSED, rdata));
+    end
+  endtask
+
+  task automatic ctl_actions(input int phase, input int kind);
+    logic [63:0] action;
+    logic [31:0] rdata;
+    for (int i = 0; i < ctl_count; i++) begin
+      action = ctl_mem[i];
+      if (int'(action[47:44]) != phase) begin
+        continue;
+      end
+      if ((kind == KIND_SETUP) && action[55:48] == 8'(KIND_GENERATION)) begin
+        generation = action[3:0];
+      end else if ((kind == KIND_SETUP) && action[55:48] == 8'(KIND_SETUP)) begin
+        ctl_access(1'b1, action[43:32], action[31:0], rdata);
+      end else if ((kind == KIND_READ) && action[55:48] == 8'(KIND_READ)) begin
+        ctl_access(1'b0, action[43:32], 32'd0, rdata);
+        if (rdata !== action[31:0]) begin
+          fail($sformatf("control read of 0x%03h in phase %0d gave 0x%08h, expected 0x%08h",
+                         action[43:32], phase, rdata, action[31:0]));
+        end
+      end else if ((kind == KIND_READ) && action[55:48] == 8'(KIND_READ_LOW)) begin
+        ctl_access(1'b0, action[43:32], 32'd0, rdata);
+        if (rdata[15:0] !== action[15:0]) begin
+          fail($sformatf("control read of 0x%03h in phase %0d gave 0x%04h in bits 15:0, expected 0x%04h",
+                         action[43:32], phase, rdata[15:0], action[15:0]));
+        end
+      end
+    end
+  endtask
+
+  function automatic bit has_action(input int phase, input int kind);
+    for (int i = 0; i < ctl_count; i++) begin
+      if (int'(ctl_mem[i][47:44]) == phase && int'(ctl_mem[i][55:48]) == kind) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic timed_writes(input int phase, input longint start);
+    logic [63:0] action;
+    logic [31:0] rdata;
+    for (int i = 0; i < ctl_count; i++) begin
+      action = ctl_mem[i];
+      if (int'(action[47:44]) == phase && action[55:48] == 8'(KIND_TIMED)) begin
+        while (cycle < start + longint'(action[63:56])) begin
+          @(posedge clk);
+        end
+        ctl_access(1'b1, action[43:32], action[31:0], rdata);
+      end
+    end
+  endtask
+
+  // request lanes
+  task automatic present(input int lane, input logic [REQ_W-1:0] word);
+    if (score.is_outstanding(word[15:0])) begin
+      $error("ray %0d presented on lane %0d while it is outstanding", word[15:0], lane);
+    end
+    req_data[lane] = word;
+    req_valid[lane] = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (req_ready[lane] !== 1'b1);
+    score.accept(word[15:0]);
+    accepted++;
+    last_accept_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  // Starts at a falling edge. The gap of a record counts the edges with
+  // valid low before it.
+  task automatic drive_lane(input int lane, input int phase);
+    logic [127:0] record;
+    while (lane_next[lane] < lane_list[lane].size()) begin
+      record = req_mem[lane_list[lane][lane_next[lane]]];
+      if (int'(record[115:113]) != phase) begin
+        break;
+      end
+      if (record[127:120] != 8'd0) begin
+        req_valid[lane] = 1'b0;
+        repeat (int'(record[127:120])) @(negedge clk);
+      end
+      present(lane, record[111:0]);
+      lane_next[lane]++;
+    end
+    req_valid[lane] = 1'b0;
+  endtask
+
+  task automatic wait_phase(input int phase);
+    watched_phase = phase;
+    watching = 1'b1;
+    while (received_phase[phase] + dropped_phase[phase] < expected_phase[phase]) begin
+      @(posedge clk);
+    end
+    watching = 1'b0;
+  endtask
+
+  // Asserted between edges while both lanes and the control port hold
+  // requests, which must wait for the end of the reset.
+  task automatic reset_in_traffic(input int phase);
+    int waited = 0;
+    int quiet;
+    logic [31:0] rdata;
+    bit held_in_reset [2];
+    bit ctl_held;
+
+    watching = 1'b1;
+    while (l2_outstanding == 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("reset test: no miss reached the L2 model");
+        finish_run();
+      end
+    end
+    // Let the hits of the phase drain first, so that only the requests
+    // behind the miss are lost to the reset.
+    quiet = 0;
+    waited = 0;
+    while (quiet < 32 && waited < 200) begin
+      @(posedge clk);
+      quiet = (rsp_valid != 2'b00) ? 0 : quiet + 1;
+      waited++;
+    end
+    watching = 1'b0;
+    if (l2_outstanding == 0) begin
+      fail("reset test: the miss was filled before the reset");
+    end
+    $display("reset asserted at %0t, cycle %0d, %0d misses at the L2 model, %0d of %0d responses of phase %0d seen",
+             $realtime, cycle, l2_outstanding, received_phase[phase], expected_phase[phase], phase);
+    #(period_ns / 4.0) rst_n = 1'b0;
+
+    // The next phase starts in reset. Without a control action of its own
+    // the control port holds an ID read.
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        held_in_reset = '{req_valid[0], req_valid[1]};
+        ctl_held = ctl_req;
+        rst_n = 1'b1;
+        $display("reset released at %0t", $realtime);
+      end
+      begin
+        if (!has_action(phase + 1, KIND_SETUP) && !has_action(phase + 1, KIND_TIMED)) begin
+          ctl_access(1'b0, ADDR_ID, 32'd0, rdata);
+          if (rdata !== ID_VALUE) begin
+            fail($sformatf("ID read across the reset gave 0x%08h", rdata));
+          end
+        end
+      end
+      begin
+        ctl_actions(phase + 1, KIND_SETUP);
+        run_requests(phase + 1);
+      end
+    join
+
+    $display("after reset: lane 0 accepted at R%0d, lane 1 at R%0d, control at R%0d",
+             first_req_after_reset[0], first_req_after_reset[1], first_ctl_after_reset);
+
+    // Requests held through the reset are taken at the first edge the ports allow.
+    for (int lane = 0; lane < 2; lane++) begin
+      if (held_in_reset[lane] && first_req_after_reset[lane] != REQ_FIRST_EDGE) begin
+        fail($sformatf("lane %0d: request held through the reset was taken at R%0d, not R%0d",
+                       lane, first_req_after_reset[lane], REQ_FIRST_EDGE));
+      end
+    end
+    if (ctl_held && first_ctl_after_reset != CTL_FIRST_EDGE) begin
+      fail($sformatf("control transfer held through the reset completed at R%0d, not R%0d",
+                     first_ctl_after_reset, CTL_FIRST_EDGE));
+    end
+    if (cycle - release_cycle < DRAIN_CYCLES - 64) begin
+      ctl_access(1'b0, ADDR_STATUS, 32'd0, rdata);
+      if (rdata[STATUS_DRAIN] !== 1'b1) begin
+        fail($sformatf("STATUS is 0x%08h in the drain after the reset in traffic", rdata));
+      end
+    end
+  endtask
+
+  task automatic run_requests(input int phase);
+    @(negedge clk);
+    phase_start[phase] = cycle;
+    fork
+      drive_lane(0, phase);
+      drive_lane(1, phase);
+      timed_writes(phase, phase_start[phase]);
+    join
+  endtask
+
+  task automatic idle_window();
+    real start_ns;
+    repeat (64) @(posedge clk);
+    start_ns = $realtime;
+    repeat (400) begin
+      @(posedge clk);
+      if (rsp_valid != 2'b00 || l2_req_valid !== 1'b0) begin
+        fail("response or L2 request in the idle window");
+      end
+    end
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  task automatic report_throughput(input int phase);
+    longint start;
+    longint stop;
+    int responses;
+    int requests;
+    start = phase_start[phase];
+    while (start < rsp_per_cycle.size() && rsp_per_cycle[start] == 0) begin
+      start++;
+    end
+    start += 400;
+    stop = start + 4000;
+    if (stop > last_accept_cycle) begin
+      stop = last_accept_cycle;
+    end
+    if (stop - start < 1000) begin
+      fail($sformatf("sustained: window of %0d cycles is too short", stop - start));
+      return;
+    end
+    responses = 0;
+    requests = 0;
+    for (longint c = start; c < stop; c++) begin
+      responses += rsp_per_cycle[c];
+      requests += req_per_cycle[c];
+    end
+    $display("sustained window: cycles %0d to %0d, %0d responses, %0d lane requests", start, stop, responses, requests);
+    $display("FIGURE sustained_rsp_per_kcycle %0.1f", 1000.0 * responses / (stop - start));
+    $display("FIGURE sustained_lane_req_per_kcycle %0.1f", 1000.0 * requests / (stop - start));
+  endtask
+
+  // test sequence
+  initial begin
+    bit skip_requests;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    configure();
+
+    if (score.load({"tests/cases/", test_name, ".exp.hex"}) < 0 || !load_cases()) begin
+      fail("cannot use the case files");
+      finish_run();
+    end
+
+    // A falling edge at the start, so that the asynchronous clear acts
+    // before the first clock edge.
+    #0.1 rst_n = 1'b0;
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    check_status("in the drain after reset", 1'b1);
+
+    skip_requests = 1'b0;
+    for (int phase = 0; phase <= last_phase; phase++) begin
+      latency_min = phase_latency_min[phase];
+      latency_max = phase_latency_max[phase];
+
+      if (idle_before[phase] > 0) begin
+        repeat (idle_before[phase]) @(posedge clk);
+      end
+      if (phase == idle_window_phase) begin
+        idle_window();
+      end
+
+      if (!skip_requests) begin
+        ctl_actions(phase, KIND_SETUP);
+        run_requests(phase);
+      end
+      skip_requests = 1'b0;
+
+      if (phase == reset_phase) begin
+        reset_in_traffic(phase);
+        skip_requests = 1'b1;
+      end else begin
+        wait_phase(phase);
+      end
+      ctl_actions(phase, KIND_READ);
+
+      if (phase == measure_phase) begin
+        report_throughput(phase);
+      end
+      $display("phase %0d done at %0t: %0d responses, %0d dropped, %0d L2 requests so far",
+               phase, $realtime, received_phase[phase], dropped_phase[phase], l2_requests);
+    end
+
+    // nothing more may come, and the cache goes idle
+    watching = 1'b0;
+    repeat (200) @(posedge clk);
+    if (score.outstanding_rays() != 0) begin
+      fail($sformatf("%0d rays still outstanding at the end", score.outstanding_rays()));
+    end
+    while (cycle - release_cycle < DRAIN_CYCLES + 16) begin
+      @(posedge clk);
+    end
+    check_status("at the end", 1'b0);
+    check_reads_zero();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d requests accepted, %0d responses, %0d L2 requests, %0d fills", accepted, received, l2_requests, l2_fills);
+    $display("events: %0d cycles with responses on both lanes, %0d of them of one ray, %0d lane stall cycles, %0d L2 wait cycles, %0d fills ahead of an older request",
+             both_lanes, same_ray_pairs, lane_stalls, l2_waits, l2_passed_fills);
+    finish_run();
+  end
+
+endmodule
