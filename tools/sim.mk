@@ -1,0 +1,4 @@
+# Simulator command line for scripts/run_bench.py
+# {files} is the file list, {top} the bench top and {args} the plusargs of one run.
+SIM_CMD ?= poppy sim -f {files} --top {top} {args}
+export SIM_CMD
