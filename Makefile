@@ -1,0 +1,45 @@
+# Picabo-TXC build: RTL checks, layout of both levels, sign-off and hand-off views
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+BUILD := build
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: help ci test-model bench early-bank early-top check-floorplan signoff signoff-bank signoff-top views
+
+help:
+	@echo "make ci            the checks that CI runs"
+	@echo "make bench         every testbench run in Verilator (SIM=sim for the simulator)"
+	@echo "make model         the Murphi models (outside CI)"
+	@echo "make place-bank    synthesis, floorplan and placement of txc_bank"
+	@echo "make place-top     the same for txc_top"
+	@echo "make signoff       every level from RTL to GDS, then sign-off and the own checks"
+	@echo "make views         the hand-off views of both levels"
+
+ci:
+	$(PYTHON) scripts/ci.py
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+bench:
+	$(PYTHON) scripts/run_bench.py $(if $(SIM),--sim $(SIM))
+
+# sign-off runs of CI; each --only run gets its own folder
+ci-signoff-top:
+	signoff run signoff/txc_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+
+ci-signoff-bank:
+	signoff run signoff/txc_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
+
+# constraints and taps of the placed bank, and of the synthesized top
+early-bank: $(BUILD)/txc_bank/place.odb
+	signoff run signoff/txc_bank.toml --early $(BUILD)/txc_bank/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bank
+
+early-top: $(BUILD)/txc_top/place.odb
+	signoff run signoff/txc_top.toml --early $(BUILD)/txc_top/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top

@@ -1,0 +1,95 @@
+{
+  "top": "txc_bank",
+  "files": [
+    "rtl/txc_pkg.sv",
+    "rtl/txc_bank.sv",
+    "rtl/txc_bank_in_queue.sv",
+    "rtl/txc_bank_out_queue.sv",
+    "rtl/txc_tag.sv",
+    "rtl/txc_miss.sv",
+    "rtl/txc_data.sv",
+    "rtl/txc_filter.sv",
+    "rtl/txc_sram_tag.sv",
+    "rtl/txc_sram_data.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "txc_tb",
+    "files": [
+      "rtl/txc_bin.sv",
+      "rtl/txc_bin_store.sv",
+      "rtl/txc_clock_ctl.sv",
+      "rtl/txc_clock_gate.sv",
+      "rtl/txc_ctl.sv",
+      "rtl/txc_flush.sv",
+      "rtl/txc_l2.sv",
+      "rtl/txc_lod.sv",
+      "rtl/txc_req_in.sv",
+      "rtl/txc_reset_sync.sv",
+      "rtl/txc_route.sv",
+      "rtl/txc_rsp.sv",
+      "rtl/txc_split.sv",
+      "rtl/txc_sram_bin.sv",
+      "rtl/txc_sram_desc.sv",
+      "rtl/txc_top.sv",
+      "rtl/txc_tracker.sv",
+      "tb/txc_tb_*.sv",
+      "tb/txc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=sustained",
+      "+test=idle",
+      "+test=miss",
+      "+test=split",
+      "+test=timeout",
+      "+test=bins",
+      "+test=ctl",
+      "+test=reset",
+      "+test=rsp",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/txc_ref.py",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/txc_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,33 @@
+# Placement of either level, from its floorplan
+
+source flow/common.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+load_stage floorplan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# First placement, for the scan chains
+global_placement -density $place_density
+stitch_scan_chains $pin_side $scan_lanes
+buffer_ports -inputs -outputs
+
+# Timing-driven placement
+global_placement -timing_driven -incremental -density $place_density
+
+source flow/$::env(LEVEL)/eco.tcl
+
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $build_dir/place.setup.rpt
+report_checks -path_delay max -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1 > $build_dir/place.slack.rpt
+report_tns -digits 1 >> $build_dir/place.slack.rpt
+
+save_stage place
+write_verilog $build_dir/place.v

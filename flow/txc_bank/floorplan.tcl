@@ -1,0 +1,118 @@
+# txc_bank floorplan
+
+source flow/common.tcl
+source flow/txc_bank/setup.tcl
+
+load_stage synth
+
+swap_scan_flops scan_en
+
+# Outline
+# About square, from the cell area after the scan swap, the taps (about 2%)
+# and the macros at their own area. The core is never lower than the data
+# SRAMs over the tag block, nor narrower than the SRAM row and the strip that
+# the tag block leaves for the flush input.
+lassign [master_size fakeram_256x128] data_width data_height
+lassign [master_size fakeram7_64x28] tag_width tag_height
+set site_width 0.054
+set row_height 0.27
+set cells_with_taps [expr {[cell_area] * 1.02}]
+set core_area [expr {$cells_with_taps / $utilization + [cell_area macros]}]
+set least_height [expr {$data_height + 2 * $tag_height + 3 * $macro_halo}]
+set least_width [expr {4 * $data_width + 2 * $data_channel + $macro_halo + $tag_pin_room}]
+set core_height [expr {max(sqrt($core_area), $least_height)}]
+set core_width [expr {max($core_area / $core_height, $least_width)}]
+set core_width [snap $core_width [expr {4 * $site_width}]]
+set core_height [snap $core_height [expr {2 * $row_height}]]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cells_with_taps $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# Data SRAMs
+# A row against the west (outer) edge and the north edge. They face each other
+# in pairs, pins into two shared channels that open south toward the filter:
+# MY | channel | R0 MY | channel | R0. The macros snap to the M4 tracks, so
+# the row stands one track below the core's top.
+set data_srams [instances_of fakeram_256x128]
+set x $core_left
+set y [expr {$core_top - $data_height - 0.048}]
+foreach sram $data_srams orientation {MY R0 MY R0} gap [list $data_channel 0 $data_channel 0] {
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orientation
+    set x [expr {$x + $data_width + $gap}]
+}
+
+# Tag SRAMs
+# A block of two by two in the south-east, next to the flush input. The two
+# columns stand back to back, the east one with its pins toward the input
+# queue and the pins, the west one toward the compare logic and the filter.
+set tag_srams [instances_of fakeram7_64x28]
+set east_column [expr {$core_right - $tag_pin_room - $tag_width}]
+set west_column [expr {$east_column - $tag_width}]
+set y [expr {$core_bottom + $macro_halo}]
+foreach sram $tag_srams x [list $west_column $east_column $west_column $east_column] \
+        orientation {R0 MY R0 MY} row {0 0 1 1} {
+    place_macro -macro_name [$sram getName] -location [list $x [expr {$y + $row * $tag_height}]] \
+        -orientation $orientation
+}
+
+# Macros stay where they are
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep-outs and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Power grid
+# M1 and M2 rails, M5 and M6 straps every 5.4 um (20 rows). The M5 straps cross
+# the SRAMs' M4 supply pins and join them. The M6 straps are the bank's pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+define_pdn_grid -name srams -macro -cells {fakeram7_64x28 fakeram_256x128} \
+    -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+# Pins
+# All on the east edge, which faces the spine, alternating between M4 and M6.
+# From north to south come the fill bus and miss request, then clock, reset,
+# control and scan, then the flush input and the response. The top mirrors
+# the east banks about the vertical axis, which keeps this order. The three
+# stretches of the edge follow the pin counts (542, 13 and 183).
+set north [port_names {fill_valid fill_data[*] miss_valid miss_line[*]}]
+set middle [port_names {clk rst_n inval_req inval_done busy scan_en scan_in[*] scan_out[*]}]
+set south [port_names {flush_valid flush_line[*] flush_entry[*] flush_credit rsp_credit rsp_valid rsp_data[*]}]
+
+set middle_low [expr {$core_bottom + 0.36 * $core_height}]
+set middle_high [expr {$core_bottom + 0.42 * $core_height}]
+place_edge_pins $south east $core_bottom $middle_low {M4 M6}
+place_edge_pins $middle east $middle_low $middle_high {M4 M6}
+place_edge_pins $north east $middle_high $core_top {M4 M6}
+
+save_stage floorplan

@@ -1,0 +1,27 @@
+# txc_bank layout settings
+
+set design txc_bank
+set sdc_file constraints/txc_bank.func.sdc
+set macros {fakeram7_64x28 fakeram_256x128}
+set blocks {}
+
+# Floorplan
+# The core is sized for 48% at the floorplan, which port buffers, repair and
+# the clock tree take to the 52% partition target. The margin of 1.08 um is
+# 20 sites and 4 rows.
+set utilization 0.48
+set core_margin 1.08
+set macro_halo 2.0
+set data_channel 12.0
+set tag_pin_room 8.0
+set pin_side east
+
+# Routing
+# M1 is left to the cells' own pins. The supply pins are on M6.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# Placement
+set place_density 0.72
+set scan_lanes 8

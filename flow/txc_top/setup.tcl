@@ -1,0 +1,31 @@
+# txc_top layout settings
+
+set design txc_top
+set sdc_file constraints/txc_top.func.sdc
+set macros {fakeram_256x64 fakeregfile_128x64}
+set bank_dir [file dirname $build_dir]/txc_bank
+set blocks [list [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.lib \
+                      TT $bank_dir/txc_bank.TT.lib FF $bank_dir/txc_bank.FF.lib]]
+
+# Floorplan
+# The die is 1.2 times as wide as high. Its height is two banks, the channel
+# between them and a strip of 20 rows above and below for the port logic. The
+# spine takes the width that is left.
+set aspect 1.2
+set core_margin 1.08
+set bank_channel 10.8
+set port_strip 5.4
+set bank_halo 1.0
+set macro_halo 2.0
+set column_gap 4.0
+set pin_side west
+
+# Routing
+# M7 is the only signal layer over the banks. M8 and M9 carry power alone.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# Placement
+set place_density 0.60
+set scan_lanes 8
