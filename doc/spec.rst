@@ -160,8 +160,10 @@ where ``offset(L)`` sums the tile counts of the levels below L:
 ``offset(L) = sum over k < L of 2^(log2_width + log2_height - 4 - 2k)``.
 
 The bank of a tile is ``bank[0] = tx[0] xor ty[1]`` and
-``bank[1] = ty[0] xor tx[1]``, so the four tiles of any 2x2 group of tiles
-fall in four different banks. Inside a bank, the set is ``line[5:0]`` and
+``bank[1] = ty[0] xor tx[1]``, so two tiles that share an edge are always in
+different banks, and the four tiles of a 2x2 group that starts at even tile
+coordinates fall in four different banks. An unaligned group can put two of
+its tiles in one bank (tiles (1, 1) and (2, 2) are both in bank 3). Inside a bank, the set is ``line[5:0]`` and
 the tag is ``line[27:6]``.
 
 Splitting
@@ -238,10 +240,13 @@ same cycle. When both lanes carry the same line and no open bin has it, they
 share one new bin. Lane 0's entry takes the lower slot. The count of a bin
 goes up by the number of entries that join it in that cycle (0, 1 or 2).
 
-An open bin becomes flush-ready when it holds 32 entries, when its age (the
-cycles since its first entry) reaches the timeout setting, or when a lane
-needs a new bin and none is free, in which case the oldest open bin is
-closed. A flush-ready bin takes no more entries, and a later request for the
+An open bin becomes flush-ready when it holds 32 entries, when its age
+reaches the timeout setting, or when a lane needs a new bin and none is
+free. The age is 0 in the cycle after the first entry and saturates at
+1,023, so a timeout of T closes the bin T + 1 cycles after its first entry,
+and lowering the timeout closes every older bin. When a lane needs a bin
+and none is free, the oldest open bin is closed, one bin per cycle, for as
+long as fewer than two closed bins wait for a flush stream. A flush-ready bin takes no more entries, and a later request for the
 same line opens a new bin. A lane stalls while it needs a bin and none is
 free, or while its entry's bin store write buffer is full.
 
@@ -253,15 +258,19 @@ Slot k of bin b is stored in register file ``k mod 4`` at row
 has one write port and one read port. Both lanes can append to the same
 register file in one cycle: one entry is written and the other waits in the
 register file's one-entry write buffer, which is written in the next cycle
-in which the port is free. A bin becomes flush-ready only after its buffered
-writes have been made.
+in which the port is free, ahead of any new write. If the buffer is still
+full when both lanes' entries want that register file, the younger entry
+waits one cycle in its lane's write register and that lane stalls. A bin
+becomes flush-ready only after its buffered writes have been made.
 
 Flush
 ~~~~~
 
-``txc_flush`` runs two streams. A stream takes the oldest flush-ready bin
-whose bank differs from the other stream's bank, and sends its entries, one
-per cycle, to that bank, together with the bin's line address. Slot k is
+``txc_flush`` runs two streams. A stream takes the flush-ready bin whose
+first entry came first, among the bins whose bank is not the bank of the
+other stream's current or prefetched bin, and sends its entries, one per
+cycle, to that bank, together with the bin's line address. When both streams
+pick in one cycle, stream 0 picks first. Slot k is
 read from register file ``k mod 4`` in the cycle in which the stream needs
 it. When both streams need the same register file in one cycle, the stream
 that started earlier reads, and the other waits one cycle with its valid
@@ -271,7 +280,9 @@ one bin to the next without a gap. The bin is freed after its last read.
 
 Each bank has a credit counter for its input queue (8 entries). A stream
 sends an entry only while its bank has a credit, and the bank returns one
-credit for each entry that leaves its queue.
+credit for each entry that leaves its queue. While an invalidate holds the
+streams, no stream picks a new bin, and the streams send the bins that they
+already hold.
 
 Bank
 ----
@@ -309,32 +320,40 @@ flip-flops. The pipeline runs one entry per cycle at hit:
      - tag compare with the valid bits, way select, LRU update, registered
    * - data read
      - the two data SRAMs of the footprint's texel rows are read at
-       {set, way}
+       {set, way}, and the texel weights are formed
    * - select
      - the footprint texels are selected, registered
    * - weight
-     - weights and products
+     - the sixteen products of weight and channel, registered
    * - sum
      - channel sums, output register at the port
 
 Entries leave the input queue in order and are issued speculatively. An
-entry returns its credit when it passes the compare stage with a hit. On a
+entry that bypasses the queue is still written into it, so that it can be
+replayed. An entry returns its credit when it passes the compare stage with
+a hit, and the LRU state changes only on such a hit. On a
 miss the entry and all younger issued entries are cancelled and issue stops,
 the bank sends one miss request with the line address and picks a victim
 way: the lowest invalid way of the set, else the pseudo-LRU way. When the
 fill arrives, all four data SRAMs and the victim's tag SRAM are written in
-one cycle, the line is made valid and issue starts again with the missed
-entry. Since every entry of a batch names the same line, a batch misses at
-most once.
+the cycle after it reaches the bank's port, the line is made valid, and the
+missed entry is issued again one cycle later, so that its tag read sees the
+new tag. A fill never meets a data read, because issue has stopped. Since
+every entry of a batch names the same line, a batch misses at most once.
 
-The bank's output queue holds four responses and is bypassed when empty. An
-entry is issued only if the output queue will have room for it. A response
-is sent to ``txc_rsp`` only against a credit from the bank's landing FIFO
-there.
+The bank's output queue holds four responses and is bypassed when empty. A
+response is sent to ``txc_rsp`` only against a credit from the bank's
+landing FIFO there; the bank starts with six. An entry is issued only if the
+issued entries not yet past the sum stage, the new one included, and the
+output queue's entries fit into the queue's depth plus the bank's response
+credits.
 
 The bank's registered ``busy`` output is high while any of its port
-registers, queues or pipeline stages holds an entry or a miss is
-outstanding. Every bank port is registered just inside the bank.
+registers, queues or pipeline stages holds an entry, a miss is outstanding
+or a response credit has not come back. ``inval_req`` clears every valid
+bit (the LRU state is kept), and ``inval_done`` pulses two cycles after
+``inval_req`` reaches the pin. Every bank port is registered just inside the
+bank.
 
 A bank response is the ray ID [15:0], the four channel sums [79:16] (red
 lowest), the split bit [80] and the tracker index [85:81].
@@ -379,17 +398,36 @@ Bank ports
      - in, in, out
      - four scan chains
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every bank port is registered just inside the bank, and the register at the
+other end of each port path is in the top. We give the top 60% of the 889 ps
+period for its side (533 ps for clock-to-output, wire and buffers up to the
+bank's pin) and the bank 40% (356 ps, or 329 ps after the 27 ps setup
+uncertainty, from the pin to its register). So every bank input has an input
+delay of 533 ps and every bank output an output delay of 533 ps, both counted
+from the mean clock arrival at the bank's registers, with a minimum of 0 for
+hold. In shift mode the same split of the 10 ns period gives 6,000 ps. One
+set of budgets serves all four instances, because mirroring about the
+vertical axis keeps every pin's place on the spine edge. The clock budget
+across the boundary is in the plan of the clock tree: nominal insertion
+200 ps in the top and 300 ps in the bank, skew 25 ps inside the top, 15 ps
+from top to bank and 25 ps inside the bank.
+
 Responses
 ---------
 
 ``txc_rsp`` keeps one landing FIFO of six entries for each bank, bypassed
 when empty, so that no response is lost when three banks answer in one
-cycle. In each cycle it takes up to two FIFO heads, oldest bank first in
-round-robin order, lane 0 first. The sizes cover the credit round trip at
+cycle. In each cycle it takes up to two FIFO heads in round-robin order over
+the banks, starting above the last bank served, lane 0 first. The sizes cover the credit round trip at
 ``ROUTE_STAGES`` of 2.
 
 A response of a request that was not split has ``last`` set. For a split
-request ``txc_tracker`` holds the number of its fragments still to come,
+request ``txc_tracker`` holds the number of its fragments still to come
+(the entry is taken when the request's first tile request is issued, and an
+unsplit request's entry carries tracker index 0),
 and ``last`` is set on the response that takes it to 0. When both lanes
 carry fragments of the same request in one cycle the count falls by 2, and
 only lane 1 can carry ``last``. The tracker has 32 entries. ``txc_split``
@@ -418,7 +456,8 @@ register or SRAM drives its output in that cycle.
      - step
    * - 0
      - spine
-     - bin store read, captured in the stream register
+     - bin store read; the register file's output register is the entry
+       part of the stream register
    * - 1
      - spine
      - route register toward the bank (``ROUTE_STAGES`` = 1)
@@ -473,12 +512,14 @@ test enable is ``scan_en``) for each bank and for each gated top unit:
      - a stream chose bank b, a stream register or route register holds an
        entry for bank b, bank b is busy, or an invalidate is under way
    * - lanes (``txc_lod``, ``txc_split``)
-     - a request is held at a lane input or in a lane stage
+     - a request is held at a lane input or in a lane stage, or a
+       descriptor write comes in the next cycle
    * - bins (``txc_bin``, ``txc_bin_store``)
-     - a tile request is coming, a bin is open or flushing, or a write is
-       buffered
+     - a tile request is held in ``txc_split``, a bin is open or flushing,
+       or a write is buffered
    * - flush
-     - a bin is flush-ready or a stream runs
+     - a bin is flush-ready, a stream runs, or a bank credit is still to
+       come back
    * - responses (``txc_rsp``, ``txc_tracker``)
      - a bank is busy, a route register or landing FIFO holds a response,
        or a tracker entry is in use
