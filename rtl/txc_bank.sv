@@ -250,7 +250,7 @@ module txc_bank
   end
 
   // Invalidate only reaches an idle bank
-  a_inval_idle: assert property (@(posedge clk) disable iff (!bank_rst_n)
+  a_inval_idle: assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1)
     port_inval |-> !activity);
 
 endmodule

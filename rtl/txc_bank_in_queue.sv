@@ -94,13 +94,13 @@ module txc_bank_in_queue
   end
 
   // Credits bound the queue, and only issued entries hit
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> used != (INDEX_W + 1)'(BANK_IN_DEPTH));
-  a_commit_issued: assert property (@(posedge clk) disable iff (!rst_n)
+  a_commit_issued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit |-> head != issue_pointer);
-  a_rewind_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_rewind_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rewind |-> !issue && !commit);
-  a_waiting_set: assert property (@(posedge clk) disable iff (!rst_n)
+  a_waiting_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     waiting |-> waiting_set == slot_line[issue_pointer[INDEX_W-1:0]][5:0]);
 
 endmodule

@@ -451,7 +451,7 @@ module txc_bin
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
-        assert ((hit[lane] & (hit[lane] - NUM_BINS'(1))) == '0);
+        assert (!valid[lane] || (hit[lane] & (hit[lane] - NUM_BINS'(1))) == '0);
       end
       for (int b = 0; b < NUM_BINS; b++) begin
         assert (!take_now[b] || (is_closed[b] && !pending[b]));

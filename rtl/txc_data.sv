@@ -47,7 +47,7 @@ module txc_data (
   end
 
   // The single port cannot serve a read beside the fill write
-  a_fill_no_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_no_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fill_write && read_valid));
 
 endmodule

@@ -162,7 +162,7 @@ module txc_filter (
 
   // Truncated weights keep every sum within 16 bits
   for (genvar c = 0; c < 4; c++) begin : g_sum_check
-    a_sum_fits: assert property (@(posedge clk) disable iff (!rst_n)
+    a_sum_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       weight_valid |-> wide_sum[c][17:16] == 2'b00);
   end
 

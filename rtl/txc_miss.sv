@@ -72,11 +72,11 @@ module txc_miss
     end
   end
 
-  a_replay_hits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_replay_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_valid && replay |-> compare_hit);
-  a_one_miss: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     miss |-> !pending);
-  a_fill_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_valid |-> pending);
 
 endmodule

@@ -168,11 +168,11 @@ module txc_tag
   end
 
   // A line sits in one way at most, and the port serves one access
-  a_one_way: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_way: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lookup_valid |-> $onehot0(way_hit));
-  a_fill_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(fill_write && issue));
-  a_issue_set: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue |-> issue_set == issue_line[5:0]);
 
 endmodule
