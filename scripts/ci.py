@@ -22,6 +22,10 @@ STEPS = [
     ("bank-floorplan-check", "make check-floorplan-bank", False),
     ("bank-floorplan-check-fails-on-bad-input", "make check-floorplan-bank-bad", False),
     ("signoff-bank-early", "make early-bank", False),
+    ("latency", "make check-latency", False),
+    ("latency-fails-on-bad-input", "make check-latency-bad", False),
+    ("reset-x", "make check-reset-x", False),
+    ("reset-x-fails-on-bad-input", "make check-reset-x-bad", False),
     ("top-placement", "make place-top", True),
     ("signoff-top-early", "make early-top", False),
 ]
