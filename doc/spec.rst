@@ -422,7 +422,7 @@ Responses
 when empty, so that no response is lost when three banks answer in one
 cycle. In each cycle it takes up to two FIFO heads in round-robin order over
 the banks, starting above the last bank served, lane 0 first. The sizes cover the credit round trip at
-``ROUTE_STAGES`` of 2.
+``ROUTE_STAGES`` of 1.
 
 A response of a request that was not split has ``last`` set. For a split
 request ``txc_tracker`` holds the number of its fragments still to come
@@ -490,9 +490,14 @@ register or SRAM drives its output in that cycle.
      - response register driving ``rspN_*``
 
 Every slot takes these 10 cycles, since a slot is read only when its stream
-sends it. Each further route stage adds one cycle on each side, so
-``ROUTE_STAGES`` of 2 gives 12 cycles against the limit of 13. Every bank
-has the same number of route stages.
+sends it, and the latency check measures 10 on every slot of every bank.
+Every bank has the same number of route stages. A second route stage adds
+one cycle on each side, but it also lengthens the bank's response credit
+loop to 11 cycles, against 10 entries of room (four in the output queue and
+six landing credits). A full bin then stalls for one cycle in eleven, and
+the latency check measures 12 to 14 cycles, over the limit of 13. So the
+design is built with one route stage, and a second one would need a fifth
+output queue entry in the bank.
 
 Clocks and clock gating
 -----------------------
