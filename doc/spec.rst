@@ -421,8 +421,8 @@ Responses
 ``txc_rsp`` keeps one landing FIFO of six entries for each bank, bypassed
 when empty, so that no response is lost when three banks answer in one
 cycle. In each cycle it takes up to two FIFO heads in round-robin order over
-the banks, starting above the last bank served, lane 0 first. The sizes cover the credit round trip at
-``ROUTE_STAGES`` of 1.
+the banks, starting above the last bank served, lane 0 first. The sizes
+cover the credit round trip at ``ROUTE_STAGES`` of 1.
 
 A response of a request that was not split has ``last`` set. For a split
 request ``txc_tracker`` holds the number of its fragments still to come
