@@ -88,7 +88,24 @@ module txc_ctl
   logic [1:0]  inval_tail;
 
   // port capture
-  // The request is not sampled in the ack cycle, where the master still holds it.
+  // The request is not sampled in the ack cycle, where the master still holds
+  // it, and its fields are held at a leaf gate opened by ctl_req itself.
+  assign capture = (state == IDLE) & ~ack_q & ctl_req;
+
+  txc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    we_q <= ctl_we;
+    addr_q <= ctl_addr;
+    wdata_q <= ctl_wdata;
+  end
+
+  // request state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -121,22 +138,6 @@ module txc_ctl
         end
       endcase
     end
-  end
-
-  // The request fields are held at a leaf gate opened by ctl_req itself.
-  assign capture = (state == IDLE) & ~ack_q & ctl_req;
-
-  txc_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    we_q <= ctl_we;
-    addr_q <= ctl_addr;
-    wdata_q <= ctl_wdata;
   end
 
   // decode

@@ -1,18 +1,20 @@
-// Route registers between the spine and a bank pin
-module txc_route #(
+// Route registers between the spine and a bank's pins
+module txc_route
+  import txc_pkg::*;
+#(
   parameter int WIDTH = 0,
   parameter int STAGES = 1
 ) (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              scan_en,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
 
-  input  logic                              in_valid,
+  input  logic                               in_valid,
   input  logic [(WIDTH > 0 ? WIDTH : 1)-1:0] in_data,
-  output logic                              out_valid,
+  output logic                               out_valid,
   output logic [(WIDTH > 0 ? WIDTH : 1)-1:0] out_data,
 
-  output logic                              busy
+  output logic                               busy
 );
 
   localparam int DATA_W = (WIDTH > 0) ? WIDTH : 1;

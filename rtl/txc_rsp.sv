@@ -28,14 +28,13 @@ module txc_rsp
   output logic                        rsp_busy
 );
 
-  localparam int PTR_W = $clog2(LAND_DEPTH);
   localparam int LEVEL_W = $clog2(LAND_DEPTH + 1);
   localparam int SPLIT_BIT = 80;
   localparam int INDEX_LSB = 81;
 
   logic [BANK_RSP_W-1:0] slot [4][LAND_DEPTH];
-  logic [PTR_W-1:0]      read_ptr [4];
-  logic [PTR_W-1:0]      write_ptr [4];
+  logic [LAND_DEPTH-1:0] read_slot [4];
+  logic [LAND_DEPTH-1:0] write_slot [4];
   logic [LEVEL_W-1:0]    level [4];
   logic [3:0]            head_valid;
   logic [BANK_RSP_W-1:0] head_data [4];
@@ -68,12 +67,12 @@ module txc_rsp
   for (genvar b = 0; b < 4; b++) begin : g_head
     logic [BANK_RSP_W-1:0] oldest;
 
+    // The FIFO pointers are one-hot, so they steer the wide read mux with no
+    // decoder in front of it.
     always_comb begin
       oldest = '0;
       for (int k = 0; k < LAND_DEPTH; k++) begin
-        if (read_ptr[b] == PTR_W'(k)) begin
-          oldest = slot[b][k];
-        end
+        oldest = oldest | ({BANK_RSP_W{read_slot[b][k]}} & slot[b][k]);
       end
     end
 
@@ -137,15 +136,15 @@ module txc_rsp
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        read_ptr[b] <= '0;
-        write_ptr[b] <= '0;
+        read_slot[b] <= LAND_DEPTH'(1);
+        write_slot[b] <= LAND_DEPTH'(1);
         level[b] <= '0;
       end else begin
         if (pop[b]) begin
-          read_ptr[b] <= (read_ptr[b] == PTR_W'(LAND_DEPTH - 1)) ? '0 : read_ptr[b] + 1'b1;
+          read_slot[b] <= {read_slot[b][LAND_DEPTH-2:0], read_slot[b][LAND_DEPTH-1]};
         end
         if (push[b]) begin
-          write_ptr[b] <= (write_ptr[b] == PTR_W'(LAND_DEPTH - 1)) ? '0 : write_ptr[b] + 1'b1;
+          write_slot[b] <= {write_slot[b][LAND_DEPTH-2:0], write_slot[b][LAND_DEPTH-1]};
         end
         level[b] <= level[b] + LEVEL_W'(push[b]) - LEVEL_W'(pop[b]);
       end
@@ -160,7 +159,7 @@ module txc_rsp
 
       txc_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (bank_rsp_valid[b] && write_ptr[b] == PTR_W'(k)),
+        .enable      (bank_rsp_valid[b] & write_slot[b][k]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );

@@ -1,3 +1,7 @@
+// Top level of the texture LOD cache: two request lanes, binning and flush in
+// the spine, four bank partitions and the response, L2 and control units.
+// Every bank sees the same number of route registers on each of its paths,
+// and each unit runs on its own first-level clock gate or on the free clock.
 module txc_top
   import txc_pkg::*;
 #(

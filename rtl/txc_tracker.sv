@@ -1,8 +1,8 @@
 // Fragment tracker. Each entry counts the tile requests of one split request
-// that have not yet answered. Two free entries are offered to the split unit
-// in every cycle from registers. The search for the next offers runs on
-// registered state only and takes the lowest and the highest free entry, so a
-// freed entry is offered one cycle later.
+// that have not yet answered. Two different free entries are offered to the
+// split unit in every cycle from registers. The search for the next offers
+// takes the lowest and the highest free entry and runs on registered state
+// only, so an entry is offered from the cycle after the one that freed it.
 module txc_tracker
   import txc_pkg::*;
 (
@@ -21,28 +21,28 @@ module txc_tracker
   output logic                     busy
 );
 
-  logic [2:0]           count [NUM_TRACK];
-  logic [NUM_TRACK-1:0] used;
-  logic [NUM_TRACK-1:0] offered;
+  logic [2:0]                count [NUM_TRACK];
+  logic [NUM_TRACK-1:0]      used;
+  logic [NUM_TRACK-1:0]      offered;
   logic [1:0][NUM_TRACK-1:0] offer_mask;
   logic [1:0][NUM_TRACK-1:0] offer_mask_next;
-  logic [NUM_TRACK-1:0] first_mask;
-  logic [NUM_TRACK-1:0] second_mask;
-  logic [NUM_TRACK-1:0] candidates;
-  logic [NUM_TRACK-1:0] below;
-  logic [NUM_TRACK-1:0] above;
-  logic [NUM_TRACK-1:0] last_mask;
-  logic                 first_valid;
-  logic [TRACK_W-1:0]   first_index;
-  logic                 second_valid;
-  logic [TRACK_W-1:0]   second_index;
-  logic [1:0]           take;
-  logic [1:0]           free_valid_next;
-  logic [1:0][TRACK_W-1:0] free_index_next;
-  logic                 same_index;
-  logic [NUM_TRACK-1:0] count_one;
-  logic [NUM_TRACK-1:0] count_two;
-  logic [2:0]           rel_count [2];
+  logic [NUM_TRACK-1:0]      candidates;
+  logic [NUM_TRACK-1:0]      below;
+  logic [NUM_TRACK-1:0]      above;
+  logic [NUM_TRACK-1:0]      first_mask;
+  logic [NUM_TRACK-1:0]      last_mask;
+  logic [NUM_TRACK-1:0]      second_mask;
+  logic                      first_valid;
+  logic [TRACK_W-1:0]        first_index;
+  logic                      second_valid;
+  logic [TRACK_W-1:0]        second_index;
+  logic [1:0]                take;
+  logic [1:0]                free_valid_next;
+  logic [1:0][TRACK_W-1:0]   free_index_next;
+  logic                      same_index;
+  logic [NUM_TRACK-1:0]      count_one;
+  logic [NUM_TRACK-1:0]      count_two;
+  logic [2:0]                rel_count [2];
 
   // occupancy
   always_comb begin
