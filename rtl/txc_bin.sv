@@ -31,19 +31,23 @@ module txc_bin
 
   output logic [3:0]              cand_valid,
   output logic [3:0][3:0]         cand_bin,
-  output logic [3:0][LINE_W-1:0]  cand_line,
   output logic [3:0][4:0]         cand_last,
   output logic [3:0][3:0]         cand_older,
   input  logic [1:0]              take_valid,
   input  logic [1:0][1:0]         take_bank,
   input  logic [1:0]              free_valid,
   input  logic [1:0][3:0]         free_bin,
+  input  logic [1:0][3:0]         send_bin,
+  output logic [1:0][LINE_W-1:0]  send_line,
   output logic                    closed_any,
 
   output logic                    bin_busy
 );
 
   localparam int PAIRS = NUM_BINS * (NUM_BINS - 1) / 2;
+
+  // Entry bits above 45 are zero and are not registered.
+  localparam int USED_W = 46;
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] OPEN = 2'd1;
@@ -338,7 +342,11 @@ module txc_bin
   end
 
   // Write requests to the bin store
-  logic [1:0][3:0] join_index;
+  logic [1:0][3:0]        join_index;
+  logic [1:0][USED_W-1:0] wr_used;
+  logic                   unused_entry;
+
+  assign unused_entry = ^{tile_entry[1][ENTRY_W-1:USED_W], tile_entry[0][ENTRY_W-1:USED_W]};
 
   always_comb begin
     join_index = '0;
@@ -370,14 +378,17 @@ module txc_bin
     if (go0) begin
       wr_file[0] <= 4'(1) << slot0[1:0];
       wr_row[0] <= {join_index[0], slot0[4:2]};
-      wr_data[0] <= tile_entry[0];
+      wr_used[0] <= tile_entry[0][USED_W-1:0];
     end
     if (go1) begin
       wr_file[1] <= 4'(1) << slot1[1:0];
       wr_row[1] <= {join_index[1], slot1[4:2]};
-      wr_data[1] <= tile_entry[1];
+      wr_used[1] <= tile_entry[1][USED_W-1:0];
     end
   end
+
+  assign wr_data[0] = {{(ENTRY_W - USED_W){1'b0}}, wr_used[0]};
+  assign wr_data[1] = {{(ENTRY_W - USED_W){1'b0}}, wr_used[1]};
 
   // The flush is offered the oldest waiting bin of each bank and their order.
   // The offers are registered, so a bin taken in this cycle is still offered in
@@ -415,19 +426,16 @@ module txc_bin
     end
   end
 
-  logic [3:0][3:0]        next_bin;
-  logic [3:0][LINE_W-1:0] next_line;
-  logic [3:0][4:0]        next_last;
+  logic [3:0][3:0] next_bin;
+  logic [3:0][4:0] next_last;
 
   always_comb begin
     next_bin = '0;
-    next_line = '0;
     next_last = '0;
     for (int k = 0; k < 4; k++) begin
       for (int b = 0; b < NUM_BINS; b++) begin
         if (oldest[k][b]) begin
           next_bin[k] = next_bin[k] | 4'(b);
-          next_line[k] = next_line[k] | bin_line[b];
           next_last[k] = next_last[k] | 5'(count[b] - 6'd1);
         end
       end
@@ -436,11 +444,24 @@ module txc_bin
 
   always_ff @(posedge clk) begin
     cand_bin <= next_bin;
-    cand_line <= next_line;
     cand_last <= next_last;
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++) begin
         cand_older[k][j] <= (j != k) && |(oldest[k] & none_older[j]);
+      end
+    end
+  end
+
+  // Line of each stream's bin
+  // A bin's line register is written only when the bin is allocated, so it
+  // holds the line for the whole flush and txc_flush keeps no copy.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      send_line[s] = '0;
+      for (int b = 0; b < NUM_BINS; b++) begin
+        if (send_bin[s] == 4'(b)) begin
+          send_line[s] = send_line[s] | bin_line[b];
+        end
       end
     end
   end

@@ -22,6 +22,9 @@ module txc_bin_store
   output logic [3:0][ENTRY_W-1:0] rd_data
 );
 
+  // Entry bits above 45 are zero and are not buffered.
+  localparam int USED_W = 46;
+
   // Lane 1 goes first when its write was held in the last cycle.
   logic                    lane1_first;
   logic [3:0][1:0]         file_hold;
@@ -53,8 +56,8 @@ module txc_bin_store
     logic               buffer_load;
     logic               second_hold;
     logic [6:0]         buffer_row_next;
-    logic [ENTRY_W-1:0] buffer_data_next;
-    logic [ENTRY_W-1:0] buffer_data;
+    logic [USED_W-1:0]  buffer_data_next;
+    logic [USED_W-1:0]  buffer_data;
 
     assign new0 = wr_valid[0] & wr_file[0][file];
     assign new1 = wr_valid[1] & wr_file[1][file];
@@ -67,15 +70,15 @@ module txc_bin_store
       buffer_load = 1'b0;
       second_hold = 1'b0;
       buffer_row_next = first_row[1];
-      buffer_data_next = first_data[1];
+      buffer_data_next = first_data[1][USED_W-1:0];
       if (wbuf_valid[file]) begin
         write_row = wbuf_row[file];
-        write_data = buffer_data;
+        write_data = {{(ENTRY_W - USED_W){1'b0}}, buffer_data};
         buffer_load = first_new | second_new;
         second_hold = first_new & second_new;
         if (first_new) begin
           buffer_row_next = first_row[0];
-          buffer_data_next = first_data[0];
+          buffer_data_next = first_data[0][USED_W-1:0];
         end
       end else if (first_new) begin
         write_row = first_row[0];

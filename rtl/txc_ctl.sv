@@ -74,7 +74,6 @@ module txc_ctl
   logic [31:0] staging;
   logic        staging_load;
   logic        staging_clk;
-  logic        desc_clk;
   logic [3:0][1:0]  count_event;
   logic [3:0][15:0] count_low;
   logic [3:0][15:0] count_high;
@@ -203,17 +202,10 @@ module txc_ctl
     end
   end
 
-  txc_clock_gate u_desc_gate (
-    .clk         (clk),
-    .enable      (desc_pending),
-    .test_enable (scan_en),
-    .gated_clk   (desc_clk)
-  );
-
-  always_ff @(posedge desc_clk) begin
-    desc_addr <= addr_q[8:1];
-    desc_wdata <= {wdata_q, staging};
-  end
+  // The commit cycle follows the decode, with the ack pending, so nothing is
+  // captured then and the request and staging registers still hold the write.
+  assign desc_addr = addr_q[8:1];
+  assign desc_wdata = {wdata_q, staging};
 
   // settings
   always_ff @(posedge clk) begin

@@ -4,7 +4,8 @@
 // bank that the other stream does not hold, and when both streams want one
 // register file, the stream that started its bin first reads. The register
 // file output is the entry of the stream register, so the route register
-// behind it captures the entry in the next cycle.
+// behind it captures the entry in the next cycle. The line address of a
+// stream's bin is read from txc_bin, which holds it until the bin is freed.
 module txc_flush
   import txc_pkg::*;
 (
@@ -13,7 +14,6 @@ module txc_flush
 
   input  logic [3:0]              cand_valid,
   input  logic [3:0][3:0]         cand_bin,
-  input  logic [3:0][LINE_W-1:0]  cand_line,
   input  logic [3:0][4:0]         cand_last,
   input  logic [3:0][3:0]         cand_older,
   input  logic                    closed_any,
@@ -21,6 +21,8 @@ module txc_flush
   output logic [1:0][1:0]         take_bank,
   output logic [1:0]              free_valid,
   output logic [1:0][3:0]         free_bin,
+  output logic [1:0][3:0]         send_bin,
+  input  logic [1:0][LINE_W-1:0]  send_line,
 
   output logic [3:0]              rd_enable,
   output logic [3:0][6:0]         rd_row,
@@ -44,13 +46,11 @@ module txc_flush
   logic [1:0]              cur_valid;
   logic [1:0][3:0]         cur_bin;
   logic [1:0][1:0]         cur_bank;
-  logic [1:0][LINE_W-1:0]  cur_line;
   logic [1:0][4:0]         cur_last;
   logic [1:0][4:0]         cur_slot;
   logic [1:0]              next_valid;
   logic [1:0][3:0]         next_bin;
   logic [1:0][1:0]         next_bank;
-  logic [1:0][LINE_W-1:0]  next_line;
   logic [1:0][4:0]         next_last;
   logic                    second_older;
   logic [3:0][3:0]         credit;
@@ -89,6 +89,9 @@ module txc_flush
       free_bin[s] = cur_bin[s];
     end
   end
+
+  // line address from txc_bin
+  assign send_bin = cur_bin;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -167,22 +170,19 @@ module txc_flush
   assign pick[1] = pick1;
 
   // picked bin
-  logic [1:0][1:0]        pick_bank;
-  logic [1:0][3:0]        pick_bin;
-  logic [1:0][LINE_W-1:0] pick_line;
-  logic [1:0][4:0]        pick_last;
+  logic [1:0][1:0] pick_bank;
+  logic [1:0][3:0] pick_bin;
+  logic [1:0][4:0] pick_last;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       pick_bank[s] = '0;
       pick_bin[s] = '0;
-      pick_line[s] = '0;
       pick_last[s] = '0;
       for (int k = 0; k < 4; k++) begin
         if (pick[s][k]) begin
           pick_bank[s] = pick_bank[s] | 2'(k);
           pick_bin[s] = pick_bin[s] | cand_bin[k];
-          pick_line[s] = pick_line[s] | cand_line[k];
           pick_last[s] = pick_last[s] | cand_last[k];
         end
       end
@@ -233,12 +233,10 @@ module txc_flush
         if (next_valid[s]) begin
           cur_bin[s] <= next_bin[s];
           cur_bank[s] <= next_bank[s];
-          cur_line[s] <= next_line[s];
           cur_last[s] <= next_last[s];
         end else if (take[s]) begin
           cur_bin[s] <= pick_bin[s];
           cur_bank[s] <= pick_bank[s];
-          cur_line[s] <= pick_line[s];
           cur_last[s] <= pick_last[s];
         end
       end else if (go[s]) begin
@@ -247,7 +245,6 @@ module txc_flush
       if (take[s] && !move[s]) begin
         next_bin[s] <= pick_bin[s];
         next_bank[s] <= pick_bank[s];
-        next_line[s] <= pick_line[s];
         next_last[s] <= pick_last[s];
       end
     end
@@ -284,10 +281,10 @@ module txc_flush
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (go[0] && cur_bank[0] == 2'(k)) begin
-        bank_flush_line[k] <= cur_line[0];
+        bank_flush_line[k] <= send_line[0];
         entry_file[k] <= file[0];
       end else if (go[1] && cur_bank[1] == 2'(k)) begin
-        bank_flush_line[k] <= cur_line[1];
+        bank_flush_line[k] <= send_line[1];
         entry_file[k] <= file[1];
       end
     end

@@ -37,13 +37,10 @@ module txc_l2
 
   logic [3:0]        pending;
   logic [3:0]        outstanding;
-  logic [LINE_W-1:0] miss_line [4];
   logic              fill_valid_q;
   logic [1:0]        fill_id_q;
-  logic [FILL_W-1:0] fill_data_q;
   logic              fill_take;
   logic              fill_port_clk;
-  logic              fill_copy_clk;
   logic [DRAIN_W-1:0] drain_left;
   logic              accept;
   logic              load;
@@ -56,23 +53,10 @@ module txc_l2
   // while this unit's gate is shut, and its pending bit is what opens it.
 
   // miss capture
+  // The line is not captured here. A bank holds its miss line in its own
+  // port register from the miss until its fill, and it cannot miss again
+  // before that fill, which the L2 sends only after the request.
   for (genvar b = 0; b < 4; b++) begin : g_miss
-    logic              line_clk;
-    logic [LINE_W-1:0] line_q;
-
-    txc_clock_gate u_line_gate (
-      .clk         (free_clk),
-      .enable      (bank_miss_valid[b]),
-      .test_enable (scan_en),
-      .gated_clk   (line_clk)
-    );
-
-    always_ff @(posedge line_clk) begin
-      line_q <= bank_miss_line[b];
-    end
-
-    assign miss_line[b] = line_q;
-
     always_ff @(posedge free_clk) begin
       if (!rst_n) begin
         pending[b] <= 1'b0;
@@ -100,6 +84,9 @@ module txc_l2
   end
 
   // fill port registers
+  // The data register is the only copy of the fill and drives all four banks'
+  // pins in the cycle after the port. A bank registers the fill at the end of
+  // that cycle, so the next fill, taken or dropped, may replace it at once.
   txc_clock_gate u_fill_port_gate (
     .clk         (free_clk),
     .enable      (l2_fill_valid),
@@ -108,7 +95,7 @@ module txc_l2
   );
 
   always_ff @(posedge fill_port_clk) begin
-    fill_data_q <= l2_fill_data;
+    fill_data <= l2_fill_data;
   end
 
   always_ff @(posedge free_clk) begin
@@ -129,25 +116,9 @@ module txc_l2
   assign fill_take = fill_valid_q & outstanding[fill_id_q] & ~draining;
   assign fill_drop_count = fill_valid_q & ~fill_take;
 
-  // one copy of the fill for all banks
-  txc_clock_gate u_fill_copy_gate (
-    .clk         (free_clk),
-    .enable      (fill_take),
-    .test_enable (scan_en),
-    .gated_clk   (fill_copy_clk)
-  );
-
-  always_ff @(posedge fill_copy_clk) begin
-    fill_data <= fill_data_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_fill_valid <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        bank_fill_valid[b] <= fill_take && fill_id_q == 2'(b);
-      end
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_fill_valid[b] = fill_take && fill_id_q == 2'(b);
     end
   end
 
@@ -199,12 +170,12 @@ module txc_l2
   always_ff @(posedge clk) begin
     if (load) begin
       l2_req_id <= pick_bank;
-      req_line <= miss_line[pick_bank];
+      req_line <= bank_miss_line[pick_bank];
     end
   end
 
   assign l2_req_addr = {req_line, 6'b0};
 
-  assign l2_busy = (|outstanding) | (|pending) | fill_valid_q | l2_req_valid | draining | (|bank_fill_valid) | l2_req_count;
+  assign l2_busy = (|outstanding) | (|pending) | fill_valid_q | l2_req_valid | draining | l2_req_count;
 
 endmodule

@@ -36,7 +36,9 @@ module txc_split
   output logic                          lane_busy
 );
 
-  localparam int TILE_W = LINE_W + 2 + ENTRY_W;
+  // Entry bits above 45 are zero and are not registered.
+  localparam int USED_W = 46;
+  localparam int TILE_W = LINE_W + 2 + USED_W;
 
   // Bank of a tile, so that a 2x2 group of tiles covers all four banks
   function automatic logic [1:0] tile_bank_of(input logic [1:0] tx, input logic [1:0] ty);
@@ -118,7 +120,7 @@ module txc_split
     logic [TRACK_W-1:0]     track;
     logic [3:0]             mask;
     logic [LINE_W-1:0]      line;
-    logic [ENTRY_W-1:0]     entry;
+    logic [USED_W-1:0]      entry;
 
     assign split = foot_cross_x | foot_cross_y;
     assign first = step == 2'd0;
@@ -151,7 +153,7 @@ module txc_split
     end
 
     assign line = foot_base + {2'd0, foot_row[step[1]] | {13'd0, foot_tx[step[0]]}};
-    assign entry = {18'd0, foot_fy, foot_fx, mask, foot_ypos, foot_xpos, track, split, foot_ray};
+    assign entry = {foot_fy, foot_fx, mask, foot_ypos, foot_xpos, track, split, foot_ray};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -207,7 +209,8 @@ module txc_split
       end
     end
 
-    assign {tile_line[lane], tile_bank[lane], tile_entry[lane]} = out_data;
+    assign {tile_line[lane], tile_bank[lane], tile_entry[lane][USED_W-1:0]} = out_data;
+    assign tile_entry[lane][ENTRY_W-1:USED_W] = '0;
 
   end
 

@@ -5,7 +5,7 @@
 module txc_top
   import txc_pkg::*;
 #(
-  parameter int NUM_BINS = 16,
+  parameter int NUM_BINS = 12,
   parameter int ROUTE_STAGES = 1
 ) (
   input  logic              clk,
@@ -43,7 +43,9 @@ module txc_top
   output logic [19:0]       scan_out
 );
 
-  localparam int FLUSH_W = LINE_W + ENTRY_W;
+  // Entry bits above 45 are zero and are not routed.
+  localparam int USED_W = 46;
+  localparam int FLUSH_W = LINE_W + USED_W;
 
   // reset
   logic rst_sync_n;
@@ -257,7 +259,6 @@ module txc_top
   logic [1:0]               wr_hold;
   logic [3:0]               cand_valid;
   logic [3:0][3:0]          cand_bin;
-  logic [3:0][LINE_W-1:0]   cand_line;
   logic [3:0][4:0]          cand_last;
   logic [3:0][3:0]          cand_older;
   logic                     closed_any;
@@ -265,6 +266,8 @@ module txc_top
   logic [1:0][1:0]          take_bank;
   logic [1:0]               free_valid;
   logic [1:0][3:0]          free_bin;
+  logic [1:0][3:0]          send_bin;
+  logic [1:0][LINE_W-1:0]   send_line;
   logic [3:0]               rd_enable;
   logic [3:0][6:0]          rd_row;
   logic [3:0][ENTRY_W-1:0]  rd_data;
@@ -289,13 +292,14 @@ module txc_top
     .wbuf_row       (wbuf_row),
     .cand_valid     (cand_valid),
     .cand_bin       (cand_bin),
-    .cand_line      (cand_line),
     .cand_last      (cand_last),
     .cand_older     (cand_older),
     .take_valid     (take_valid),
     .take_bank      (take_bank),
     .free_valid     (free_valid),
     .free_bin       (free_bin),
+    .send_bin       (send_bin),
+    .send_line      (send_line),
     .closed_any     (closed_any),
     .bin_busy       (bin_busy)
   );
@@ -327,7 +331,6 @@ module txc_top
     .rst_n             (rst_sync_n),
     .cand_valid        (cand_valid),
     .cand_bin          (cand_bin),
-    .cand_line         (cand_line),
     .cand_last         (cand_last),
     .cand_older        (cand_older),
     .closed_any        (closed_any),
@@ -335,6 +338,8 @@ module txc_top
     .take_bank         (take_bank),
     .free_valid        (free_valid),
     .free_bin          (free_bin),
+    .send_bin          (send_bin),
+    .send_line         (send_line),
     .rd_enable         (rd_enable),
     .rd_row            (rd_row),
     .rd_data           (rd_data),
@@ -365,6 +370,7 @@ module txc_top
     logic       flush_credit_data;
     logic       rsp_credit_data;
     logic       unused_data;
+    logic       unused_entry;
 
     txc_route #(
       .WIDTH  (FLUSH_W),
@@ -374,11 +380,14 @@ module txc_top
       .rst_n     (rst_sync_n),
       .scan_en   (scan_en),
       .in_valid  (stream_valid[b]),
-      .in_data   ({stream_line[b], stream_entry[b]}),
+      .in_data   ({stream_line[b], stream_entry[b][USED_W-1:0]}),
       .out_valid (flush_valid[b]),
-      .out_data  ({flush_line[b], flush_entry[b]}),
+      .out_data  ({flush_line[b], flush_entry[b][USED_W-1:0]}),
       .busy      (flush_route_busy[b])
     );
+
+    assign flush_entry[b][ENTRY_W-1:USED_W] = '0;
+    assign unused_entry = ^stream_entry[b][ENTRY_W-1:USED_W];
 
     txc_route #(
       .WIDTH  (0),
