@@ -232,7 +232,7 @@ line address and the 2-bit bank.
 Binning
 ~~~~~~~
 
-There are ``NUM_BINS`` bins (16) of 32 entries. A bin is free, open or
+There are ``NUM_BINS`` bins (12) of 32 entries. A bin is free, open or
 flushing. In each cycle ``txc_bin`` compares both lanes' tile requests with
 every open bin's line address. A request joins the open bin of its line, or
 allocates the lowest free bin, and both lanes can join or allocate in the
@@ -254,7 +254,9 @@ Bin store
 ~~~~~~~~~
 
 Slot k of bin b is stored in register file ``k mod 4`` at row
-``8b + k / 4``, so four consecutive slots share one row. Each register file
+``8b + k / 4``, so four consecutive slots share one row. The register files
+have 128 rows, so ``NUM_BINS`` can be 12 to 16; we take 12, the accepted
+value that brings the top nearest its cell estimate. Each register file
 has one write port and one read port. Both lanes can append to the same
 register file in one cycle: one entry is written and the other waits in the
 register file's one-entry write buffer, which is written in the next cycle
