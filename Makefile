@@ -45,3 +45,10 @@ early-top: $(BUILD)/txc_top/place.odb
 	signoff run signoff/txc_top.toml --early $(BUILD)/txc_top/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
 
 include scripts/checks.mk
+
+# constraints that match nothing, in the logs of the bank's stages up to placement
+check-place-logs-bank: $(BUILD)/txc_bank/place.odb
+	$(call check_stage_logs,$(addprefix $(BUILD)/txc_bank/,netlist.log floorplan.log place.log))
+
+check-place-logs-bad:
+	! $(call check_stage_logs,$(STAGE_LOG_FAULT))

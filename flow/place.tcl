@@ -14,7 +14,13 @@ buffer_ports -inputs -outputs
 # Timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 
-source flow/$::env(LEVEL)/eco.tcl
+# A level whose eco.tcl is an ECO stage on its routed layout keeps its
+# repair round in repair.tcl
+set repair_round flow/$::env(LEVEL)/repair.tcl
+if {![file exists $repair_round]} {
+    set repair_round flow/$::env(LEVEL)/eco.tcl
+}
+source $repair_round
 
 detailed_placement
 check_placement
@@ -29,5 +35,6 @@ report_tns -digits 1
 report_worst_slack -max -digits 1 > $build_dir/place.slack.rpt
 report_tns -digits 1 >> $build_dir/place.slack.rpt
 
+source flow/place_checks.tcl
 save_stage place
 write_verilog $build_dir/place.v

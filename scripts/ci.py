@@ -18,6 +18,8 @@ STEPS = [
     ("signoff-top-function", "make ci-signoff-top", False),
     ("signoff-bank-function", "make ci-signoff-bank", False),
     ("bank-placement", "make place-bank", True),
+    ("bank-placement-logs", "make check-place-logs-bank", False),
+    ("placement-logs-check-fails-on-bad-input", "make check-place-logs-bad", False),
     ("bank-equivalence", "make eq-bank", False),
     ("bank-floorplan-check", "make check-floorplan-bank", False),
     ("bank-floorplan-check-fails-on-bad-input", "make check-floorplan-bank-bad", False),
@@ -26,8 +28,8 @@ STEPS = [
     ("latency-fails-on-bad-input", "make check-latency-bad", False),
     ("reset-x", "make check-reset-x", False),
     ("reset-x-fails-on-bad-input", "make check-reset-x-bad", False),
-    ("top-placement", "make place-top", True),
-    ("signoff-top-early", "make early-top", False),
+    ("top-placement", "make place-top BANK_ABSTRACT_FROM=cts", True),
+    ("signoff-top-early", "make early-top BANK_ABSTRACT_FROM=cts", False),
 ]
 
 
