@@ -19,6 +19,7 @@ WRITE_DURING = 1
 GENERATION = 2
 READ = 3
 READ_LOW = 4
+REPEAT = 5
 
 
 class Case:
@@ -38,8 +39,10 @@ class Case:
         self.lane_requests = []
         self.timed_writes = []
         self.reads = []
+        self.repeats = 0
         self.requests = {}
         self.responses = []
+        self.line_keys = {}
 
     # Control actions
 
@@ -61,6 +64,11 @@ class Case:
 
     def read(self, address, low=False):
         self.reads.append((address, low))
+
+    def repeat(self, times):
+        """Sends the phase's requests times more, each time once all are answered."""
+        self.control(REPEAT, data=times)
+        self.repeats = times
 
     def texture(self, index, base, log2_width, log2_height, max_level, during=None):
         desc = Descriptor(base=base, log2_width=log2_width, log2_height=log2_height,
@@ -84,12 +92,13 @@ class Case:
         assert self.ray_count <= 1 << 16
         return ray
 
-    def raw(self, lane, texture, u, v, width, bias=0, gap=0):
+    def raw(self, lane, texture, u, v, width, bias=0, gap=0, hold=False):
+        assert 0 <= gap <= 255
         request = Request(ray=self.new_ray(), texture=texture, bias=bias & 0xFF,
                           u=u, v=v, width=width)
         self.lane_requests.append(LaneRequest(lane, gap, request))
         self.req_records.append(request.pack() | lane << 112 | self.phase << 113
-                                | gap << 120)
+                                | int(hold) << 116 | gap << 120)
         self.requests[request.ray] = request
         return request
 
@@ -122,7 +131,8 @@ class Case:
         assert ref.mip_level(width, bias & 0xFF, desc) == level
         return width, bias & 0xFF
 
-    def aim(self, lane, texture, x0, y0, fx=None, fy=None, level=0, gap=0, style=None):
+    def aim(self, lane, texture, x0, y0, fx=None, fy=None, level=0, gap=0, style=None,
+            hold=False):
         """Request whose footprint starts at texel (x0, y0) of a level."""
         desc = self.textures[texture]
         assert 0 <= x0 < 1 << (desc.log2_width - level)
@@ -138,16 +148,17 @@ class Case:
             fractions.append(top | self.rng.getrandbits(shift))
         width, bias = self.cone_width(level, desc)
         request = self.raw(lane, texture, self.axis_bits(fractions[0], style),
-                           self.axis_bits(fractions[1], style), width, bias, gap)
+                           self.axis_bits(fractions[1], style), width, bias, gap, hold)
         foot = ref.footprint(request, desc)
         assert (foot.level, foot.x[0], foot.y[0], foot.fx, foot.fy) == (level, x0, y0, fx, fy)
         return request
 
-    def at_tile(self, lane, texture, tx, ty, level=0, gap=0, split=False):
+    def at_tile(self, lane, texture, tx, ty, level=0, gap=0, split=False, hold=False):
         """Request inside tile (tx, ty), unsplit unless split is set."""
         low = 3 if split else self.rng.randint(0, 2)
         y_low = self.rng.randint(0, 2)
-        return self.aim(lane, texture, 4 * tx + low, 4 * ty + y_low, level=level, gap=gap)
+        return self.aim(lane, texture, 4 * tx + low, 4 * ty + y_low, level=level, gap=gap,
+                        hold=hold)
 
     def random_request(self, lane, texture, gap=0):
         desc = self.textures[texture]
@@ -167,6 +178,12 @@ class Case:
             y0 |= 3
         return self.aim(lane, texture, x0, y0, level=level, gap=gap)
 
+    def line_key(self, line):
+        """Order key of a line, 0 once the 10-bit keys run out."""
+        if line not in self.line_keys:
+            self.line_keys[line] = len(self.line_keys) + 1 if len(self.line_keys) < 1023 else 0
+        return self.line_keys[line]
+
     # Phases
 
     def end_phase(self):
@@ -175,12 +192,17 @@ class Case:
         assert not any(item.request.texture in rewritten for item in self.lane_requests)
         responses = self.model.run_phase(self.lane_requests, self.phase, self.timed_writes)
         assert len({r.ray for r in responses}) == len(self.lane_requests)
+        assert not (self.repeats and self.timed_writes)
+        for _ in range(self.repeats):
+            self.model.run_phase(self.lane_requests, self.phase)
         for response in responses:
             sums = response.sums
             assert max(sums) <= 65280
+            key = self.line_key(response.line) if response.fragments == 1 else 0
             self.exp_records.append(response.ray | sums[0] << 16 | sums[1] << 32
                                     | sums[2] << 48 | sums[3] << 64
-                                    | response.fragments << 80 | self.phase << 83)
+                                    | response.fragments << 80 | self.phase << 83
+                                    | key << 86)
         for address, low in self.reads:
             if address == ref.CTL_L2_REQUESTS:
                 # Only order-free miss counts are checked
@@ -191,6 +213,7 @@ class Case:
         self.lane_requests = []
         self.timed_writes = []
         self.reads = []
+        self.repeats = 0
         self.phase += 1
         assert self.phase <= 8
         return responses
@@ -209,6 +232,125 @@ class Case:
 def tiles_in_bank(bank, columns, rows):
     return [(tx, ty) for ty in range(rows) for tx in range(columns)
             if ref.bank_of(tx, ty) == bank]
+
+
+# Tests from the Murphi models (model/README.rst, section Tests from the
+# models), on a texture at base 0 of 64 x 128 texels. A request for tile
+# (tx, ty) is unsplit with fx = fy = 0, on line tx + 16 ty.
+
+MODEL_LINES = [64 * k for k in range(8)] + [1, 65, 129]
+
+# Rounds of the reset sweep, one per offset of the reset from the acceptance
+# of a miss. The RTL sends the miss's L2 request 84 cycles after the
+# acceptance, and the testbench fails the test if no round reaches it.
+SWEEP_ROUNDS = 88
+
+
+def model_texture(case, index):
+    case.texture(index, 0, 6, 7, 0)
+
+    def sums(line):
+        return ref.tile_sums(case.model.fetch(line), 1, 1, 1, 0, 0)
+
+    # Each line shows in the data, so a fill of the wrong line is seen
+    assert len({sums(line) for line in MODEL_LINES}) == len(MODEL_LINES)
+
+
+def model_tile(case, texture, lane, tx, ty, gap=0, hold=False):
+    u = ref.float32_bits((4 * tx + 1.5) / 64)
+    v = ref.float32_bits((4 * ty + 1.5) / 128)
+    request = case.raw(lane, texture, u, v, 0, 0, gap, hold)
+    tiles = case.model.tile_requests(request)
+    assert len(tiles) == 1 and tiles[0].line == tx + 16 * ty
+    assert (tiles[0].fx, tiles[0].fy) == (0, 0)
+    return request
+
+
+def replay_phases(case, texture):
+    """Model test 4 in three phases, then test 5, from a cold cache."""
+    case.write(ref.CTL_INVALIDATE, 1)
+    for _ in range(4):
+        model_tile(case, texture, 0, 0, 4)
+    case.read(ref.CTL_L2_REQUESTS)
+    case.end_phase()
+
+    # ways 1 to 3, then a hit in way 0
+    for ty in (8, 12, 16, 4):
+        model_tile(case, texture, 0, 0, ty, hold=True)
+    case.read(ref.CTL_L2_REQUESTS)
+    case.end_phase()
+
+    # way 0 refilled while way 2 keeps the old tag, then eight lines of set 0
+    # twice round
+    case.write(ref.CTL_INVALIDATE, 1)
+    for _ in range(4):
+        model_tile(case, texture, 0, 0, 12)
+    for _ in range(2):
+        for k in range(8):
+            model_tile(case, texture, 0, 0, 4 * k, hold=k == 0)
+    case.end_phase()
+
+    # a bypassed entry that misses on the cold bank 1, then a batch that
+    # needs its flush credits back
+    for _ in range(3):
+        model_tile(case, texture, 0, 1, 4)
+    for k in range(12):
+        model_tile(case, texture, 0, 1, 8, hold=k == 0)
+    case.end_phase()
+
+
+def output_room_phase(case, texture, rounds=40):
+    """Model test 6: in each round two banks replay eight entries after fills
+    that the testbench holds and releases a cycle later than in the round
+    before, while the other two banks stream hits on both lanes."""
+    rng = case.rng
+    warm = [(0, 0), (1, 0), (0, 1), (1, 1)]
+    assert [ref.bank_of(*t) for t in warm] == [0, 1, 2, 3]
+    for k, t in enumerate(warm):
+        model_tile(case, texture, k % 2, *t)
+    kept = {ref.cache_set(tx + 16 * ty) for tx, ty in warm}
+    cold = {bank: [t for t in tiles_in_bank(bank, 16, 32)
+                   if ref.cache_set(t[0] + 16 * t[1]) not in kept]
+            for bank in range(4)}
+    for bank in range(4):
+        rng.shuffle(cold[bank])
+    pairs = [(2, 3), (0, 1), (0, 2), (1, 3), (0, 3), (1, 2)]
+    for round_ in range(rounds):
+        replay = pairs[round_ % len(pairs)]
+        stream = [b for b in range(4) if b not in replay]
+        for lane in (0, 1):
+            t = cold[replay[lane]].pop()
+            for k in range(8):
+                model_tile(case, texture, lane, *t, hold=k == 0)
+        for lane in (0, 1):
+            for k in range(64):
+                model_tile(case, texture, lane, *warm[stream[(k + lane) % 2]], hold=k == 0)
+    case.end_phase()
+
+
+def reset_phases(case, texture):
+    """Model tests 2, 1 and 3, each round after a reset of the testbench."""
+    # 2: a request held through the reset, and a fill that nothing asked for
+    model_tile(case, texture, 0, 1, 0, hold=True)
+    case.end_phase()
+    case.model.reset()
+
+    # 1: a miss whose fill comes after the reset, at R3 and then 500 cycles
+    # after its request
+    for _ in range(2):
+        model_tile(case, texture, 0, 0, 4, hold=True)
+        model_tile(case, texture, 0, 0, 8, hold=True)
+    case.end_phase()
+    case.model.reset()
+
+    # 3: the reset at every offset from the acceptance of a miss, then 16
+    # entries that wait out the drain in the bank's input queue
+    for _ in range(SWEEP_ROUNDS):
+        model_tile(case, texture, 0, 0, 4, hold=True)
+        for k in range(16):
+            model_tile(case, texture, 0, 0, 8, hold=k == 0)
+    case.end_phase()
+    case.model.reset()
 
 
 # Tests
@@ -294,14 +436,60 @@ def idle():
     case.read(ref.CTL_REQUESTS)
     case.read(ref.CTL_L2_REQUESTS)
     case.end_phase()
+
+    model_texture(case, 1)
+    replay_phases(case, 1)
     return case
+
+
+def every_way():
+    """Tiles of lines 0 to 1023 per lane, in an order that fills every way.
+
+    With 64 tiles per row at base 0 the set is tx and the tag is ty, and each
+    bank holds four of the sixteen rows of a set. The four are rotated by the
+    number of ones in set bits 5 to 2, so two sets one address bit apart never
+    hold the same tag in the same way.
+    """
+    order = {0: [], 1: []}
+    for rank in range(4):
+        for tx in range(64):
+            turn = bin(tx >> 2).count("1")
+            for bank in range(4):
+                rows = [ty for ty in range(16) if ref.bank_of(tx, ty) == bank]
+                order[tx % 2].append((tx, rows[(rank + turn) % 4]))
+    return order
 
 
 def miss():
     case = Case("miss", 4)
     # 64 tiles per row on a line multiple of 64, so the set is tx
     case.texture(0, 0x100000, 8, 8, 0)
+    case.texture(1, 0, 8, 6, 0)
     rng = case.rng
+
+    # Every way filled from cold, then every line read again once the fills
+    # are done. A tag read at the wrong set shows as a refetch.
+    order = every_way()
+    for lane in (0, 1):
+        for tx, ty in order[lane]:
+            case.at_tile(lane, 1, tx, ty)
+    for lane in (0, 1):
+        case.at_tile(lane, 1, *order[lane][0], hold=True)
+    for lane in (0, 1):
+        for tx, ty in order[lane][1:]:
+            case.at_tile(lane, 1, tx, ty)
+    case.read(ref.CTL_L2_REQUESTS)
+    case.end_phase()
+
+    # A valid bit that survives the invalidate returns the old generation.
+    case.generation(1)
+    case.write(ref.CTL_INVALIDATE, 1)
+    for lane in (0, 1):
+        for tx, ty in order[lane]:
+            case.at_tile(lane, 1, tx, ty)
+    case.read(ref.CTL_L2_REQUESTS)
+    case.end_phase()
+
     columns = rng.sample(range(64), 4)
     same_set = {}
     for bank, tx in enumerate(columns):
@@ -370,6 +558,21 @@ def split_test():
         y0 = rng.randrange(height) | (3 if k % 2 else 0)
         case.aim(k % 2, texture, x0, y0, level=level, gap=rng.randint(0, 2))
     case.end_phase()
+
+    # Design-review case R1: every texel 0xFF, so an unsplit request sums to
+    # 255 times its weight total, 65,280 at most.
+    case.generation(ref.WHITE_GENERATION)
+    case.texture(3, 0x230000, 5, 5, 0)
+    corners = (0, 1, 128, 255)
+    for fx in corners:
+        for fy in corners:
+            for lane, (x0, y0) in enumerate(((5, 9), (22, 17))):
+                case.aim(lane, 3, x0, y0, fx=fx, fy=fy, gap=rng.randint(0, 1))
+            case.aim(0, 3, 7, 13, fx=fx, fy=fy)
+            case.aim(1, 3, 13, 7, fx=fx, fy=fy)
+            case.aim(rng.randint(0, 1), 3, 11, 27, fx=fx, fy=fy)
+            case.aim(rng.randint(0, 1), 3, 31, 31, fx=fx, fy=fy)
+    case.end_phase()
     return case
 
 
@@ -428,6 +631,11 @@ def bins():
     for k in range(8):
         tx, ty = first[k]
         case.at_tile(k % 2, 0, tx, ty, gap=rng.randint(0, 2))
+    # The lanes stall until the drain is over. Descriptor 9, which nothing
+    # uses, is written meanwhile, so that each commit takes the descriptor
+    # SRAMs from under a stalled request.
+    for delay in range(8, 248, 12):
+        case.texture(9, 0x7000000 + delay, 4, 4, 0, during=delay)
     case.end_phase()
 
     # Bins of lengths 1 to 8 on each lane time out close together
@@ -457,6 +665,55 @@ def bins():
         tx, ty = warm[k]
         for _ in range(32):
             case.at_tile(1, 0, tx, ty)
+    case.end_phase()
+
+    # 64 more lines cached, at most two in a set of a bank so that none of
+    # them evicts another
+    used = cached | set(busy_lines)
+    room = {}
+    lines = []
+    for tx, ty in all_tiles:
+        key = (ref.bank_of(tx, ty), (32 * ty + tx) % 64)
+        if (tx, ty) not in used and room.get(key, 0) < 2 and len(lines) < 64:
+            room[key] = room.get(key, 0) + 1
+            lines.append((tx, ty))
+    for k, (tx, ty) in enumerate(lines):
+        case.at_tile(k % 2, 0, tx, ty)
+    case.end_phase()
+    for tx, ty in lines:
+        line = ref.line_address(case.textures[0], 0, tx, ty)
+        assert case.model.banks[ref.bank_of(tx, ty)].lookup(line) is not None
+
+    # A new line for every request, so once sixteen bins are open each one
+    # closes the oldest
+    case.write(ref.CTL_TIMEOUT, 1023)
+    for k, (tx, ty) in enumerate(lines):
+        case.at_tile(k % 2, 0, tx, ty)
+    case.end_phase()
+
+    # Both lanes append to sixteen bins in step, so every bin fills its
+    # last two slots in one cycle, then one more pair per line
+    for round_ in range(17):
+        for tx, ty in lines[:16]:
+            for lane in (0, 1):
+                case.at_tile(lane, 0, tx, ty)
+    case.end_phase()
+
+    # The same one entry later, so that lane 0 fills slot 31 of every bin
+    # and lane 1 opens a new one in the same cycle
+    for round_ in range(17):
+        for k, (tx, ty) in enumerate(lines[16:32]):
+            case.at_tile(0, 0, tx, ty)
+            if round_ < 16:
+                case.at_tile(1, 0, tx, ty, gap=16 if round_ + k == 0 else 0)
+    case.end_phase()
+
+    # Sixteen bins of 17 to 31 entries that time out together
+    case.write(ref.CTL_TIMEOUT, 100)
+    for round_ in range(31):
+        for k, (tx, ty) in enumerate(lines[32:48]):
+            if round_ < 17 + (k + 7) % 15:
+                case.at_tile(round_ % 2, 0, tx, ty)
     case.end_phase()
     return case
 
@@ -500,6 +757,25 @@ def ctl():
         case.random_request(k % 2, 3)
     case.read(ref.CTL_L2_REQUESTS)
     case.read(ref.CTL_TIMEOUT)
+    case.end_phase()
+
+    # Every counter but L2_REQUESTS past 2^17: 132,096 responses, one per
+    # cycle, from full bins of four cached lines, one per bank, while the
+    # testbench's L2 sends a fill that nothing asked for in every cycle.
+    hot = [rng.choice(tiles_in_bank(bank, 16, 8)) for bank in range(4)]
+    for lane in (0, 1):
+        for tx, ty in hot:
+            case.at_tile(lane, 0, tx, ty)
+    case.end_phase()
+
+    case.write(ref.CTL_TIMEOUT, 1023)
+    for batch in range(32):
+        tx, ty = hot[batch % 4]
+        for _ in range(32):
+            case.at_tile(0, 0, tx, ty)
+    case.repeat(128)
+    case.read(ref.CTL_REQUESTS)
+    case.read(ref.CTL_RESPONSES)
     case.end_phase()
     return case
 
@@ -556,6 +832,9 @@ def reset():
     case.read(ref.CTL_REQUESTS)
     case.read(ref.CTL_RESPONSES)
     case.end_phase()
+
+    model_texture(case, 1)
+    reset_phases(case, 1)
     return case
 
 
@@ -585,6 +864,9 @@ def rsp():
         for _ in range(6):
             case.at_tile(1, 0, *warm[2][(k + 1) % 2])
     case.end_phase()
+
+    model_texture(case, 1)
+    output_room_phase(case, 1)
     return case
 
 

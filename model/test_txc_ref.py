@@ -306,6 +306,11 @@ def test_memory_generation_changes_bytes():
         assert len({ref.line_bytes(line, g) for g in range(16)}) == 16
 
 
+def test_memory_white_generation():
+    for line in (0, 0x1234, ref.LINE_MASK):
+        assert ref.line_bytes(line, ref.WHITE_GENERATION) == bytes([255] * 64)
+
+
 # Bank cache
 
 def test_cache_fill_order_and_plru():
@@ -470,6 +475,38 @@ def test_model_timed_write():
     assert model.timeout == 300
 
 
+# Case records
+
+def test_case_repeat_counts():
+    case = gen_cases.Case("repeat", 0)
+    case.texture(0, 0x1000, 4, 4, 0)
+    case.at_tile(0, 0, 1, 1)
+    case.at_tile(1, 0, 2, 2)
+    case.repeat(3)
+    case.read(ref.CTL_REQUESTS)
+    case.end_phase()
+    assert len(case.exp_records) == 2
+    assert case.ctl_records[-2] >> 48 & 0xFF == gen_cases.REPEAT
+    assert case.ctl_records[-1] & 0xFFFFFFFF == 8
+
+
+def test_case_line_keys():
+    case = gen_cases.Case("keys", 0)
+    case.texture(0, 0x1000, 4, 4, 0)
+    first = case.aim(0, 0, 1, 1)
+    again = case.aim(1, 0, 2, 2, hold=True)
+    other = case.aim(0, 0, 5, 1)
+    split = case.aim(0, 0, 3, 1)
+    case.end_phase()
+    keys = {}
+    for word in case.exp_records:
+        keys.setdefault(word & 0xFFFF, set()).add(word >> 86)
+    assert keys[first.ray] == keys[again.ray] == {1}
+    assert keys[other.ray] == {2}
+    assert keys[split.ray] == {0}
+    assert case.req_records[1] >> 116 & 1 == 1
+
+
 # Case files
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -494,7 +531,7 @@ def test_case_files_are_current():
 def test_case_files_size():
     total = sum(os.path.getsize(os.path.join(CASES, name))
                 for name in os.listdir(CASES))
-    assert total < 1 << 20
+    assert total < 2 << 20
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.TESTS))
@@ -508,17 +545,19 @@ def test_case_file_records(name):
     last_phase = {0: 0, 1: 0}
     for word in requests:
         lane, phase = word >> 112 & 1, word >> 113 & 7
-        assert word >> 116 & 0xF == 0
+        assert word >> 117 & 0x7 == 0
         assert phase >= last_phase[lane]
         last_phase[lane] = phase
 
     fragments = collections.defaultdict(list)
     for word in expected:
-        assert word >> 86 == 0
+        assert word >> 96 == 0
         fragments[word & 0xFFFF].append(word >> 80 & 7)
+        if word >> 80 & 7 != 1:
+            assert word >> 86 == 0
     assert set(fragments) == set(rays)
     for counts in fragments.values():
         assert counts[0] in (1, 2, 4) and counts == [counts[0]] * counts[0]
 
     for word in controls:
-        assert word >> 48 & 0xFF in (0, 1, 2, 3, 4)
+        assert word >> 48 & 0xFF in (0, 1, 2, 3, 4, 5)

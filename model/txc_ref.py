@@ -312,7 +312,13 @@ def entry_sums(entry, line_data):
 
 # Memory image
 
+# Generation 15 is the white image of design-review case R1
+WHITE_GENERATION = 15
+
+
 def memory_byte(address, generation):
+    if generation == WHITE_GENERATION:
+        return 0xFF
     product = ((address & 0xFFFFFFFF) ^ (generation << 8)) * 0x9E3779B1
     return (product >> 16) & 0xFF
 

@@ -11,6 +11,7 @@ module txc_tb;
   localparam int RUN_CYCLES = 400000;
   localparam int STALL_CYCLES = 6000;
   localparam int CTL_CYCLES = 3000;
+  localparam int SUSTAINED_GOAL = 2000;
 
   // reset timing at the ports, in edges after the release of rst_n
   localparam int REQ_FIRST_EDGE = 3;
@@ -21,7 +22,10 @@ module txc_tb;
   // register map
   localparam logic [11:0] ADDR_DESC = 12'h000;
   localparam logic [11:0] ADDR_ID = 12'h200;
+  localparam logic [11:0] ADDR_INVALIDATE = 12'h202;
   localparam logic [11:0] ADDR_STATUS = 12'h203;
+  localparam logic [11:0] ADDR_REQUESTS = 12'h204;
+  localparam logic [11:0] ADDR_FILLS_DROPPED = 12'h207;
   localparam logic [11:0] ADDR_UNUSED = 12'hFFF;
   localparam logic [31:0] ID_VALUE = 32'h5458_4301;
   localparam int STATUS_DRAIN = 4;
@@ -32,9 +36,15 @@ module txc_tb;
   localparam int KIND_GENERATION = 2;
   localparam int KIND_READ = 3;
   localparam int KIND_READ_LOW = 4;
+  localparam int KIND_REPEAT = 5;
 
   localparam logic [127:0] REQ_MARK = {8'h00, 4'hA, 116'd0};
   localparam logic [63:0]  CTL_MARK = {8'h00, 8'hEE, 48'd0};
+
+  // timing of the model tests
+  localparam int RELEASE_FIRST = 30;
+  localparam int STRAY_FILL_EDGE = 100;
+  localparam int STALE_FILL_CYCLES = 500;
 
   // clock and reset
   logic clk = 1'b0;
@@ -80,15 +90,20 @@ module txc_tb;
   int  phase_latency_min [MAX_PHASE];
   int  phase_latency_max [MAX_PHASE];
   int  idle_before [MAX_PHASE];
+  int  accept_limit [MAX_PHASE];
   int  idle_window_phase = -1;
   int  reset_phase = -1;
   int  measure_phase = -1;
+  int  output_room_phase = -1;
+  int  drain_probe_phase = -1;
+  int  stray_fill_phase = -1;
 
   // case files
   logic [127:0] req_mem [MAX_REQ];
   logic [63:0]  ctl_mem [MAX_CTL];
   int  lane_list [2][$];
   int  lane_next [2] = '{0, 0};
+  int  lane_phase_first [2];
   int  request_count;
   int  ctl_count;
   int  last_phase;
@@ -105,6 +120,15 @@ module txc_tb;
 
   int     l2_outstanding;
   int     l2_requests;
+  int     l2_epoch_requests;
+  int     l2_epoch_dropped;
+  int     epoch_requests;
+  int     epoch_responses;
+  int     lane1_alone;
+  int     in_flight;
+  int     answered_upto = 0;
+  longint counter_base [4];
+  bit     counter_unknown [4];
   int     l2_fills;
   int     l2_passed_fills;
   int     both_lanes;
@@ -173,6 +197,8 @@ module txc_tb;
     .requests      (l2_requests),
     .fills         (l2_fills),
     .passed_fills  (l2_passed_fills),
+    .epoch_requests (l2_epoch_requests),
+    .epoch_dropped (l2_epoch_dropped),
     .errors        (l2_errors)
   );
 
@@ -209,6 +235,9 @@ module txc_tb;
     .same_ray_pairs        (same_ray_pairs),
     .lane_stalls           (lane_stalls),
     .l2_waits              (l2_waits),
+    .lane1_alone           (lane1_alone),
+    .epoch_requests        (epoch_requests),
+    .epoch_responses       (epoch_responses),
     .release_cycle         (release_cycle),
     .first_req_after_reset (first_req_after_reset),
     .first_ctl_after_reset (first_ctl_after_reset)
@@ -227,6 +256,7 @@ module txc_tb;
     .rsp1_data            (rsp_data[1]),
     .errors               (score_errors),
     .received             (received),
+    .in_flight            (in_flight),
     .received_phase       (received_phase),
     .dropped_phase        (dropped_phase),
     .expected_phase       (expected_phase)
@@ -317,7 +347,7 @@ module txc_tb;
     last_phase = 0;
     while (request_count < MAX_REQ && req_mem[request_count] !== '1) begin
       record = req_mem[request_count];
-      if ($isunknown(record) || record[119:116] != 4'd0) begin
+      if ($isunknown(record) || record[119:117] != 3'd0) begin
         $display("ERROR %s: record %0d is missing or malformed", path, request_count);
         return 1'b0;
       end
@@ -351,7 +381,7 @@ module txc_tb;
     ctl_count = 0;
     while (ctl_count < MAX_CTL && ctl_mem[ctl_count] !== '1) begin
       action = ctl_mem[ctl_count];
-      if ($isunknown(action) || action[55:48] > 8'd4) begin
+      if ($isunknown(action) || action[55:48] > 8'(KIND_REPEAT)) begin
         $display("ERROR %s: record %0d is missing or malformed", path, ctl_count);
         return 1'b0;
       end
@@ -381,6 +411,7 @@ module txc_tb;
       phase_latency_min[p] = 20;
       phase_latency_max[p] = 120;
       idle_before[p] = 0;
+      accept_limit[p] = 0;
     end
     ready_percent = 100;
 
@@ -396,12 +427,17 @@ module txc_tb;
         idle_window_phase = 1;
         phase_latency_min[2] = 470;
         phase_latency_max[2] = 490;
+        // fills in the cycle after the request, then after 10 cycles
+        for (int p = 3; p < MAX_PHASE; p++) begin
+          phase_latency_min[p] = p < 6 ? 0 : 9;
+          phase_latency_max[p] = phase_latency_min[p];
+        end
       end
       "miss": begin
         ready_percent = 60;
         foreach (phase_latency_min[p]) begin
           phase_latency_min[p] = 1;
-          phase_latency_max[p] = 490;
+          phase_latency_max[p] = p < 2 ? 30 : 490;
         end
       end
       "timeout": begin
@@ -410,6 +446,9 @@ module txc_tb;
         end
       end
       "bins": begin
+        // Pressure flushes free a bin within a few cycles. Without them the
+        // lanes would wait for the timeout of 1023 cycles.
+        accept_limit[4] = 600;
         ready_percent = 70;
         hold_cycles = 300;
         foreach (phase_latency_min[p]) begin
@@ -417,15 +456,24 @@ module txc_tb;
           phase_latency_max[p] = 300;
         end
       end
+      "ctl": begin
+        stray_fill_phase = 4;
+      end
       "reset": begin
         reset_phase = 1;
         phase_latency_min[1] = 300;
         phase_latency_max[1] = 300;
+        drain_probe_phase = 4;
+        for (int p = 4; p < MAX_PHASE; p++) begin
+          phase_latency_min[p] = p == 4 ? 0 : 9;
+          phase_latency_max[p] = phase_latency_min[p];
+        end
       end
       "rsp": begin
+        output_room_phase = 2;
         foreach (phase_latency_min[p]) begin
-          phase_latency_min[p] = 30;
-          phase_latency_max[p] = 60;
+          phase_latency_min[p] = p < 2 ? 30 : 9;
+          phase_latency_max[p] = p < 2 ? 60 : 9;
         end
       end
       "random": begin
@@ -479,8 +527,66 @@ module txc_tb;
     if (write && rdata !== 32'd0) begin
       fail($sformatf("ctl_rdata is 0x%08h in the ack of a write to 0x%03h", rdata, address));
     end
+    if (write) begin
+      wrote(address);
+    end
     @(negedge clk);
     ctl_req = 1'b0;
+  endtask
+
+  // Every line is refetched after an invalidate, in any order for requests
+  // in flight. A counter cleared in traffic is not checked until the next
+  // reset, because its clear edge is not known exactly.
+  function automatic void wrote(input logic [11:0] address);
+    int index;
+    if (address == ADDR_INVALIDATE) begin
+      l2.forget_fetches();
+      score.forget_order();
+    end
+    if (address >= ADDR_REQUESTS && address <= ADDR_FILLS_DROPPED) begin
+      index = int'(address - ADDR_REQUESTS);
+      counter_base[index] = counter_log(index);
+      if (in_flight != 0 || l2_outstanding != 0) begin
+        counter_unknown[index] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic longint counter_log(input int index);
+    case (index)
+      0: return epoch_requests;
+      1: return epoch_responses;
+      2: return l2_epoch_requests;
+      default: return l2_epoch_dropped;
+    endcase
+  endfunction
+
+  // rst_n falls between clock edges, and the counts start again
+  function automatic void assert_reset();
+    rst_n = 1'b0;
+    foreach (counter_base[k]) begin
+      counter_base[k] = 0;
+      counter_unknown[k] = 1'b0;
+    end
+  endfunction
+
+  // The four counters against the port and L2 logs. A counter sees an event
+  // up to two cycles late, so the ports must have been quiet for longer.
+  task automatic check_counters(input string when);
+    logic [31:0] rdata;
+    logic [31:0] wanted;
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 4; k++) begin
+      if (counter_unknown[k]) begin
+        continue;
+      end
+      ctl_access(1'b0, ADDR_REQUESTS + 12'(k), 32'd0, rdata);
+      wanted = 32'(counter_log(k) - counter_base[k]);
+      if (rdata !== wanted) begin
+        fail($sformatf("counter 0x%03h reads %0d %0s, but the logs give %0d",
+                       ADDR_REQUESTS + 12'(k), rdata, when, wanted));
+      end
+    end
   endtask
 
   // STATUS with the drain bit as the reset timing says, every other bit idle
@@ -534,6 +640,15 @@ module txc_tb;
     end
   endtask
 
+  function automatic int repeats_of(input int phase);
+    for (int i = 0; i < ctl_count; i++) begin
+      if (int'(ctl_mem[i][47:44]) == phase && int'(ctl_mem[i][55:48]) == KIND_REPEAT) begin
+        return int'(ctl_mem[i][31:0]);
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic bit has_action(input int phase, input int kind);
     for (int i = 0; i < ctl_count; i++) begin
       if (int'(ctl_mem[i][47:44]) == phase && int'(ctl_mem[i][55:48]) == kind) begin
@@ -567,10 +682,30 @@ module txc_tb;
     do begin
       @(posedge clk);
     end while (req_ready[lane] !== 1'b1);
-    score.accept(word[15:0]);
+    score.accept(word[15:0], lane);
     accepted++;
     last_accept_cycle = cycle;
     @(negedge clk);
+  endtask
+
+  // A held record waits until every record before it in the file is done.
+  task automatic wait_done_before(input int index);
+    int waited = 0;
+    forever begin
+      while (answered_upto < index && score.is_done(req_mem[answered_upto][15:0])) begin
+        answered_upto++;
+      end
+      if (answered_upto >= index) begin
+        break;
+      end
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("watchdog: request record %0d waited %0d cycles for record %0d to be answered",
+                       index, STALL_CYCLES, answered_upto));
+        finish_run();
+      end
+    end
   endtask
 
   // Starts at a falling edge. The gap of a record counts the edges with
@@ -581,6 +716,10 @@ module txc_tb;
       record = req_mem[lane_list[lane][lane_next[lane]]];
       if (int'(record[115:113]) != phase) begin
         break;
+      end
+      if (record[116]) begin
+        req_valid[lane] = 1'b0;
+        wait_done_before(lane_list[lane][lane_next[lane]]);
       end
       if (record[127:120] != 8'd0) begin
         req_valid[lane] = 1'b0;
@@ -634,7 +773,7 @@ module txc_tb;
     end
     $display("reset asserted at %0t, cycle %0d, %0d misses at the L2 model, %0d of %0d responses of phase %0d seen",
              $realtime, cycle, l2_outstanding, received_phase[phase], expected_phase[phase], phase);
-    #(period_ns / 4.0) rst_n = 1'b0;
+    #(period_ns / 4.0) assert_reset();
 
     // The next phase starts in reset. Without a control action of its own
     // the control port holds an ID read.
@@ -683,9 +822,193 @@ module txc_tb;
     end
   endtask
 
+  // Sequences of the model tests. Each round starts at a held record, which
+  // the sequence presents when it chooses, with the records after it up to
+  // the next held one.
+
+  task automatic drive_round(input int lane, input int phase);
+    logic [127:0] record;
+    bit first = 1'b1;
+    while (lane_next[lane] < lane_list[lane].size()) begin
+      record = req_mem[lane_list[lane][lane_next[lane]]];
+      if (int'(record[115:113]) != phase || (record[116] && !first)) begin
+        break;
+      end
+      first = 1'b0;
+      if (record[127:120] != 8'd0) begin
+        req_valid[lane] = 1'b0;
+        repeat (int'(record[127:120])) @(negedge clk);
+      end
+      present(lane, record[111:0]);
+      lane_next[lane]++;
+    end
+    req_valid[lane] = 1'b0;
+  endtask
+
+  function automatic bit lane_has(input int lane, input int phase);
+    return lane_next[lane] < lane_list[lane].size() &&
+           int'(req_mem[lane_list[lane][lane_next[lane]]][115:113]) == phase;
+  endfunction
+
+  task automatic wait_answered(input string when);
+    int waited = 0;
+    while (in_flight != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("watchdog: %0d requests unanswered %0d cycles %0s", in_flight, STALL_CYCLES, when));
+        score.list_outstanding(watched_phase, 16);
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_held(input int count, input string when);
+    int waited = 0;
+    while (l2.held_count() < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_CYCLES) begin
+        fail($sformatf("watchdog: %0d of %0d misses at the L2 model after %0d cycles %0s",
+                       l2.held_count(), count, STALL_CYCLES, when));
+        finish_run();
+      end
+    end
+  endtask
+
+  // After a reset round: the request held through the reset was taken at
+  // R3, and the L2 saw exactly one request, from the named bank.
+  task automatic check_round(input string name, input int round, input int bank);
+    if (first_req_after_reset[0] != REQ_FIRST_EDGE) begin
+      fail($sformatf("%0s round %0d: request held through the reset was taken at R%0d", name, round,
+                     first_req_after_reset[0]));
+    end
+    if (l2_epoch_requests != 1 || l2.epoch_id(0) != bank) begin
+      fail($sformatf("%0s round %0d: %0d L2 requests after the reset (the first from bank %0d), expected one from bank %0d",
+                     name, round, l2_epoch_requests, l2.epoch_id(0), bank));
+    end
+    check_counters($sformatf("after %0s round %0d", name, round));
+  endtask
+
+  // Two banks replay after fills that are released one cycle later in each
+  // round, while the other two stream hits on both lanes.
+  task automatic output_room(input int phase);
+    int round = 0;
+    fork
+      drive_round(0, phase);
+      drive_round(1, phase);
+    join
+    wait_answered("after the warm-up");
+    while (lane_has(0, phase)) begin
+      l2.hold_new = 1'b1;
+      fork
+        drive_round(0, phase);
+        drive_round(1, phase);
+      join
+      wait_held(2, $sformatf("in output room round %0d", round));
+      l2.hold_new = 1'b0;
+      fork
+        drive_round(0, phase);
+        drive_round(1, phase);
+        begin
+          repeat (RELEASE_FIRST + round) @(negedge clk);
+          l2.release_held();
+        end
+      join
+      wait_answered($sformatf("in output room round %0d", round));
+      round++;
+    end
+    $display("output room: %0d rounds, releases %0d to %0d cycles after the hits start",
+             round, RELEASE_FIRST, RELEASE_FIRST + round - 1);
+  endtask
+
+  // The shortest reset, then a request as soon as the lane is ready and a
+  // fill that nothing asked for at R100.
+  task automatic drain_probe(input int phase);
+    assert_reset();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(negedge clk);
+        l2.inject_after_reset(2'd1, STRAY_FILL_EDGE);
+      end
+      drive_round(0, phase);
+    join
+    wait_answered("after the drain probe");
+    check_round("drain probe", 0, 1);
+  endtask
+
+  // The shortest reset right after the L2 took a miss, whose fill comes at
+  // R3 in the first round and 500 cycles after the request in the second.
+  task automatic stale_fill(input int phase);
+    longint taken;
+    for (int round = 0; lane_has(0, phase); round++) begin
+      l2.hold_new = 1'b1;
+      drive_round(0, phase);
+      wait_held(1, $sformatf("in stale fill round %0d", round));
+      assert_reset();
+      l2.hold_new = 1'b0;
+      taken = l2.held_taken();
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          @(negedge clk);
+          if (round == 0) begin
+            l2.release_held_after_reset(3);
+          end else begin
+            l2.release_held_at(taken + STALE_FILL_CYCLES);
+          end
+        end
+        drive_round(0, phase);
+      join
+      wait_answered($sformatf("in stale fill round %0d", round));
+      check_round("stale fill", round, 0);
+      if (l2_epoch_dropped != 1) begin
+        fail($sformatf("stale fill round %0d: %0d fills dropped by the L2 log, expected 1", round, l2_epoch_dropped));
+      end
+    end
+  endtask
+
+  // The shortest reset k cycles after a miss was accepted, for k from 1 up,
+  // then 16 entries for one line that wait out the drain.
+  task automatic reset_sweep(input int phase);
+    int sent_before;
+    int reached = -1;
+    int round;
+    bit took;
+    for (round = 0; lane_has(0, phase); round++) begin
+      sent_before = l2_requests;
+      drive_round(0, phase);
+      repeat (round) @(negedge clk);
+      assert_reset();
+      fork
+        begin
+          @(negedge clk);
+          took = l2_requests != sent_before;
+          rst_n = 1'b1;
+        end
+        drive_round(0, phase);
+      join
+      wait_answered($sformatf("in reset sweep round %0d", round));
+      check_round("reset sweep", round, 0);
+      if (took && reached < 0) begin
+        reached = round + 1;
+      end
+    end
+    if (reached < 0) begin
+      fail($sformatf("reset sweep: %0d rounds ended before the L2 request of the first miss was sent", round));
+    end else begin
+      $display("reset sweep: %0d rounds, the L2 request went out with the reset %0d cycles after the acceptance",
+               round, reached);
+    end
+  endtask
+
   task automatic run_requests(input int phase);
     @(negedge clk);
     phase_start[phase] = cycle;
+    lane_phase_first = lane_next;
     fork
       drive_lane(0, phase);
       drive_lane(1, phase);
@@ -734,6 +1057,10 @@ module txc_tb;
     $display("sustained window: cycles %0d to %0d, %0d responses, %0d lane requests", start, stop, responses, requests);
     $display("FIGURE sustained_rsp_per_kcycle %0.1f", 1000.0 * responses / (stop - start));
     $display("FIGURE sustained_lane_req_per_kcycle %0.1f", 1000.0 * requests / (stop - start));
+    if (1000 * responses < SUSTAINED_GOAL * (stop - start)) begin
+      fail($sformatf("sustained: %0d responses in %0d cycles, below the goal of %0d per 1000 cycles",
+                     responses, stop - start, SUSTAINED_GOAL));
+    end
   endtask
 
   // test sequence
@@ -753,7 +1080,7 @@ module txc_tb;
 
     // A falling edge at the start, so that the asynchronous clear acts
     // before the first clock edge.
-    #0.1 rst_n = 1'b0;
+    #0.1 assert_reset();
     $display("test %s, clock period %0.3f ns", test_name, period_ns);
     repeat (8) @(posedge clk);
     @(negedge clk);
@@ -775,6 +1102,21 @@ module txc_tb;
 
       if (!skip_requests) begin
         ctl_actions(phase, KIND_SETUP);
+      end
+      watched_phase = phase;
+      l2.stray_fills = phase == stray_fill_phase;
+      if (phase == output_room_phase) begin
+        @(negedge clk);
+        output_room(phase);
+      end else if (drain_probe_phase >= 0 && phase >= drain_probe_phase) begin
+        // the drain probe, the stale fill and the reset sweep follow in turn
+        @(negedge clk);
+        case (phase - drain_probe_phase)
+          0: drain_probe(phase);
+          1: stale_fill(phase);
+          default: reset_sweep(phase);
+        endcase
+      end else if (!skip_requests) begin
         run_requests(phase);
       end
       skip_requests = 1'b0;
@@ -785,13 +1127,28 @@ module txc_tb;
       end else begin
         wait_phase(phase);
       end
+      for (int r = 0; r < repeats_of(phase); r++) begin
+        score.rearm(phase);
+        lane_next = lane_phase_first;
+        run_requests(phase);
+        wait_phase(phase);
+      end
+      l2.stray_fills = 1'b0;
       ctl_actions(phase, KIND_READ);
+      if (phase != reset_phase) begin
+        check_counters($sformatf("after phase %0d", phase));
+      end
 
       if (phase == measure_phase) begin
         report_throughput(phase);
       end
-      $display("phase %0d done at %0t: %0d responses, %0d dropped, %0d L2 requests so far",
-               phase, $realtime, received_phase[phase], dropped_phase[phase], l2_requests);
+      if (accept_limit[phase] > 0 && last_accept_cycle - phase_start[phase] > accept_limit[phase]) begin
+        fail($sformatf("phase %0d: the lanes took %0d cycles to take their requests, more than %0d",
+                       phase, last_accept_cycle - phase_start[phase], accept_limit[phase]));
+      end
+      $display("phase %0d done at %0t: %0d responses, %0d dropped, %0d L2 requests so far, requests taken in %0d cycles",
+               phase, $realtime, received_phase[phase], dropped_phase[phase], l2_requests,
+               last_accept_cycle - phase_start[phase]);
     end
 
     // nothing more may come, and the cache goes idle
@@ -807,8 +1164,8 @@ module txc_tb;
     check_reads_zero();
     $display("FIGURE cycles %0d", cycle);
     $display("%0d requests accepted, %0d responses, %0d L2 requests, %0d fills", accepted, received, l2_requests, l2_fills);
-    $display("events: %0d cycles with responses on both lanes, %0d of them of one ray, %0d lane stall cycles, %0d L2 wait cycles, %0d fills ahead of an older request",
-             both_lanes, same_ray_pairs, lane_stalls, l2_waits, l2_passed_fills);
+    $display("events: %0d cycles with responses on both lanes, %0d of them of one ray, %0d with lane 1 alone, %0d lane stall cycles, %0d L2 wait cycles, %0d fills ahead of an older request",
+             both_lanes, same_ray_pairs, lane1_alone, lane_stalls, l2_waits, l2_passed_fills);
     finish_run();
   end
 

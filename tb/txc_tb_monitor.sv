@@ -39,6 +39,9 @@ module txc_tb_monitor #(
   output int               same_ray_pairs,
   output int               lane_stalls,
   output int               l2_waits,
+  output int               lane1_alone,
+  output int               epoch_requests,
+  output int               epoch_responses,
   output longint           release_cycle,
   output longint           first_req_after_reset [2],
   output longint           first_ctl_after_reset
@@ -62,6 +65,9 @@ module txc_tb_monitor #(
     same_ray_pairs = 0;
     lane_stalls = 0;
     l2_waits = 0;
+    lane1_alone = 0;
+    epoch_requests = 0;
+    epoch_responses = 0;
     release_cycle = -1;
     first_req_after_reset = '{-1, -1};
     first_ctl_after_reset = -1;
@@ -148,6 +154,11 @@ module txc_tb_monitor #(
         report($sformatf("response at edge E%0d of a reset", cycles_in_reset));
       end
 
+      // txc_rsp fills lane 0 first, so a single response is on lane 0
+      if (rsp0_valid !== 1'b1 && rsp1_valid === 1'b1) begin
+        report($sformatf("response for ray %0d on lane 1 with lane 0 idle", rsp1_data[15:0]));
+      end
+
       // control port: one ack per transfer, only to a request
       if (ctl_ack === 1'b1 && ctl_req !== 1'b1) begin
         report("ctl_ack without ctl_req");
@@ -158,8 +169,18 @@ module txc_tb_monitor #(
     end
     ctl_ack_prev = ctl_ack;
 
+    // transfers since the last reset, as the counters see them
+    if (rst_n !== 1'b1) begin
+      epoch_requests = 0;
+      epoch_responses = 0;
+    end else begin
+      epoch_requests += int'(req0_valid === 1'b1 && req0_ready === 1'b1) + int'(req1_valid === 1'b1 && req1_ready === 1'b1);
+      epoch_responses += int'(rsp0_valid === 1'b1) + int'(rsp1_valid === 1'b1);
+    end
+
     // port events that the tests aim at
     if (started && rst_n === 1'b1) begin
+      lane1_alone += int'(rsp0_valid !== 1'b1 && rsp1_valid === 1'b1);
       if (rsp0_valid === 1'b1 && rsp1_valid === 1'b1) begin
         both_lanes++;
         if (rsp0_data[15:0] === rsp1_data[15:0]) begin

@@ -15,6 +15,7 @@ module txc_tb_score #(
 
   output int               errors,
   output int               received,
+  output int               in_flight,
   output int               received_phase [MAX_PHASE],
   output int               dropped_phase [MAX_PHASE],
   output int               expected_phase [MAX_PHASE]
@@ -33,6 +34,14 @@ module txc_tb_score #(
   bit          known [65536];
   bit          accepted [65536];
   bit          dropped [65536];
+
+  // Unsplit requests of one line from one lane are answered in the order in
+  // which they were accepted, so each keeps its place in that line's order.
+  logic [9:0]  line_key [65536];
+  int          order_place [65536];
+  bit          lane_of [65536];
+  int          accepted_count [2][1024];
+  int          answered_count [2][1024];
 
   longint cycle = 0;
   logic   rst_prev = 1'b0;
@@ -69,7 +78,7 @@ module txc_tb_score #(
     count = 0;
     while (count < MAX_EXP && exp_mem[count] !== '1) begin
       record = exp_mem[count];
-      if ($isunknown(record) || record[95:86] != 10'd0) begin
+      if ($isunknown(record)) begin
         $display("ERROR %s: record %0d is missing or malformed", path, count);
         return -1;
       end
@@ -82,10 +91,12 @@ module txc_tb_score #(
         known[ray] = 1'b1;
         fragments[ray] = record[82:80];
         phase_of[ray] = record[85:83];
+        line_key[ray] = record[95:86];
         left[ray] = 3'd0;
         waiting[ray] = 4'd0;
-      end else if (fragments[ray] != record[82:80] || phase_of[ray] != record[85:83]) begin
-        $display("ERROR %s: records of ray %0d disagree on count or phase", path, ray);
+      end else if (fragments[ray] != record[82:80] || phase_of[ray] != record[85:83] ||
+                   record[95:86] != 10'd0) begin
+        $display("ERROR %s: records of ray %0d disagree on count or phase, or a split ray has a line key", path, ray);
         return -1;
       end
       slot = int'(left[ray]);
@@ -125,18 +136,38 @@ module txc_tb_score #(
     return known[ray] ? int'(phase_of[ray]) : -1;
   endfunction
 
-  function automatic void accept(input logic [15:0] ray);
+  function automatic bit is_done(input logic [15:0] ray);
+    return accepted[ray] && (dropped[ray] || left[ray] == 0);
+  endfunction
+
+  function automatic void accept(input logic [15:0] ray, input int lane);
+    if (!accepted[ray] && known[ray]) begin
+      in_flight++;
+    end
     accepted[ray] = 1'b1;
+    lane_of[ray] = lane[0];
+    order_place[ray] = -1;
+    if (known[ray] && line_key[ray] != 10'd0) begin
+      order_place[ray] = accepted_count[lane][line_key[ray]]++;
+    end
+  endfunction
+
+  // Requests in flight during an invalidate may be answered in any order.
+  function automatic void forget_order();
+    for (int r = 0; r < 65536; r++) begin
+      if (known[r] && accepted[r] && !dropped[r] && left[r] != 0) begin
+        order_place[r] = -1;
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int key = 0; key < 1024; key++) begin
+        answered_count[lane][key] = accepted_count[lane][key];
+      end
+    end
   endfunction
 
   function automatic int outstanding_rays();
-    int count = 0;
-    for (int r = 0; r < 65536; r++) begin
-      if (known[r] && accepted[r] && !dropped[r] && left[r] != 0) begin
-        count++;
-      end
-    end
-    return count;
+    return in_flight;
   endfunction
 
   function automatic void list_outstanding(input int phase, input int limit);
@@ -150,6 +181,20 @@ module txc_tb_score #(
     end
   endfunction
 
+  // The phase's requests are sent again once all are answered.
+  function automatic void rearm(input int phase);
+    for (int r = 0; r < 65536; r++) begin
+      if (known[r] && int'(phase_of[r]) == phase) begin
+        accepted[r] = 1'b0;
+        dropped[r] = 1'b0;
+        left[r] = fragments[r];
+        waiting[r] = 4'((5'd1 << fragments[r]) - 5'd1);
+      end
+    end
+    received_phase[phase] = 0;
+    dropped_phase[phase] = 0;
+  endfunction
+
   // A reset drops every request in flight.
   function automatic int drop_in_flight();
     int count = 0;
@@ -158,6 +203,13 @@ module txc_tb_score #(
         dropped[r] = 1'b1;
         dropped_phase[phase_of[r]] += int'(left[r]);
         count++;
+      end
+    end
+    in_flight = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int key = 0; key < 1024; key++) begin
+        accepted_count[lane][key] = 0;
+        answered_count[lane][key] = 0;
       end
     end
     return count;
@@ -212,6 +264,17 @@ module txc_tb_score #(
     left[ray] = left[ray] - 3'd1;
     received++;
     received_phase[phase_of[ray]]++;
+    if (left[ray] == 0) begin
+      in_flight--;
+    end
+
+    if (order_place[ray] >= 0) begin
+      if (order_place[ray] != answered_count[lane_of[ray]][line_key[ray]]) begin
+        report($sformatf("lane %0d: ray %0d is answered as number %0d of its line (key %0d) from lane %0d, but was accepted as number %0d",
+                         lane, ray, answered_count[lane_of[ray]][line_key[ray]], line_key[ray], lane_of[ray], order_place[ray]));
+      end
+      answered_count[lane_of[ray]][line_key[ray]] = order_place[ray] + 1;
+    end
 
     if (data[80] !== (left[ray] == 0)) begin
       report($sformatf("lane %0d: ray %0d fragment %0d of %0d has last = %b", lane, ray,
@@ -222,6 +285,11 @@ module txc_tb_score #(
   initial begin
     errors = 0;
     received = 0;
+    in_flight = 0;
+    foreach (accepted_count[lane, key]) begin
+      accepted_count[lane][key] = 0;
+      answered_count[lane][key] = 0;
+    end
     foreach (received_phase[p]) begin
       received_phase[p] = 0;
       dropped_phase[p] = 0;
