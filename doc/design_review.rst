@@ -1,14 +1,14 @@
 Picabo-TXC design review
 ========================
 
-Before design work started, the plan was reviewed against the requirements by
-engineers who had no part in it. They worked concrete cases through the plan
-step by step (data flow, limits and errors, mode changes, budgets) and kept
-only faults that they could show with a failing case. Rows R1 to R13 come
-from the first plan. The changed plan was reviewed the same way, which gave
-rows S1 to S6. Pin counts on the bank and die edges, the enable slack of the
-first-level clock gates, idle leakage at the SLVT limit and the 40 to 60%
-split of bank port paths were checked too and showed no fault.
+The plan was reviewed against the requirements before design work started.
+The review worked concrete cases through the plan step by step (data flow,
+limits and errors, mode changes, budgets) and kept only faults that could be
+shown with a failing case. Rows R1 to R13 come from the first plan. The
+changed plan was reviewed the same way, which gave rows S1 to S6. Pin counts
+on the bank and die edges, the enable slack of the first-level clock gates,
+idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
+were checked too and showed no fault.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ split of bank port paths were checked too and showed no fault.
        most 65,280. The specification and the reference model define the
        truncation.
      - reference model unit test (all texels 255 at fx and fy of 0, 1, 128
-       and 255), smoke and random against the model
+       and 255); testbench split, phase 3 (an all-0xFF image, every pair of
+       those fractions, unsplit and split)
    * - R2
      - With slot k in bin store register file k mod 4, two appends to
        different bins with counts 5 and 9 meet on one write port. Two
