@@ -32,10 +32,10 @@ bench:
 
 # sign-off runs of CI; each --only run gets its own folder
 ci-signoff-top:
-	signoff run signoff/txc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+	signoff run signoff/txc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 
 ci-signoff-bank:
-	signoff run signoff/txc_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
+	signoff run signoff/txc_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
 
 # constraints and taps of the placed bank, and of the synthesized top
 early-bank: $(BUILD)/txc_bank/place.odb
