@@ -37,6 +37,7 @@ class Case:
         self.exp_records = []
         self.ctl_records = []
         self.lane_requests = []
+        self.holds = []
         self.timed_writes = []
         self.reads = []
         self.repeats = 0
@@ -62,8 +63,9 @@ class Case:
         self.control(GENERATION, data=value)
         self.model.generation = value
 
-    def read(self, address, low=False):
-        self.reads.append((address, low))
+    def read(self, address, low=False, ordered=False):
+        """ordered: the requests since the last reset or clear ran one at a time."""
+        self.reads.append((address, low, ordered))
 
     def repeat(self, times):
         """Sends the phase's requests times more, each time once all are answered."""
@@ -97,6 +99,7 @@ class Case:
         request = Request(ray=self.new_ray(), texture=texture, bias=bias & 0xFF,
                           u=u, v=v, width=width)
         self.lane_requests.append(LaneRequest(lane, gap, request))
+        self.holds.append(hold)
         self.req_records.append(request.pack() | lane << 112 | self.phase << 113
                                 | int(hold) << 116 | gap << 120)
         self.requests[request.ray] = request
@@ -186,11 +189,21 @@ class Case:
 
     # Phases
 
-    def end_phase(self):
+    def end_phase(self, in_steps=False):
+        """in_steps: the model runs the requests in steps that start at each
+        held request, since the testbench sends a held request only once all
+        before it are answered."""
         rewritten = {address >> 1 for _, address, _ in self.timed_writes
                      if address <= ref.CTL_DESC_LAST}
         assert not any(item.request.texture in rewritten for item in self.lane_requests)
-        responses = self.model.run_phase(self.lane_requests, self.phase, self.timed_writes)
+        if in_steps:
+            assert not self.timed_writes and not self.repeats and self.holds[0]
+            starts = [k for k, hold in enumerate(self.holds) if hold] + [len(self.holds)]
+            responses = []
+            for first, end in zip(starts, starts[1:]):
+                responses += self.model.run_phase(self.lane_requests[first:end], self.phase)
+        else:
+            responses = self.model.run_phase(self.lane_requests, self.phase, self.timed_writes)
         assert len({r.ray for r in responses}) == len(self.lane_requests)
         assert not (self.repeats and self.timed_writes)
         for _ in range(self.repeats):
@@ -203,14 +216,15 @@ class Case:
                                     | sums[2] << 48 | sums[3] << 64
                                     | response.fragments << 80 | self.phase << 83
                                     | key << 86)
-        for address, low in self.reads:
+        for address, low, ordered in self.reads:
             if address == ref.CTL_L2_REQUESTS:
                 # Only order-free miss counts are checked
-                assert self.model.evictions == 0, self.name
+                assert ordered or self.model.evictions == 0, self.name
             value = self.model.ctl_read(address)
             self.control(READ_LOW if low else READ, address, value & 0xFFFF if low else value)
         self.responses += responses
         self.lane_requests = []
+        self.holds = []
         self.timed_writes = []
         self.reads = []
         self.repeats = 0
@@ -244,6 +258,10 @@ MODEL_LINES = [64 * k for k in range(8)] + [1, 65, 129]
 # of a miss. The RTL sends the miss's L2 request 84 cycles after the
 # acceptance, and the testbench fails the test if no round reaches it.
 SWEEP_ROUNDS = 88
+
+# Eight lines of one set in an order whose miss count (22) changes if any bit
+# of the set's replacement tree sticks at 0 or 1 (17 to 20)
+PLRU_ORDER = [0, 1, 2, 3, 0, 2, 4, 1, 3, 5, 0, 6, 4, 2, 7, 1, 5, 3, 6, 0, 2, 4, 7, 1]
 
 
 def model_texture(case, index):
@@ -297,6 +315,18 @@ def replay_phases(case, texture):
     for k in range(12):
         model_tile(case, texture, 0, 1, 8, hold=k == 0)
     case.end_phase()
+
+    # Pseudo-LRU order in every set. Tile (tx, ty0 + 4 k) is line k of set
+    # tx + 16 ty0, in one bank, so the 64 tiles of a step touch each set index
+    # once. Each step starts with a held request, so it waits for the one
+    # before, and the misses follow from the access order alone.
+    case.write(ref.CTL_INVALIDATE, 1)
+    case.write(ref.CTL_L2_REQUESTS, 0)
+    for k in PLRU_ORDER:
+        for index in range(64):
+            model_tile(case, texture, 0, index % 16, index // 16 + 4 * k, hold=index == 0)
+    case.read(ref.CTL_L2_REQUESTS, ordered=True)
+    case.end_phase(in_steps=True)
 
 
 def output_room_phase(case, texture, rounds=40):
