@@ -52,3 +52,19 @@ check-place-logs-bank: $(BUILD)/txc_bank/place.odb
 
 check-place-logs-bad:
 	! $(call check_stage_logs,$(STAGE_LOG_FAULT))
+
+# Hand-off views: GDS, DEF and netlist from each level's final stage, LEF and
+# Liberty of both levels; the extracted parasitics come from the sign-off runs
+views: gds-bank abstract-bank gds-top
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=final)
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=final)
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=final)
+
+# Every level from RTL to GDS, then the sign-off command at each level and the
+# project's own checks. The bank signs off first, since the top's run needs it.
+OWN_CHECKS := check-latency check-reset-x
+
+signoff: gds-bank abstract-bank gds-top
+	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
+	signoff run signoff/txc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top
+	$(MAKE) $(OWN_CHECKS)

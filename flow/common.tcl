@@ -12,7 +12,12 @@ proc read_lefs {macros blocks} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     foreach macro $macros {
-        read_lef $platform_dir/lef/$macro.lef
+        # A level may set macro_lefs to a dictionary of run-time LEF copies
+        if {[info exists ::macro_lefs] && [dict exists $::macro_lefs $macro]} {
+            read_lef [dict get $::macro_lefs $macro]
+        } else {
+            read_lef $platform_dir/lef/$macro.lef
+        }
     }
     foreach block $blocks {
         read_lef [dict get $block LEF]

@@ -5,12 +5,23 @@ BANK_BUILD := $(BUILD)/txc_bank
 TOP_BUILD := $(BUILD)/txc_top
 RTL_FILES ?= rtl/txc_pkg.sv $(filter-out rtl/txc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The bank's own sources, as its design file lists them, so that work on the
+# top's RTL leaves the bank's netlist and layout standing
+BANK_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/txc_bank.json'))['files']))")
+
+# $(call stream_gds,DEF,TOP,GDS,MACROS,LOG): the GDS of a routed DEF with the
+# kit's cell layouts, by KLayout
+stream_gds = klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(1) \
+	-rd top=$(2) -rd gds_file=$(3) -rd macros='$(4)' > $(5) 2>&1 $(call log_tail,$(5))
+
 COMMON_FLOW := flow/common.tcl
 BANK_SETUP := $(COMMON_FLOW) flow/txc_bank/setup.tcl
 TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top clock-bank clock-top
 .PHONY: eq-bank check-floorplan-bank check-floorplan-bank-bad check-floorplan-top
+.PHONY: scan-top grt-top route-top final-top gds-top
+.PHONY: grt-bank route-bank eco-bank final-bank gds-bank abstract-bank-early
 
 synth-bank: $(BANK_BUILD)/synth.odb
 floorplan-bank: $(BANK_BUILD)/floorplan.odb
@@ -20,12 +31,22 @@ synth-top: $(TOP_BUILD)/synth.odb
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
 clock-bank: $(BANK_BUILD)/cts.odb
+grt-bank: $(BANK_BUILD)/grt.odb
+route-bank: $(BANK_BUILD)/route.odb
+eco-bank: $(BANK_BUILD)/eco.odb
+final-bank: $(BANK_BUILD)/final.odb
+gds-bank: $(BANK_BUILD)/final.gds
+scan-top: $(TOP_BUILD)/scan.odb
 clock-top: $(TOP_BUILD)/cts.odb
+grt-top: $(TOP_BUILD)/grt.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/final.gds
 
 # Bank partition
-$(BANK_BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/txc_bank.*.sdc) $(SYNTH_SCRIPT)
+$(BANK_BUILD)/synth.v: $(BANK_RTL_FILES) $(wildcard constraints/txc_bank.*.sdc) $(SYNTH_SCRIPT)
 	mkdir -p $(BANK_BUILD)
-	$(call synthesize,txc_bank,$(BANK_BUILD),constraints/txc_bank.func.sdc,,$(RTL_FILES))
+	$(call synthesize,txc_bank,$(BANK_BUILD),constraints/txc_bank.func.sdc,,$(BANK_RTL_FILES))
 
 $(BANK_BUILD)/synth.odb: $(BANK_BUILD)/synth.v flow/netlist.tcl $(BANK_SETUP)
 	$(call lay_out,txc_bank,flow/netlist.tcl,netlist)
@@ -33,20 +54,53 @@ $(BANK_BUILD)/synth.odb: $(BANK_BUILD)/synth.v flow/netlist.tcl $(BANK_SETUP)
 $(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/synth.odb flow/txc_bank/floorplan.tcl $(BANK_SETUP)
 	$(call lay_out,txc_bank,flow/txc_bank/floorplan.tcl,floorplan)
 
-$(BANK_BUILD)/place.odb: $(BANK_BUILD)/floorplan.odb flow/place.tcl flow/txc_bank/eco.tcl $(BANK_SETUP)
+$(BANK_BUILD)/place.odb: $(BANK_BUILD)/floorplan.odb flow/place.tcl flow/txc_bank/repair.tcl $(BANK_SETUP)
 	$(call lay_out,txc_bank,flow/place.tcl,place)
 
-$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/place.odb flow/txc_bank/clock.tcl flow/txc_bank/eco.tcl $(BANK_SETUP)
+$(BANK_BUILD)/cts.odb: $(BANK_BUILD)/place.odb flow/txc_bank/clock.tcl flow/txc_bank/repair.tcl $(BANK_SETUP)
 	$(call lay_out,txc_bank,flow/txc_bank/clock.tcl,clock)
 
-# Abstract of the placed bank with its clock tree, for the top: LEF, and
-# Liberty at each corner in a session of its own
+$(BANK_BUILD)/grt.odb: $(BANK_BUILD)/cts.odb flow/txc_bank/global_route.tcl $(BANK_SETUP)
+	$(call lay_out,txc_bank,flow/txc_bank/global_route.tcl,grt)
+
+$(BANK_BUILD)/route.odb: $(BANK_BUILD)/grt.odb flow/txc_bank/detail_route.tcl $(BANK_SETUP)
+	$(call lay_out,txc_bank,flow/txc_bank/detail_route.tcl,route)
+
+$(BANK_BUILD)/eco.odb: $(BANK_BUILD)/route.odb flow/txc_bank/eco.tcl $(BANK_SETUP)
+	$(call lay_out,txc_bank,flow/txc_bank/eco.tcl,eco)
+
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb flow/txc_bank/finish.tcl $(BANK_SETUP)
+	$(call lay_out,txc_bank,flow/txc_bank/finish.tcl,final)
+
+# The SRAMs have no layout in the kit and stay empty cells
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb flow/stream_gds.py
+	$(call stream_gds,$(BANK_BUILD)/final.def,txc_bank,$@,fakeram7_64x28 fakeram_256x128,$(BANK_BUILD)/gds.log)
+
+# Picture of the routed bank, drawn by openroad
+.PHONY: picture-bank
+picture-bank: $(BANK_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BANK_BUILD)/final.def RESOLUTION=0.25 PICTURE=$(BANK_BUILD)/routed.png \
+		openroad -no_splash -exit flow/txc_bank/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
+		$(call log_tail,$(BANK_BUILD)/picture.log)
+
+# Abstract of the routed bank for the top: LEF, and Liberty at each corner in
+# a session of its own. BANK_ABSTRACT_FROM=cts takes it from the bank with its
+# clock tree, so that the top can start before the bank is routed, and
+# abstract-bank-early does that whatever the views' dates.
+BANK_ABSTRACT_FROM ?= final
 BANK_VIEWS := $(foreach corner,SS TT FF,$(BANK_BUILD)/txc_bank.$(corner).lib)
 
-$(BANK_BUILD)/txc_bank.lef: $(BANK_BUILD)/cts.odb flow/abstract.tcl $(BANK_SETUP)
-	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_SS,CORNER=SS)
-	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_TT,CORNER=TT)
-	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_FF,CORNER=FF)
+define bank_abstract
+	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=$(1))
+	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=$(1))
+	$(call lay_out,txc_bank,flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=$(1))
+endef
+
+$(BANK_BUILD)/txc_bank.lef: $(BANK_BUILD)/$(BANK_ABSTRACT_FROM).odb flow/abstract.tcl $(BANK_SETUP)
+	$(call bank_abstract,$(BANK_ABSTRACT_FROM))
+
+abstract-bank-early: $(BANK_BUILD)/cts.odb
+	$(call bank_abstract,cts)
 
 $(BANK_VIEWS): $(BANK_BUILD)/txc_bank.lef
 
@@ -55,7 +109,13 @@ $(TOP_BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/txc_top.*.sdc) $(SYNTH
 	mkdir -p $(TOP_BUILD)
 	$(call synthesize,txc_top,$(TOP_BUILD),constraints/txc_top.func.sdc,txc_bank,$(RTL_FILES))
 
-$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef flow/netlist.tcl $(TOP_SETUP)
+# Run-time copy of the register file's LEF with its M4 obstruction up to the pins
+$(TOP_BUILD)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	mkdir -p $(TOP_BUILD)
+	sed '/LAYER M4 ;/{n;s/RECT 0.1 0 8.260 33.600 ;/RECT 0 0 8.360 33.600 ;/}' $< > $@
+	grep -q 'RECT 0 0 8.360 33.600 ;' $@
+
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(TOP_BUILD)/fakeregfile_128x64.lef flow/netlist.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/netlist.tcl,netlist)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb flow/txc_top/floorplan.tcl $(TOP_SETUP)
@@ -64,8 +124,38 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb flow/txc_top/floorplan.tcl $(
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/place.tcl flow/txc_top/eco.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/place.tcl,place)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/txc_top/clock.tcl flow/txc_top/eco.tcl $(TOP_SETUP)
+$(TOP_BUILD)/scan.odb: $(TOP_BUILD)/place.odb flow/txc_top/scan.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/txc_top/scan.tcl,scan)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb flow/txc_top/clock.tcl flow/txc_top/eco.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/clock.tcl,clock)
+
+# Global route with its congestion record and picture; detailed route; fill
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/txc_top/global_route.tcl flow/txc_top/eco.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/txc_top/global_route.tcl,grt)
+	python3 flow/txc_top/congestion_map.py $(TOP_BUILD)/grt.first.csv $(TOP_BUILD)/grt.blocked.csv $(TOP_BUILD)/congestion.png
+	python3 flow/txc_top/congestion_map.py $(TOP_BUILD)/grt.csv $(TOP_BUILD)/grt.blocked.csv $(TOP_BUILD)/congestion.repaired.png
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/txc_top/detail_route.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/txc_top/detail_route.tcl,route)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/txc_top/finish.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/txc_top/finish.tcl,final)
+
+# GDS of the top with the kit's cells and the bank's own layout, which is a
+# prerequisite. The spine SRAMs have no layout in the kit.
+TOP_BLOCK_GDS := $(BANK_BUILD)/final.gds
+
+# The DEF reader takes relative LEF paths from the DEF's folder
+TOP_LEFS := $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_BUILD)/fakeregfile_128x64.lef $(BANK_BUILD)/txc_bank.lef)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/txc_top/stream_gds.py $(TOP_BLOCK_GDS)
+	klayout -zz -r flow/txc_top/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(TOP_BUILD)/final.def \
+		-rd top=txc_top -rd gds_file=$@ -rd lef_files='$(TOP_LEFS)' -rd block_files='$(TOP_BLOCK_GDS)' \
+		-rd empty_cells='fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram_256x128' \
+		> $(TOP_BUILD)/gds.log 2>&1 $(call log_tail,$(TOP_BUILD)/gds.log)
 
 # Equivalence of the placed bank netlist with the RTL. The checker works in
 # the real folder of the build, with its inputs one folder below.
@@ -73,7 +163,7 @@ BANK_EQ = $(realpath $(BANK_BUILD))/eq
 
 eq-bank: $(BANK_BUILD)/place.odb
 	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
-	$(call reference,txc_bank,$(BANK_EQ)/in/ref.v,scan_out,,$(RTL_FILES)) \
+	$(call reference,txc_bank,$(BANK_EQ)/in/ref.v,scan_out,,$(BANK_RTL_FILES)) \
 		> $(BANK_EQ)/ref.log 2>&1 $(call log_tail,$(BANK_EQ)/ref.log)
 	$(call strip_ports,$(BANK_BUILD)/place.v,$(BANK_EQ)/in/place.v,scan_out)
 	$(call equivalence_job,$(EQ_BANK_JOB),$(BANK_EQ)/job.yaml)
@@ -91,3 +181,13 @@ check-floorplan-bank-bad: $(BANK_BUILD)/place.odb
 
 check-floorplan-top: $(TOP_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --level txc_top --def $(TOP_BUILD)/place.def
+
+# Pictures of the placed and routed top, drawn by openroad
+picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_BUILD) DEF=$(1) VIEW=$(2) RESOLUTION=$(3) PICTURE=$(4) \
+	openroad -no_splash -exit flow/txc_top/picture.tcl > $(4).log 2>&1 $(call log_tail,$(4).log) && \
+	klayout -zz -r flow/txc_top/shrink_png.py -rd picture=$(4) >> $(4).log 2>&1 $(call log_tail,$(4).log)
+
+.PHONY: pictures-top
+pictures-top: $(TOP_BUILD)/final.odb
+	$(call picture,$(TOP_BUILD)/scan.def,placed,0.27,$(TOP_BUILD)/placed.png)
+	$(call picture,$(TOP_BUILD)/final.def,routed,0.27,$(TOP_BUILD)/routed.png)

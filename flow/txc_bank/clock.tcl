@@ -22,7 +22,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-source flow/txc_bank/eco.tcl
+source flow/txc_bank/repair.tcl
 detailed_placement
 check_placement
 

@@ -18,7 +18,8 @@ set site_width 0.054
 set row_height 0.27
 set cells_with_taps [expr {[cell_area] * 1.02}]
 set core_area [expr {$cells_with_taps / $utilization + [cell_area macros]}]
-set least_height [expr {$data_height + 2 * $tag_height + 3 * $macro_halo}]
+set tag_gap 0.48
+set least_height [expr {$data_height + 2 * $tag_height + $tag_gap + 3 * $macro_halo}]
 set least_width [expr {4 * $data_width + 2 * $data_channel + $macro_halo + $tag_pin_room}]
 set core_height [expr {max(sqrt($core_area), $least_height)}]
 set core_width [expr {max($core_area / $core_height, $least_width)}]
@@ -56,13 +57,16 @@ foreach sram $data_srams orientation {MY R0 MY R0} gap [list $data_channel 0 $da
 # A block of two by two in the south-east, next to the flush input. The two
 # columns stand back to back, the east one with its pins toward the input
 # queue and the pins, the west one toward the compare logic and the filter.
+# The rows stand ten M4 tracks apart (tag_gap): abutted, the upper row's
+# lowest read pin lies 48 nm from the lower row's obstruction, under the
+# 72 nm that wide M4 needs, and the router cannot reach it cleanly.
 set tag_srams [instances_of fakeram7_64x28]
 set east_column [expr {$core_right - $tag_pin_room - $tag_width}]
 set west_column [expr {$east_column - $tag_width}]
 set y [expr {$core_bottom + $macro_halo}]
 foreach sram $tag_srams x [list $west_column $east_column $west_column $east_column] \
         orientation {R0 MY R0 MY} row {0 0 1 1} {
-    place_macro -macro_name [$sram getName] -location [list $x [expr {$y + $row * $tag_height}]] \
+    place_macro -macro_name [$sram getName] -location [list $x [expr {$y + $row * ($tag_height + $tag_gap)}]] \
         -orientation $orientation
 }
 
@@ -78,8 +82,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Power grid
-# M1 and M2 rails, M5 and M6 straps every 5.4 um (20 rows). The M5 straps cross
-# the SRAMs' M4 supply pins and join them. The M6 straps are the bank's pins.
+# M1 and M2 rails, M5 straps every 1.35 um (5 rows) and M6 straps every 2.7 um
+# (10 rows). The M5 straps cross the SRAMs' M4 supply pins and join them. The
+# M6 straps are the bank's pins.
+# The bank may drop 0.4% of the supply (2.8 mV). A tag SRAM draws 3.2 mW from
+# eight 96 nm M4 stripes, and each M5 strap reaches a stripe through one via
+# of two cuts, so the drop there follows the number of straps over the SRAM.
+# With straps every 5.4 um it was 1.4%, every 1.35 um 0.5%, and the tag SRAMs
+# now have their own straps every 0.48 um (0.35%).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -88,15 +98,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-define_pdn_grid -name srams -macro -cells {fakeram7_64x28 fakeram_256x128} \
-    -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid srams -layers {M4 M5}
+# Data SRAMs
+set sram_halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name data_srams -macro -cells fakeram_256x128 -voltage_domains CORE -halo $sram_halo
+add_pdn_connect -grid data_srams -layers {M4 M5}
+
+# Tag SRAMs
+define_pdn_grid -name tag_srams -macro -cells fakeram7_64x28 -voltage_domains CORE -halo $sram_halo
+add_pdn_stripe -grid tag_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.48 -offset 0.1
+add_pdn_connect -grid tag_srams -layers {M4 M5}
+add_pdn_connect -grid tag_srams -layers {M5 M6}
 pdngen
 
 # Pins

@@ -25,3 +25,13 @@ set top_layer M6
 # Placement
 set place_density 0.72
 set scan_lanes 8
+
+# Routing stages
+# Over the data SRAMs only M5 and M6 are free, and M6 is the one horizontal
+# layer there, with a sixth of its tracks under the supply straps. M5 and M6
+# carry no cell pins, so they keep more of their capacity than M2 to M4.
+set route_adjustments {M2-M4 0.25 M5-M6 0.10}
+set route_setup_margin 10
+set route_hold_margin 8
+set eco_setup_margin 10
+set eco_hold_margin 8

@@ -49,12 +49,14 @@ foreach {name x y orientation} [list \
 # One column against the west side of the spine, pins east into it: the
 # descriptor replicas at the south next to the request lanes, the bin store
 # above them toward the middle. The gap to the west banks lets their M4 pins
-# climb to M5 and M6, which pass over the SRAMs.
+# climb to M5 and M6, which pass over the SRAMs. Each SRAM's lowest pin lies
+# 48 nm above its bottom edge, and with the SRAMs abutted the wire into it
+# broke the spacing to the SRAM below, so they stand a small gap apart.
 set column_left [expr {$spine_left + $column_gap}]
 set y $core_bottom
 foreach sram [concat [instances_of fakeram_256x64] [instances_of fakeregfile_128x64]] {
     place_macro -macro_name [$sram getName] -location [list $column_left $y] -orientation MY
-    set y [expr {$y + double([[$sram getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set y [expr {$y + double([[$sram getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron] + $sram_gap}]
 }
 
 # Macros stay where they are
@@ -67,6 +69,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Keep-outs and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# West of the spine, logic is kept out of the channel and the port strips.
+# The SRAM column closes M2 and M4 there, so every net from these rows to
+# the spine has to climb to M6 at the column, and the first global route
+# sent such nets round detours of up to 270 um. Only a strip at the die edge
+# stays open for the port buffers. The blockages are soft, because the taps
+# and end caps stay in these rows.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set north_bank [[[ord::get_db_block] findInst u_bank0] getBBox]
+set south_bank [[[ord::get_db_block] findInst u_bank1] getBBox]
+set south_top [expr {double([$south_bank yMax]) / $dbu}]
+set south_bottom [expr {double([$south_bank yMin]) / $dbu}]
+set north_bottom [expr {double([$north_bank yMin]) / $dbu}]
+set north_top [expr {double([$north_bank yMax]) / $dbu}]
+create_blockage -region [list [expr {$core_left + $port_buffer_strip}] $south_top $spine_left $north_bottom] -soft
+create_blockage -region [list $core_left $core_bottom $spine_left $south_bottom] -soft
+create_blockage -region [list $core_left $north_top $spine_left $core_top] -soft
 
 # Power grid
 # Rails and M5, M6 straps where the top has cells, M7 straps over the whole

@@ -3,6 +3,12 @@
 set design txc_top
 set sdc_file constraints/txc_top.func.sdc
 set macros {fakeram_256x64 fakeregfile_128x64}
+
+# The kit's register file leaves a gap of 0.1 um between its M4 pins and its
+# M4 obstruction. Wires into its pins, every third track, then broke the end
+# of line spacing to that obstruction at some 400 places that detailed
+# routing could not mend. The copy closes the gap, as fakeram_256x64 has it.
+set macro_lefs [dict create fakeregfile_128x64 $build_dir/fakeregfile_128x64.lef]
 set bank_dir [file dirname $build_dir]/txc_bank
 set blocks [list [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.lib \
                       TT $bank_dir/txc_bank.TT.lib FF $bank_dir/txc_bank.FF.lib]]
@@ -18,6 +24,9 @@ set port_strip 5.4
 set bank_halo 1.0
 set macro_halo 2.0
 set column_gap 4.0
+# 20 M4 tracks, so that the SRAMs' pins stay on their tracks
+set sram_gap 0.96
+set port_buffer_strip 6.0
 set pin_side west
 
 # Routing
@@ -29,3 +38,4 @@ set top_layer M7
 # Placement
 set place_density 0.60
 set scan_lanes 8
+

@@ -1,0 +1,30 @@
+# txc_top detailed route
+
+source flow/common.tcl
+source flow/txc_top/setup.tcl
+
+set ::clock_tree_built 1
+load_stage grt {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# A route that leaves a last knot is taken back and made again from the
+# global routes with another seed of the router. One route of this netlist
+# left a single short between two wires that passed a crowded spot, which
+# neither finish_route nor a second detailed route on the wires could open.
+set seeds {0 17 29}
+foreach seed $seeds {
+    begin_trial
+    detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+        -droute_end_iter 64 -or_seed $seed -verbose 1
+    set left [detailed_route_num_drvs]
+    puts "route: seed $seed leaves $left violations"
+    if {$left == 0 || $seed == [lindex $seeds end]} {
+        end_trial -keep
+        break
+    }
+    end_trial -undo
+}
+
+# Reports
+report_wire_length -summary
+save_stage route

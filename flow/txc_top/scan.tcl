@@ -1,0 +1,119 @@
+# txc_top scan chains and scan enable, on the placed top
+
+source flow/common.tcl
+source flow/txc_top/setup.tcl
+
+load_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The driver of a net, seen through the buffers in front of it
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Chains
+# Each chain is walked from its scan_out port back to its scan_in port, one
+# flop at a time over the SI pins. The banks' chains (0 to 15) run through
+# their own pins and are only checked to reach them.
+set scan_in_nets {}
+foreach chain {16 17 18 19} {
+    dict set scan_in_nets [source_net [[$block findBTerm scan_in\[$chain\]] getNet]] $chain
+}
+set chained {}
+set lengths {}
+foreach chain {16 17 18 19} {
+    set net [source_net [[$block findBTerm scan_out\[$chain\]] getNet]]
+    set length 0
+    while {![dict exists $scan_in_nets $net]} {
+        set flop ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} { set flop [$iterm getInst] }
+        }
+        if {$flop eq "" || ![string match SDFH* [[$flop getMaster] getName]]} {
+            error "scan: chain $chain stops at net [$net getName], which no scan flop drives"
+        }
+        if {[dict exists $chained [$flop getName]]} {
+            error "scan: [$flop getName] is in chains [dict get $chained [$flop getName]] and $chain"
+        }
+        dict set chained [$flop getName] $chain
+        incr length
+        set net [source_net [[$flop findITerm SI] getNet]]
+    }
+    if {[dict get $scan_in_nets $net] != $chain} {
+        error "scan: scan_out\[$chain\] leads back to scan_in\[[dict get $scan_in_nets $net]\]"
+    }
+    lappend lengths $length
+    puts "scan: chain $chain, $length flops"
+}
+
+set flops [instances_of SDFHx*]
+if {[dict size $chained] != [llength $flops]} {
+    error "scan: [llength $flops] scan flops, of which [dict size $chained] are on the four chains"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+if {$spread > 2} {
+    error "scan: the chains differ by $spread flops"
+}
+
+# Both synchronizer stages have an asynchronous clear, so they must be plain
+# flops outside every chain
+foreach inst [$block getInsts] {
+    if {[string match u_reset_sync.* [$inst getName]] && [string match *DFF* [[$inst getMaster] getName]]} {
+        if {[dict exists $chained [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} {
+            error "scan: reset synchronizer stage [$inst getName] is a scan flop"
+        }
+        puts "scan: [$inst getName] ([[$inst getMaster] getName]) stays out of the chains"
+    }
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bank u_bank[expr {$chain / 4}]
+    set pin scan_in\[[expr {$chain % 4}]\]
+    set through [source_net [[[$block findInst $bank] findITerm $pin] getNet]]
+    if {[llength [$through getBTerms]] == 0 || [[lindex [$through getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+        error "scan: $bank/$pin is not fed from scan_in\[$chain\]"
+    }
+}
+puts "scan: chains 0 to 15 pass through the banks' pins"
+
+# Scan enable tree
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+set depth 0
+set widest 0
+set net [[$block findBTerm scan_en] getNet]
+set level [list $net]
+while {[llength $level]} {
+    incr depth
+    set next {}
+    foreach net $level {
+        set widest [expr {max($widest, [llength [$net getITerms]])}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    set level $next
+}
+puts "scan: scan_en tree of $depth levels, at most $widest pins on a net"
+
+# Reports
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage scan
+write_verilog $build_dir/scan.v
