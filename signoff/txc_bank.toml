@@ -3,7 +3,7 @@ design = "designs/txc_bank.json"
 
 [files]
 synth = "build/txc_bank/synth.v"
-def = "build/txc_bank/place.def"
+def = "build/txc_bank/final.def"
 gds = "build/txc_bank/final.gds"
 
 [[mode]]
@@ -36,6 +36,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en low"
+
+# A bin entry's bits [63:46] are zero by its format, so the bank registers
+# only bits [45:0] of flush_entry
+[[allow]]
+what = "unread_input"
+names = ["flush_entry[46]", "flush_entry[47]", "flush_entry[48]", "flush_entry[49]", "flush_entry[50]", "flush_entry[51]", "flush_entry[52]", "flush_entry[53]", "flush_entry[54]", "flush_entry[55]", "flush_entry[56]", "flush_entry[57]", "flush_entry[58]", "flush_entry[59]", "flush_entry[60]", "flush_entry[61]", "flush_entry[62]", "flush_entry[63]"]
+reason = "bits [63:46] of a bin entry are zero by the specification's entry format and carry nothing for the bank"
 
 [power]
 workload = "test=sustained"
