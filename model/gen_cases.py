@@ -330,9 +330,11 @@ def replay_phases(case, texture):
 
 
 def output_room_phase(case, texture, rounds=40):
-    """Model test 6: in each round two banks replay eight entries after fills
-    that the testbench holds and releases a cycle later than in the round
-    before, while the other two banks stream hits on both lanes."""
+    """Model test 6: in each round two banks replay eight entries (16 in every
+    odd round, half of the fragment tracker each) after fills that the testbench holds and
+    releases a cycle later than in the round before, while the other two
+    banks stream hits on both lanes. The longer replays back the replaying
+    banks up toward the end of their output queue and landing credits."""
     rng = case.rng
     warm = [(0, 0), (1, 0), (0, 1), (1, 1)]
     assert [ref.bank_of(*t) for t in warm] == [0, 1, 2, 3]
@@ -350,7 +352,7 @@ def output_room_phase(case, texture, rounds=40):
         stream = [b for b in range(4) if b not in replay]
         for lane in (0, 1):
             t = cold[replay[lane]].pop()
-            for k in range(8):
+            for k in range(16 if round_ % 2 else 8):
                 model_tile(case, texture, lane, *t, hold=k == 0)
         for lane in (0, 1):
             for k in range(64):

@@ -137,6 +137,9 @@ module txc_tb;
   int     l2_waits;
   int     l2_errors;
   int     monitor_errors;
+  int     bank_errors [4];
+  int     bank_invalidates [4];
+  int     bank_least_credits [4];
   int     score_errors;
   longint release_cycle;
   longint first_req_after_reset [2];
@@ -243,6 +246,71 @@ module txc_tb;
     .first_ctl_after_reset (first_ctl_after_reset)
   );
 
+  // Port checks of each bank where it stands in the top
+  txc_tb_bank_monitor #(.BANK(0)) bank_monitor0 (
+    .clk           (dut.u_bank0.clk),
+    .rst_n         (dut.u_bank0.rst_n),
+    .flush_valid   (dut.u_bank0.flush_valid),
+    .flush_credit  (dut.u_bank0.flush_credit),
+    .miss_valid    (dut.u_bank0.miss_valid),
+    .fill_valid    (dut.u_bank0.fill_valid),
+    .rsp_valid     (dut.u_bank0.rsp_valid),
+    .rsp_credit    (dut.u_bank0.rsp_credit),
+    .inval_req     (dut.u_bank0.inval_req),
+    .inval_done    (dut.u_bank0.inval_done),
+    .errors        (bank_errors[0]),
+    .invalidates   (bank_invalidates[0]),
+    .least_credits (bank_least_credits[0])
+  );
+
+  txc_tb_bank_monitor #(.BANK(1)) bank_monitor1 (
+    .clk           (dut.u_bank1.clk),
+    .rst_n         (dut.u_bank1.rst_n),
+    .flush_valid   (dut.u_bank1.flush_valid),
+    .flush_credit  (dut.u_bank1.flush_credit),
+    .miss_valid    (dut.u_bank1.miss_valid),
+    .fill_valid    (dut.u_bank1.fill_valid),
+    .rsp_valid     (dut.u_bank1.rsp_valid),
+    .rsp_credit    (dut.u_bank1.rsp_credit),
+    .inval_req     (dut.u_bank1.inval_req),
+    .inval_done    (dut.u_bank1.inval_done),
+    .errors        (bank_errors[1]),
+    .invalidates   (bank_invalidates[1]),
+    .least_credits (bank_least_credits[1])
+  );
+
+  txc_tb_bank_monitor #(.BANK(2)) bank_monitor2 (
+    .clk           (dut.u_bank2.clk),
+    .rst_n         (dut.u_bank2.rst_n),
+    .flush_valid   (dut.u_bank2.flush_valid),
+    .flush_credit  (dut.u_bank2.flush_credit),
+    .miss_valid    (dut.u_bank2.miss_valid),
+    .fill_valid    (dut.u_bank2.fill_valid),
+    .rsp_valid     (dut.u_bank2.rsp_valid),
+    .rsp_credit    (dut.u_bank2.rsp_credit),
+    .inval_req     (dut.u_bank2.inval_req),
+    .inval_done    (dut.u_bank2.inval_done),
+    .errors        (bank_errors[2]),
+    .invalidates   (bank_invalidates[2]),
+    .least_credits (bank_least_credits[2])
+  );
+
+  txc_tb_bank_monitor #(.BANK(3)) bank_monitor3 (
+    .clk           (dut.u_bank3.clk),
+    .rst_n         (dut.u_bank3.rst_n),
+    .flush_valid   (dut.u_bank3.flush_valid),
+    .flush_credit  (dut.u_bank3.flush_credit),
+    .miss_valid    (dut.u_bank3.miss_valid),
+    .fill_valid    (dut.u_bank3.fill_valid),
+    .rsp_valid     (dut.u_bank3.rsp_valid),
+    .rsp_credit    (dut.u_bank3.rsp_credit),
+    .inval_req     (dut.u_bank3.inval_req),
+    .inval_done    (dut.u_bank3.inval_done),
+    .errors        (bank_errors[3]),
+    .invalidates   (bank_invalidates[3]),
+    .least_credits (bank_least_credits[3])
+  );
+
   txc_tb_score #(
     .RSP_W     (RSP_W),
     .MAX_EXP   (MAX_EXP),
@@ -281,7 +349,8 @@ module txc_tb;
 
   // failure handling
   function automatic int all_errors();
-    return errors + l2_errors + monitor_errors + score_errors;
+    return errors + l2_errors + monitor_errors + score_errors
+           + bank_errors[0] + bank_errors[1] + bank_errors[2] + bank_errors[3];
   endfunction
 
   task automatic finish_run();
