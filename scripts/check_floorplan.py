@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TARGETS = {
     "txc_bank": {
         "utilization": (0.48, 0.56),
+        "utilization_target": 0.52,
         "top_layer": "M6",
         "supply_layers": {"M6"},
         "chains": 4,
@@ -28,6 +29,8 @@ TARGETS = {
     },
 }
 
+CHECKS = ["utilization", "keep_outs", "pin_sides", "macro_orientation", "bank_channels", "routing_layers",
+          "scan_chains"]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
@@ -182,7 +185,8 @@ class Checker:
         left, bottom, right, top = self.design["die"]
         return (left + margin, bottom + margin, right - margin, top - margin)
 
-    # Utilization: standard cells with taps over the core less the macros
+    # Utilization: standard cells with taps over the core less the macros,
+    # with the fill and decap cells of a routed layout left out
     def utilization(self):
         left, bottom, right, top = self.core()
         macro_area = cell_area = 0.0
@@ -190,7 +194,7 @@ class Checker:
             width, height = self.sizes[component["master"]]
             if component["master"] in self.blocks:
                 macro_area += width * height
-            elif not component["master"].startswith("FILLER"):
+            elif not component["master"].startswith(("FILLER", "DECAP")):
                 cell_area += width * height
         free = (right - left) * (top - bottom) - macro_area
         share = cell_area / free
@@ -200,8 +204,10 @@ class Checker:
             problems = [f"{share:.1%} is over the placement density {limit:.0%}"] if share > limit else []
             self.result("utilization", problems, f"{share:.1%} (cells {cell_area:.0f} um2, free {free:.0f} um2)")
         else:
-            problems = [] if band[0] <= share <= band[1] else [f"{share:.1%} is outside {band[0]:.0%} to {band[1]:.0%}"]
-            self.result("utilization", problems, f"{share:.1%} (cells {cell_area:.0f} um2, free {free:.0f} um2)")
+            detail = (f"{share:.1%} (cells {cell_area:.0f} um2, free {free:.0f} um2), "
+                      f"target {self.targets['utilization_target']:.0%}")
+            problems = [] if band[0] <= share <= band[1] else [f"{detail} is outside {band[0]:.0%} to {band[1]:.0%}"]
+            self.result("utilization", problems, detail)
 
     # Keep-outs: no standard cell within the halo of a macro, and no macro outside the core
     def keep_outs(self):
@@ -309,16 +315,29 @@ class Checker:
                     problems.append(f"{name} is not on the {side} side")
                 if (half == "north") != ((y1 + y2) / 2 > (bottom + top) / 2):
                     problems.append(f"{name} is not in the {half} half")
-            for west, east in (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3")):
-                if west in banks and east in banks:
-                    gap = box(banks[west], self.sizes)[1] - box(banks[east], self.sizes)[3]
-                    if gap > self.targets["bank_channel"] + 1e-3:
-                        problems.append(f"the channel between {west} and {east} is {gap:.2f} um")
             columns = {round(box(component, self.sizes)[0], 3) for _, component in
                        self.macros("(fakeram_256x64|fakeregfile_128x64)$")}
             if len(columns) != 1:
                 problems.append("the spine SRAMs do not stand in one column")
         self.result("macro_orientation", problems, f"{len(macros)} macros unturned and in their places")
+
+    # Channels between the two banks of each side, from their boxes
+    def bank_channels(self):
+        banks = dict(self.macros("txc_bank$"))
+        problems = []
+        widths = []
+        for north, south in (("u_bank0", "u_bank1"), ("u_bank2", "u_bank3")):
+            if north not in banks or south not in banks:
+                problems.append(f"{north} and {south} are not both in the layout")
+                continue
+            gap = box(banks[north], self.sizes)[1] - box(banks[south], self.sizes)[3]
+            widths.append(f"{north}/{south} {gap:.2f} um")
+            if gap > self.targets["bank_channel"] + 1e-3:
+                problems.append(f"the channel between {north} and {south} is {gap:.2f} um, "
+                                f"over {self.targets['bank_channel']} um")
+            if gap < 0:
+                problems.append(f"{north} and {south} overlap")
+        self.result("bank_channels", problems, ", ".join(widths))
 
     # Routing layers
     def routing_layers(self):
@@ -460,7 +479,12 @@ def main():
     parser.add_argument("--settings", help="flow settings, by default flow/LEVEL/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's")
     parser.add_argument("--before-scan", action="store_true", help="a floorplan, whose chains are not stitched yet")
+    parser.add_argument("--checks", help=f"comma-separated checks to run (default all of {', '.join(CHECKS)})")
     args = parser.parse_args()
+    chosen = args.checks.split(",") if args.checks else list(CHECKS)
+    unknown = [name for name in chosen if name not in CHECKS]
+    if unknown:
+        parser.error(f"unknown checks: {', '.join(unknown)}")
 
     platform = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     lefs = [platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
@@ -479,12 +503,13 @@ def main():
         sizes, blocks = read_lef_sizes(lefs)
         design = read_def(args.def_file)
         checker = Checker(args.level, design, settings, sizes, blocks)
-        checker.utilization()
-        checker.keep_outs()
-        checker.pin_sides()
-        checker.macro_orientation()
-        checker.routing_layers()
-        checker.scan_chains(required=not args.before_scan)
+        for name in chosen:
+            if name == "bank_channels" and args.level != "txc_top":
+                continue
+            if name == "scan_chains":
+                checker.scan_chains(required=not args.before_scan)
+            else:
+                getattr(checker, name)()
     except Failure as error:
         print(f"FAIL check_floorplan: {error}")
         print("0 passed, 1 failed")

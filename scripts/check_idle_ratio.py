@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""Idle over full-load standard-cell power of the routed design, from gate-level activity at TT."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_flat_timing import constraints_tcl, design_tcl, level_inputs, run_session  # noqa: E402
+from check_scan_shift import (Failure, check_models, gate_files, run, used_masters, verilator_build,  # noqa: E402
+                              write_cell_models)
+from run_bench import DESIGN, PERIOD_NS, ROOT, expand, judge, shown  # noqa: E402
+
+LIMIT = 0.15
+TOP = "txc_idle_top"
+WRAPPER = "tests/idle/txc_idle_top.sv"
+SCOPE = "txc_idle_top/bench/dut"
+CORNER = "TT"
+LEAST_ANNOTATED = 0.95
+RUN_SECONDS = 600
+
+IDLE_START = re.compile(r"^FIGURE idle_start_ns ([\d.]+)$")
+IDLE_END = re.compile(r"^FIGURE idle_end_ns ([\d.]+)$")
+SUSTAINED = re.compile(r"^sustained window: cycles (\d+) to (\d+),")
+DURATION = re.compile(r"^\(DURATION (\d+)\)$")
+TIMESCALE = re.compile(r"^\(TIMESCALE \d+\s*\w+\)$")
+NET_LINE = re.compile(r"^(\s*\((?:\\.|[^\s(])+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
+
+
+def bench_files():
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        design = json.load(handle)
+    return [os.path.join(ROOT, name) for name in expand(design["bench"]["files"])]
+
+
+def tracing_rules(build, bank_netlist):
+    """Verilator rules that record the top's nets and ports and the cells' outputs, and nothing else.
+
+    The bank's own nets are left out, since every one of them is a cell pin
+    too, and the bench, the macro models and the package have nothing to record.
+    """
+    path = os.path.join(build, "tracing.vlt")
+    files = [bank_netlist, os.path.join(ROOT, "tb", "*"), os.path.join(ROOT, "rtl", "*"),
+             os.path.join(ROOT, "tests", "idle", "*")]
+    with open(path, "w") as handle:
+        handle.write("`verilator_config\n" + "".join(f'tracing_off -file "{name}"\n' for name in files))
+    return path
+
+
+def window(test, lines):
+    """Start and end of a test's steady window in ns, from the bench's own lines."""
+    text = [line.strip() for line in lines]
+    if test == "idle":
+        starts = [float(m.group(1)) for m in map(IDLE_START.match, text) if m]
+        ends = [float(m.group(1)) for m in map(IDLE_END.match, text) if m]
+        if len(starts) != 1 or len(ends) != 1:
+            raise Failure("idle: no single idle_start_ns and idle_end_ns")
+        return starts[0], ends[0]
+    found = [m.groups() for m in map(SUSTAINED.match, text) if m]
+    if len(found) != 1:
+        raise Failure("sustained: no single 'sustained window' line")
+    # The bench's cycle c begins at its rising edge, a low phase after time c x period
+    first, last = (int(value) for value in found[0])
+    low_ns = PERIOD_NS - math.floor(PERIOD_NS * 500 + 0.5) / 1000
+    return first * PERIOD_NS + low_ns, last * PERIOD_NS + low_ns
+
+
+def difference(early_path, late_path, out_path, start_ns, end_ns):
+    """SAIF of the time between two recordings that both start at time 0.
+
+    Both files come from the same binary, so their lines pair up. Verilator
+    counts the value at the start of a recording as a transition and takes
+    the time before it as low. Both errors are the same in the two files and
+    cancel in the difference. Its SAIF may lack a TIMESCALE line, so the unit
+    is found from the late recording's duration.
+    """
+    nets = 0
+    with open(early_path) as early, open(late_path) as late, open(out_path, "w") as out:
+        for number, (first, second) in enumerate(zip(early, late), 1):
+            first, second = first.rstrip("\n"), second.rstrip("\n")
+            a, b = NET_LINE.match(first), NET_LINE.match(second)
+            if a and b and a.group(1) == b.group(1):
+                values = [int(y) - int(x) for x, y in zip(a.groups()[1:], b.groups()[1:])]
+                if min(values) < 0:
+                    raise Failure(f"{late_path}:{number}: counts fall between the two recordings")
+                t0, t1, tz, tx, tb, tc = values
+                out.write(f"{b.group(1)} (T0 {t0}) (T1 {t1}) (TZ {tz}) (TX {tx}) (TB {tb}) (TC {tc}))\n")
+                nets += 1
+            elif DURATION.match(first) and DURATION.match(second):
+                units = {"ps": 1000, "ns": 1}
+                ticks = int(DURATION.match(second).group(1))
+                unit = next((name for name, scale in units.items() if abs(ticks - end_ns * scale) <= scale), None)
+                if unit is None:
+                    raise Failure(f"{late_path}: duration {ticks} fits no unit for {end_ns:.3f} ns")
+                out.write(f"(TIMESCALE 1{unit})\n(DURATION {round((end_ns - start_ns) * units[unit])})\n")
+            elif TIMESCALE.match(second):
+                continue
+            elif first == second and not a and not b:
+                out.write(second + "\n")
+            else:
+                raise Failure(f"{late_path}:{number}: the two recordings differ in structure")
+        if early.readline() or late.readline():
+            raise Failure(f"{early_path} and {late_path} differ in length")
+    return nets
+
+
+def clock_toggles(path):
+    """Transitions of the design's clk port in a SAIF."""
+    with open(path) as handle:
+        for line in handle:
+            found = NET_LINE.match(line.rstrip("\n"))
+            if found and found.group(1).strip() == "(clk":
+                return int(found.group(7))
+    return None
+
+
+def record(binary, test, until_ns, path, folder):
+    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}", f"+activity={path}", f"+activity_until_ns={until_ns:.3f}"]
+    lines, code, seconds = run([binary] + plusargs, os.path.join(folder, f"{os.path.basename(path)}.log"),
+                               RUN_SECONDS)
+    if code != 0 or not os.path.isfile(path):
+        raise Failure(f"{test}: recording until {until_ns:.3f} ns: exit {code}")
+    return seconds
+
+
+def activity(binary, test, folder):
+    """Verdict, window and window SAIF of one test."""
+    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}"]
+    lines, code, seconds = run([binary] + plusargs, os.path.join(folder, f"{test}.log"), RUN_SECONDS)
+    verdict = judge(code, [line for line in lines if not line.startswith("- ")]) if not isinstance(code, str) else code
+    if verdict != "pass":
+        raise Failure(f"{test}: gate-level run: {verdict}, see {shown(folder)}/{test}.log")
+    start, end = window(test, lines)
+    early, late = (os.path.join(folder, f"{test}.{name}.saif") for name in ("start", "end"))
+    spent = seconds + record(binary, test, start, early, folder) + record(binary, test, end, late, folder)
+    out = os.path.join(folder, f"{test}.window.saif")
+    nets = difference(early, late, out, start, end)
+    toggles = clock_toggles(out)
+    expected = 2 * (end - start) / PERIOD_NS
+    if toggles is None or abs(toggles - expected) > 2:
+        raise Failure(f"{test}: clk toggles {toggles} times in the window, not about {expected:.0f}")
+    print(f"{test}: gate-level run passes, window {start:.3f} to {end:.3f} ns "
+          f"({(end - start) / PERIOD_NS:.0f} cycles), {nets} nets recorded, {spent:.0f} s of simulation")
+    return out
+
+
+def power_script(inputs, sdc, saif, path):
+    with open(path, "w") as handle:
+        handle.write(design_tcl(inputs, CORNER))
+        handle.write(constraints_tcl(sdc))
+        handle.write(f"""\
+read_saif -scope {SCOPE} {saif}
+report_activity_annotation
+with_output_to_variable text {{ report_power -digits 6 }}
+puts $text
+puts "POWER done"
+""")
+    return path
+
+
+def power_figures(lines):
+    """Power by group in W, and the pins by origin of their activity."""
+    rows = {}
+    origins = {}
+    for line in lines:
+        found = POWER_ROW.match(line.strip())
+        if found:
+            try:
+                rows[found.group(1)] = float(found.group(5))
+            except ValueError:
+                pass
+        found = re.match(r"^(saif|vcd|user|propagated|clock|constant|input|default|unannotated)\s+(\d+)$",
+                         line.strip())
+        if found and found.group(1) not in origins:
+            origins[found.group(1)] = int(found.group(2))
+    return rows, origins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layouts", default=os.path.join(ROOT, "build"),
+                        help="folder with LEVEL/final.v and LEVEL/final.def of both levels (default build)")
+    parser.add_argument("--top-run", default=os.path.join(ROOT, "build", "signoff", "txc_top"),
+                        help="sign-off run of the top, whose parasitics/TT.spef is read")
+    parser.add_argument("--bank-run", default=os.path.join(ROOT, "build", "signoff", "txc_bank"),
+                        help="sign-off run of the bank")
+    parser.add_argument("--limit", type=float, default=LIMIT, help="largest ratio (default %(default)s)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "idle_ratio"), help="build folder")
+    parser.add_argument("--jobs", type=int, default=8, help="threads of the Verilator build")
+    parser.add_argument("--allow-stale", action="store_true", help="accept parasitics older than their layout")
+    args = parser.parse_args()
+
+    build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
+    start = time.time()
+    try:
+        inputs, notes = level_inputs(os.path.abspath(args.layouts), os.path.abspath(args.top_run),
+                                     os.path.abspath(args.bank_run), [CORNER], args.allow_stale)
+        for note in notes:
+            print(note)
+        bank_netlist, top_netlist = inputs["txc_bank"]["netlist"], inputs["txc_top"]["netlist"]
+        print(f"netlists: {shown(bank_netlist)}, {shown(top_netlist)}")
+        for level, found in inputs.items():
+            print(f"{level} parasitics: {shown(found['spef'][CORNER])}")
+        models = os.path.join(build, "cells.v")
+        known = write_cell_models(models)
+        check_models(known, used_masters(bank_netlist, top_netlist))
+        files = gate_files(models, bank_netlist, top_netlist, os.path.join(ROOT, WRAPPER))
+        files[-1:-1] = bench_files()
+        files.append(tracing_rules(build, bank_netlist))
+        binary = verilator_build(files, TOP, build, args.jobs, extra=["--trace-saif", "--trace-underscore"])
+        saifs = {test: activity(binary, test, build) for test in ("sustained", "idle")}
+    except Failure as error:
+        print(f"FAIL idle-ratio: {error}")
+        return 1
+
+    sdc = os.path.join(ROOT, "constraints", "txc_top.func.sdc")
+    scripts = {test: power_script(inputs, sdc, saif, os.path.join(build, f"power_{test}.tcl"))
+               for test, saif in saifs.items()}
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        futures = {test: pool.submit(run_session, script, os.path.join(build, f"power_{test}.log"))
+                   for test, script in scripts.items()}
+        results = {test: future.result() for test, future in futures.items()}
+
+    problems = []
+    standard = {}
+    print(f"standard-cell power at {CORNER} (W), macros excluded")
+    for test in ("sustained", "idle"):
+        lines, status, seconds = results[test]
+        rows, origins = power_figures(lines)
+        log = shown(os.path.join(build, f"power_{test}.log"))
+        if status != 0 or "POWER done" not in lines:
+            problems.append(f"{test}: power session {status}, see {log}")
+            continue
+        unannotated = [line for line in lines if line.startswith("FLAT unannotated")]
+        if not unannotated or unannotated[0].split()[2] != "0":
+            problems.append(f"{test}: loaded nets without parasitics ({unannotated[0] if unannotated else '?'})")
+        missing = [name for name in ("Sequential", "Combinational", "Clock", "Macro", "Total") if name not in rows]
+        if missing or not origins.get("saif"):
+            problems.append(f"{test}: report not understood (no {', '.join(missing) or 'annotation count'}), see {log}")
+            continue
+        annotated, pins = origins["saif"], sum(origins.values())
+        share = annotated / pins
+        if share < LEAST_ANNOTATED:
+            problems.append(f"{test}: activity for {share:.1%} of the cell pins only")
+        standard[test] = rows["Total"] - rows["Macro"] - rows.get("Pad", 0.0)
+        print(f"  {test:9s} {standard[test]:.6f}  (sequential {rows['Sequential']:.6f}, combinational "
+              f"{rows['Combinational']:.6f}, clock {rows['Clock']:.6f}; macros {rows['Macro']:.6f}), "
+              f"activity on {annotated} of {pins} pins, {seconds:.0f} s")
+
+    if len(standard) == 2:
+        ratio = standard["idle"] / standard["sustained"]
+        print(f"idle over full load: {ratio:.1%} (limit {args.limit:.0%})")
+        if ratio > args.limit:
+            problems.append(f"idle power is {ratio:.1%} of full load, over {args.limit:.0%}")
+    print(f"{time.time() - start:.0f} s in all, files in {shown(build)}")
+    if problems:
+        for problem in problems:
+            print(problem)
+        print("FAIL idle-ratio")
+        return 1
+    print(f"PASS idle-ratio: {ratio:.1%} of full-load standard-cell power when idle")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
