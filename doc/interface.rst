@@ -320,7 +320,10 @@ Only one transfer is in progress at a time. ``ctl_ack`` rises after the
 edge that follows the sampling edge at the earliest, and a transfer takes
 three cycles or more. The ack of an INVALIDATE write comes only when the
 invalidate is done, which can take hundreds of cycles if a bank waits for
-a fill.
+a fill. In an idle cache, with no request in flight, no outstanding miss
+and no response in the last 16 cycles, an INVALIDATE write takes eight
+cycles: ``ctl_ack`` is high at the eighth rising edge, counting the
+sampling edge as the first.
 
 Every address is acknowledged. Addresses that the map below does not name
 read 0 and ignore writes.

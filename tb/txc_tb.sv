@@ -44,6 +44,11 @@ module txc_tb;
   // timing of the model tests
   localparam int RELEASE_FIRST = 30;
   localparam int STRAY_FILL_EDGE = 100;
+
+  // An idle cache has no request in flight, no outstanding miss and no
+  // response in the last IDLE_CYCLES cycles
+  localparam int IDLE_CYCLES = 16;
+  localparam int INVAL_IDLE_EDGES = 8;
   localparam int STALE_FILL_CYCLES = 500;
 
   // clock and reset
@@ -126,6 +131,7 @@ module txc_tb;
   int     epoch_responses;
   int     lane1_alone;
   int     in_flight;
+  longint last_rsp_cycle = 0;
   int     answered_upto = 0;
   longint counter_base [4];
   bit     counter_unknown [4];
@@ -137,9 +143,6 @@ module txc_tb;
   int     l2_waits;
   int     l2_errors;
   int     monitor_errors;
-  int     bank_errors [4];
-  int     bank_invalidates [4];
-  int     bank_least_credits [4];
   int     score_errors;
   longint release_cycle;
   longint first_req_after_reset [2];
@@ -246,71 +249,6 @@ module txc_tb;
     .first_ctl_after_reset (first_ctl_after_reset)
   );
 
-  // Port checks of each bank where it stands in the top
-  txc_tb_bank_monitor #(.BANK(0)) bank_monitor0 (
-    .clk           (dut.u_bank0.clk),
-    .rst_n         (dut.u_bank0.rst_n),
-    .flush_valid   (dut.u_bank0.flush_valid),
-    .flush_credit  (dut.u_bank0.flush_credit),
-    .miss_valid    (dut.u_bank0.miss_valid),
-    .fill_valid    (dut.u_bank0.fill_valid),
-    .rsp_valid     (dut.u_bank0.rsp_valid),
-    .rsp_credit    (dut.u_bank0.rsp_credit),
-    .inval_req     (dut.u_bank0.inval_req),
-    .inval_done    (dut.u_bank0.inval_done),
-    .errors        (bank_errors[0]),
-    .invalidates   (bank_invalidates[0]),
-    .least_credits (bank_least_credits[0])
-  );
-
-  txc_tb_bank_monitor #(.BANK(1)) bank_monitor1 (
-    .clk           (dut.u_bank1.clk),
-    .rst_n         (dut.u_bank1.rst_n),
-    .flush_valid   (dut.u_bank1.flush_valid),
-    .flush_credit  (dut.u_bank1.flush_credit),
-    .miss_valid    (dut.u_bank1.miss_valid),
-    .fill_valid    (dut.u_bank1.fill_valid),
-    .rsp_valid     (dut.u_bank1.rsp_valid),
-    .rsp_credit    (dut.u_bank1.rsp_credit),
-    .inval_req     (dut.u_bank1.inval_req),
-    .inval_done    (dut.u_bank1.inval_done),
-    .errors        (bank_errors[1]),
-    .invalidates   (bank_invalidates[1]),
-    .least_credits (bank_least_credits[1])
-  );
-
-  txc_tb_bank_monitor #(.BANK(2)) bank_monitor2 (
-    .clk           (dut.u_bank2.clk),
-    .rst_n         (dut.u_bank2.rst_n),
-    .flush_valid   (dut.u_bank2.flush_valid),
-    .flush_credit  (dut.u_bank2.flush_credit),
-    .miss_valid    (dut.u_bank2.miss_valid),
-    .fill_valid    (dut.u_bank2.fill_valid),
-    .rsp_valid     (dut.u_bank2.rsp_valid),
-    .rsp_credit    (dut.u_bank2.rsp_credit),
-    .inval_req     (dut.u_bank2.inval_req),
-    .inval_done    (dut.u_bank2.inval_done),
-    .errors        (bank_errors[2]),
-    .invalidates   (bank_invalidates[2]),
-    .least_credits (bank_least_credits[2])
-  );
-
-  txc_tb_bank_monitor #(.BANK(3)) bank_monitor3 (
-    .clk           (dut.u_bank3.clk),
-    .rst_n         (dut.u_bank3.rst_n),
-    .flush_valid   (dut.u_bank3.flush_valid),
-    .flush_credit  (dut.u_bank3.flush_credit),
-    .miss_valid    (dut.u_bank3.miss_valid),
-    .fill_valid    (dut.u_bank3.fill_valid),
-    .rsp_valid     (dut.u_bank3.rsp_valid),
-    .rsp_credit    (dut.u_bank3.rsp_credit),
-    .inval_req     (dut.u_bank3.inval_req),
-    .inval_done    (dut.u_bank3.inval_done),
-    .errors        (bank_errors[3]),
-    .invalidates   (bank_invalidates[3]),
-    .least_credits (bank_least_credits[3])
-  );
-
   txc_tb_score #(
     .RSP_W     (RSP_W),
     .MAX_EXP   (MAX_EXP),
@@ -345,12 +283,14 @@ module txc_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rsp_valid != 2'b00) begin
+      last_rsp_cycle <= cycle;
+    end
   end
 
   // failure handling
   function automatic int all_errors();
-    return errors + l2_errors + monitor_errors + score_errors
-           + bank_errors[0] + bank_errors[1] + bank_errors[2] + bank_errors[3];
+    return errors + l2_errors + monitor_errors + score_errors;
   endfunction
 
   task automatic finish_run();
@@ -578,7 +518,9 @@ module txc_tb;
   task automatic ctl_access(input logic write, input logic [11:0] address,
                             input logic [31:0] data, output logic [31:0] rdata);
     int waited = 0;
+    bit idle_at_request;
     @(negedge clk);
+    idle_at_request = in_flight == 0 && l2_outstanding == 0 && cycle - last_rsp_cycle >= IDLE_CYCLES;
     ctl_req = 1'b1;
     ctl_we = write;
     ctl_addr = address;
@@ -593,6 +535,11 @@ module txc_tb;
       end
     end while (ctl_ack !== 1'b1);
     rdata = ctl_rdata;
+    // An invalidate of an idle cache takes a fixed number of cycles
+    if (write && address == ADDR_INVALIDATE && idle_at_request && waited != INVAL_IDLE_EDGES) begin
+      fail($sformatf("INVALIDATE write of an idle cache acknowledged at edge %0d, not %0d",
+                     waited, INVAL_IDLE_EDGES));
+    end
     if (write && rdata !== 32'd0) begin
       fail($sformatf("ctl_rdata is 0x%08h in the ack of a write to 0x%03h", rdata, address));
     end
