@@ -37,6 +37,7 @@ strip_ports = python3 tools/strip_ports.py $(1) $(2) $(3)
 # $(call equivalence_job,TEMPLATE,JOB)
 equivalence_job = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' $(1) > $(2)
 EQ_BANK_JOB := tools/eqcheck_bank.yaml
+EQ_TOP_JOB := tools/eqcheck_top.yaml
 
 # $(call check_stage_logs,LOGS): fail where a constraint matched nothing
 check_stage_logs = python3 tools/check_log.py $(1)
