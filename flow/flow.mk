@@ -19,7 +19,7 @@ BANK_SETUP := $(COMMON_FLOW) flow/txc_bank/setup.tcl
 TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top clock-bank clock-top
-.PHONY: eq-bank check-floorplan-bank check-floorplan-bank-bad check-floorplan-top
+.PHONY: eq-bank eq-top check-floorplan-bank check-floorplan-bank-bad check-floorplan-top
 .PHONY: scan-top grt-top route-top final-top gds-top
 .PHONY: grt-bank route-bank eco-bank final-bank gds-bank abstract-bank-early
 
@@ -168,6 +168,17 @@ eq-bank: $(BANK_BUILD)/place.odb
 	$(call strip_ports,$(BANK_BUILD)/place.v,$(BANK_EQ)/in/place.v,scan_out)
 	$(call equivalence_job,$(EQ_BANK_JOB),$(BANK_EQ)/job.yaml)
 	$(call prove,$(BANK_EQ),job.yaml) > $(BANK_EQ)/eq.log 2>&1 $(call log_tail,$(BANK_EQ)/eq.log)
+
+# Equivalence of the routed top netlist with the RTL, the banks as black boxes
+TOP_EQ = $(realpath $(TOP_BUILD))/eq
+
+eq-top: $(TOP_BUILD)/final.odb
+	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
+	$(call reference,txc_top,$(TOP_EQ)/in/ref.v,scan_out,txc_bank,$(RTL_FILES)) \
+		> $(TOP_EQ)/ref.log 2>&1 $(call log_tail,$(TOP_EQ)/ref.log)
+	$(call strip_ports,$(TOP_BUILD)/final.v,$(TOP_EQ)/in/final.v,scan_out)
+	$(call equivalence_job,$(EQ_TOP_JOB),$(TOP_EQ)/job.yaml)
+	$(call prove,$(TOP_EQ),job.yaml) > $(TOP_EQ)/eq.log 2>&1 $(call log_tail,$(TOP_EQ)/eq.log)
 
 # Floorplan and scan targets of the placed layouts
 check-floorplan-bank: $(BANK_BUILD)/place.odb
