@@ -12,9 +12,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # left a single short between two wires that passed a crowded spot, which
 # neither finish_route nor a second detailed route on the wires could open.
 set seeds {0 17 29}
+
+# Signal wires start at M2, as in the bank. M1 wires that the router drew
+# across the cells' M1 pin stubs widened M1 over the V0 cuts in them, which
+# the kit's DRC deck flags (V0.M1.AUX.3) and the router's own rules miss.
 foreach seed $seeds {
     begin_trial
-    detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+    detailed_route -output_drc $build_dir/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
         -droute_end_iter 64 -or_seed $seed -verbose 1
     set left [detailed_route_num_drvs]
     puts "route: seed $seed leaves $left violations"
