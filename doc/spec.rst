@@ -573,6 +573,64 @@ and the top four of its own, so the top has twenty chains of at most 2,000
 flip-flops. In the RTL the scan ports are declared and ``scan_out`` is tied
 low; chains are stitched in the layout.
 
+Floorplan
+---------
+
+The top is a rectangle 1.2 times as wide as it is high. The four banks sit
+in its corners with their pins toward a central spine, which holds the top
+logic and its six SRAMs. ``u_bank0`` (north) and ``u_bank1`` (south) stand
+west of the spine in orientation R0, and ``u_bank2`` and ``u_bank3`` east of
+it, mirrored about the vertical axis (MY), so that every bank pin keeps its
+place along the spine edge and its north-to-south order. The die height is
+two banks, the 10.8 um channel between them and a 5.4 um strip of 20 rows
+above and below for the port logic. The spine takes the width that is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+   * - ``txc_top``
+     - 279.9 x 233.3
+     - 277.8 x 231.1, spine 67.8 wide
+     - 81% with the banks and SRAMs counted
+   * - ``txc_bank``
+     - 105.0 x 104.8
+     - 102.8 x 102.6
+     - 81% with the SRAMs counted, 55.5% of the core outside them
+
+The figures are those of the final layouts (runs top-06 and bank-05). The
+bank's core is sized for 48% at the floorplan, which the port buffers,
+repair and the clock tree take to 55.5%, above the 52% aim. The channels
+between the west banks and between the east banks are 10.82 um wide, under
+the 12 um limit.
+
+Inside the bank the four data SRAMs stand in a row along the north edge,
+facing each other in pairs across two 12 um channels that open south toward
+the filter. The four tag SRAMs stand in a block of two by two in the
+south-east, next to the flush input and the pins. Every bank pin is on the
+east edge (the spine edge), in one order from north to south. In the spine
+one column of SRAMs stands against its west side with pins east: the two
+descriptor replicas at the south, beside the request lanes, and the four
+bin store register files above them.
+
+Request and response ports are on the south edge within the spine, lane 0
+in the west half and lane 1 in the east half. The L2 port is on the north
+edge within the spine. Control, scan, ``clk`` and ``rst_n`` enter on the
+west edge at the channel between the west banks, the clock and reset in the
+middle of it. The bank routes M2 to M6 and the top M2 to M7. M1 carries only
+the cells' own pins and the rails, and M8 and M9 carry only power.
+
+The top's power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um
+where the top has cells, M7 straps every 10.8 um over the whole core, which
+also join the banks' M6 pins, and an M8 and M9 mesh at a 25 um pitch under
+the bumps. The bumps stand at a 50 um pitch for each rail. The bank has M1
+and M2 rails, M5 straps every 1.35 um, M6 straps every 2.7 um (its supply
+pins) and M5 straps every 0.48 um over the tag SRAMs. The static drop limit
+of 2.5% per rail is shared as 2.1% in the top and 0.4% in the bank.
+
 Memories
 --------
 
