@@ -249,8 +249,10 @@ module txc_bank
     end
   end
 
+  // Assertions skip time 0, where a gate-level top around the bank can show
+  // the bank reset released before it has acted.
   // Invalidate only reaches an idle bank
-  a_inval_idle: assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1)
+  a_inval_idle: assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1 || $time == 0)
     port_inval |-> !activity);
 
 endmodule

@@ -72,11 +72,13 @@ module txc_miss
     end
   end
 
-  a_replay_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions skip time 0, where a gate-level top around the bank can show
+  // the bank reset released before it has acted.
+  a_replay_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     compare_valid && replay |-> compare_hit);
-  a_one_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     miss |-> !pending);
-  a_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
     fill_valid |-> pending);
 
 endmodule
