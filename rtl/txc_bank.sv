@@ -249,10 +249,10 @@ module txc_bank
     end
   end
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
   // Invalidate only reaches an idle bank
-  a_inval_idle: assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1 || $time == 0)
+  a_inval_idle: assert property (@(posedge clk) disable iff (bank_rst_n !== 1'b1 || $time < 4)
     port_inval |-> !activity);
 
 endmodule

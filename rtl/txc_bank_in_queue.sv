@@ -93,16 +93,16 @@ module txc_bank_in_queue
     end
   end
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
   // Credits bound the queue, and only issued entries hit
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     push |-> used != (INDEX_W + 1)'(BANK_IN_DEPTH));
-  a_commit_issued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_commit_issued: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     commit |-> head != issue_pointer);
-  a_rewind_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_rewind_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     rewind |-> !issue && !commit);
-  a_waiting_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_waiting_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     waiting |-> waiting_set == slot_line[issue_pointer[INDEX_W-1:0]][5:0]);
 
 endmodule

@@ -105,13 +105,13 @@ module txc_bank_out_queue
   // the bank counts as busy until every landing credit is back.
   assign holding = queued || out_valid || credits != CREDIT_W'(LAND_DEPTH);
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     push |-> (tail - head) != (INDEX_W + 1)'(DEPTH));
-  a_issue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_issue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     issue |-> room);
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     credit |-> credits != CREDIT_W'(LAND_DEPTH) || send);
 
 endmodule

@@ -46,10 +46,10 @@ module txc_data (
     );
   end
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
   // The single port cannot serve a read beside the fill write
-  a_fill_no_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_fill_no_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     !(fill_write && read_valid));
 
 endmodule

@@ -162,9 +162,9 @@ module txc_filter (
 
   // Truncated weights keep every sum within 16 bits
   for (genvar c = 0; c < 4; c++) begin : g_sum_check
-    // Assertions skip time 0, where a gate-level top around the bank can show
-    // the bank reset released before it has acted.
-    a_sum_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+    // Assertions skip the first 4 ns. A gate-level top that starts from a random
+    // state passes its reset on to the bank only at its first clock edges.
+    a_sum_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
       weight_valid |-> wide_sum[c][17:16] == 2'b00);
   end
 

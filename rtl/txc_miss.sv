@@ -72,13 +72,13 @@ module txc_miss
     end
   end
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
-  a_replay_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
+  a_replay_hits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     compare_valid && replay |-> compare_hit);
-  a_one_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_one_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     miss |-> !pending);
-  a_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_fill_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     fill_valid |-> pending);
 
 endmodule

@@ -167,14 +167,14 @@ module txc_tag
     end
   end
 
-  // Assertions skip time 0, where a gate-level top around the bank can show
-  // the bank reset released before it has acted.
+  // Assertions skip the first 4 ns. A gate-level top that starts from a random
+  // state passes its reset on to the bank only at its first clock edges.
   // A line sits in one way at most, and the port serves one access
-  a_one_way: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_one_way: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     lookup_valid |-> $onehot0(way_hit));
-  a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     !(fill_write && issue));
-  a_issue_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0)
+  a_issue_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time < 4)
     issue |-> issue_set == issue_line[5:0]);
 
 endmodule
