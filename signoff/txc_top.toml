@@ -61,15 +61,6 @@ to = ["u_reset_sync.rst_sync_n", "u_reset_sync.stage"]
 modes = ["func"]
 reason = "rst_n clears the two stages of the reset synchronizer, which release it on clk"
 
-# The rtl check pairs these registers by name and finds no partner: the RTL
-# names the flush route's last stage after the nets it drives (flush_line,
-# flush_entry, flush_route_busy), and synthesis recodes the control state and
-# splits bank_arrival. The equivalence check of the routed netlist against the
-# RTL (make eq-top) proves the whole top equal with registers free.
-[[retimed]]
-registers = ["flush_line*", "flush_entry*", "flush_route_busy*", "u_clock_ctl.bank_arrival*", "u_ctl.state*"]
-reason = "renamed and recoded by synthesis; the routed netlist is proved equal to the RTL by the equivalence check"
-
 # Scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
