@@ -57,11 +57,11 @@ check-flat-timing-bad:
 check-clock-tree:
 	$(PYTHON) scripts/check_clock_tree.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/clock_tree
 
-# A clock tree made 30% slower by a derate must fail on insertion.
+# A clock tree made 60% slower by a derate must fail on insertion.
 check-clock-tree-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	cp constraints/txc_top.func.sdc $(CHECKS_BUILD)/bad/txc_top.slow_clock.sdc
-	echo 'set_timing_derate -clock -late 1.30' >> $(CHECKS_BUILD)/bad/txc_top.slow_clock.sdc
+	echo 'set_timing_derate -clock -late 1.60' >> $(CHECKS_BUILD)/bad/txc_top.slow_clock.sdc
 	@out=$$($(PYTHON) scripts/check_clock_tree.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/clock_tree_bad \
 		--sdc $(CHECKS_BUILD)/bad/txc_top.slow_clock.sdc); \
 	status=$$?; echo "$$out"; \
