@@ -601,7 +601,7 @@ above and below for the port logic. The spine takes the width that is left.
      - 102.8 x 102.6
      - 81% with the SRAMs counted, 55.5% of the core outside them
 
-The figures are those of the final layouts (runs top-06 and bank-05). The
+The figures are those of the final layouts (runs top-07 and bank-05). The
 bank's core is sized for 48% at the floorplan, which the port buffers,
 repair and the clock tree take to 55.5%, above the 52% aim. The channels
 between the west banks and between the east banks are 10.82 um wide, under
@@ -624,9 +624,11 @@ middle of it. The bank routes M2 to M6 and the top M2 to M7. M1 carries only
 the cells' own pins and the rails, and M8 and M9 carry only power.
 
 The top's power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um
-where the top has cells, M7 straps every 10.8 um over the whole core, which
-also join the banks' M6 pins, and an M8 and M9 mesh at a 25 um pitch under
-the bumps. The bumps stand at a 50 um pitch for each rail. The bank has M1
+where the top has cells, M5 straps every 1.35 um over the bin store
+register files, M7 straps every 2.7 um over the whole core, which also join
+the banks' M6 pins, M8 straps every 6.4 um and M9 straps every 12.5 um. The
+bumps stand at a 50 um pitch for each rail, each on an M9 strap of its
+rail. The bank has M1
 and M2 rails, M5 straps every 1.35 um, M6 straps every 2.7 um (its supply
 pins) and M5 straps every 0.48 um over the tag SRAMs. The static drop limit
 of 2.5% per rail is shared as 2.1% in the top and 0.4% in the bank.
