@@ -62,9 +62,10 @@ views: gds-bank abstract-bank gds-top
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.
-OWN_CHECKS := check-latency check-reset-x
+OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
+	check-clock-tree check-flat-timing check-idle-ratio
 
 signoff: gds-bank abstract-bank gds-top
 	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
 	signoff run signoff/txc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS)
