@@ -10,3 +10,5 @@ bank-04,2026-12-22,txc_bank,final,29.4,0.0,10.3,0,0,,M5 straps every 1.35 um and
 bank-05,2026-12-22,txc_bank,signoff,21.1,0.0,10.7,0,0,2476,whole sign-off passes (27 checks); sign-off figures with SS and FF in sessions of their own
 top-06,2026-12-22,txc_top,final,37.0,0.0,5.9,0,0,5636,signal wires from M2 up after DRC V0.M1.AUX.3 at two OR2x2 pins; bank GDS inside the top's
 top-07,2026-12-22,txc_top,signoff,34.8,0.0,7.6,0,0,5639,M7 straps every 2.7 um and M8 6.4 um and M9 12.5 um; static drop 1.82%; sign-off fails rtl (tool) and gatesim (assertions at start)
+bank-06,2026-12-22,txc_bank,signoff,21.1,0.0,10.7,0,0,2476,same layout; RTL assertions wait out the first 4 ns (identical netlist); SIGNOFF PASS
+top-08,2026-12-22,txc_top,signoff,34.8,0.0,7.6,0,0,5639,same layout as top-07; SIGNOFF OPEN with 28 checks passed and rtl pending (fault of the command)

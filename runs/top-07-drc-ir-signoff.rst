@@ -126,3 +126,10 @@ synthesis of both levels gives byte-identical netlists with that change, so
 the layouts stand. ``levels`` failed because the bank's passing report is
 older than that RTL change, so the bank is signed off again before the next
 top run.
+
+The bank's run on that RTL passed again (bank-06), and the top's next whole
+run on the same layout (top-08) ended::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN txc_top (not signed off): 28 passed; open: rtl

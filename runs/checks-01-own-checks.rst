@@ -1,0 +1,75 @@
+Checks 01: the project's own checks on the final layouts
+========================================================
+
+These checks cover the targets that the sign-off command does not measure.
+They read the final layouts of runs bank-05 and top-07 and the extracted
+parasitics (SPEF) of those sign-off runs. Each was also run once on its bad
+input and failed there, as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bad input, and what it gave
+   * - flat timing (``make check-flat-timing``)
+     - **fail**: paths met, one budget missed (below)
+     - a 600 ps clock: ``func SS: setup slack -254.2 ps``
+   * - clock tree (``make check-clock-tree``)
+     - pass: insertion 402.4 ps (limit 595), skew 32.7 ps (limit 100)
+     - a 60% clock derate: insertion 613.2 ps, over 595 ps
+   * - scan shift (``make check-scan-shift``)
+     - pass: all 20 chains, longest 1,844 flops
+     - one scan flop's enable tied low: chains 1, 5, 9 and 13 break
+   * - SLVT share (``make check-slvt``)
+     - pass: bank 7.3%, top 3.8%, whole design 6.0% (limit 32%)
+     - every bank cell swapped to SLVT: 54.5% over the whole design
+   * - floorplan targets (``make check-floorplan-targets``)
+     - pass: bank utilization 55.5%, channels 10.82 um, layers
+     - ``u_bank0`` moved 4 um: a channel of 14.82 um
+   * - idle ratio (``make check-idle-ratio``)
+     - **fail**: no figure (below)
+     - not run
+   * - latency (``make check-latency``, also in CI)
+     - pass: 10 cycles at most over 664 entries, limit 13
+     - a limit of 9 cycles
+   * - four-state reset (``make check-reset-x``, also in CI)
+     - pass: every control output known after reset
+     - ``txc_ctl`` without the reset of its ack flop
+   * - equivalence of the routed top (``make eq-top``)
+     - pass: EQUIVALENT, registers free, banks as black boxes
+     - not run
+
+Flat timing across both levels, with each bank's SPEF read at its instance
+path, meets setup and hold in both modes::
+
+    func  SS: setup 34.8 ps (tns 0.000, 0 failing endpoints), hold 25.5 ps
+    func  FF: setup 270.3 ps, hold 6.8 ps
+    shift SS: setup 729.5 ps, hold 25.5 ps
+    shift FF: setup 806.4 ps, hold 7.6 ps
+
+It fails the partition budgets at two instances::
+
+    u_bank1 fill_data: top side 631.1 ps at fill_data[353], over 533
+    u_bank3 fill_data: top side 632.3 ps at fill_data[74], over 533
+
+The fill bus is one 512-bit register at the L2 port on the north edge,
+which drives all four banks. The north banks get it within 445 ps, the
+south banks only after the length of the spine. The bank side of the same
+ports takes at most 254.3 ps against its 329 ps, so the path as a whole
+meets the clock, but the split does not. A copy of the fill register for
+each pair of banks, placed beside that pair, with the top side of every bank
+input held to its budget in the top's constraints, is the fix that we see.
+It is not made yet.
+
+The clock tree check also compares each level with the plan of the clock
+tree (nominal insertion 200 ps in the top and 300 ps in the bank). The
+top's own registers sit at 361.8 ps on average, because the tree balances
+them with the banks' registers, which are 175 ps past each bank's clock pin.
+The bank's tree (168 ps) and the skews are within the plan.
+
+The idle ratio check builds the routed netlists in Verilator and records
+the activity of the idle and sustained runs as SAIF. The recording held no
+net of the design, only empty instance scopes, so the check stopped on the
+clock's toggle count before any power was read. The ratio of idle to
+full-load standard-cell power is therefore not measured.
