@@ -12,8 +12,8 @@ from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_flat_timing import constraints_tcl, design_tcl, level_inputs, run_session  # noqa: E402
-from check_scan_shift import (Failure, check_models, gate_files, run, used_masters, verilator_build,  # noqa: E402
-                              write_cell_models)
+from check_scan_shift import (Failure, check_models, gate_files, read_netlist, run, used_masters,  # noqa: E402
+                              verilator_build, write_cell_models)
 from run_bench import DESIGN, PERIOD_NS, ROOT, expand, judge, shown  # noqa: E402
 
 LIMIT = 0.15
@@ -39,17 +39,16 @@ def bench_files():
     return [os.path.join(ROOT, name) for name in expand(design["bench"]["files"])]
 
 
-def tracing_rules(build, bank_netlist):
-    """Verilator rules that record the top's nets and ports and the cells' outputs, and nothing else.
+def tracing_rules(build):
+    """Verilator rule that leaves the package's constants out of the recording.
 
-    The bank's own nets are left out, since every one of them is a cell pin
-    too, and the bench, the macro models and the package have nothing to record.
+    The package would be a second top-level scope in the SAIF, which the
+    power session's reader refuses. Rules on the bench and netlist files
+    took every net of the design out of the recording too, so there are none.
     """
     path = os.path.join(build, "tracing.vlt")
-    files = [bank_netlist, os.path.join(ROOT, "tb", "*"), os.path.join(ROOT, "rtl", "*"),
-             os.path.join(ROOT, "tests", "idle", "*")]
     with open(path, "w") as handle:
-        handle.write("`verilator_config\n" + "".join(f'tracing_off -file "{name}"\n' for name in files))
+        handle.write("`verilator_config\n" + f'tracing_off -file "{os.path.join(ROOT, "rtl", "txc_pkg.sv")}"\n')
     return path
 
 
@@ -110,6 +109,78 @@ def difference(early_path, late_path, out_path, start_ns, end_ns):
     return nets
 
 
+def saif_name(net):
+    """A netlist net name as the recording writes it."""
+    return net.lstrip("\\").strip().replace("[", "\\[").replace("]", "\\]")
+
+
+def cell_pins(top_netlist, bank_netlist):
+    """Pins of every instance and the net on each, by module: txc_top's and txc_bank's."""
+    return {module: {name: pins for name, (_, pins) in read_netlist(path, module)[0].items()}
+            for module, path in (("txc_top", top_netlist), ("txc_bank", bank_netlist))}
+
+
+def expand_pins(path, pins):
+    """Gives every cell pin of the window SAIF the activity of its net.
+
+    The recording holds each module's nets and the cells' outputs, but not
+    the cells' inputs, which the power session would take as idle. Each cell
+    block gets a line for every pin that it lacks, from the net on that pin
+    in the scope of the cell's module. Returns the pins added.
+    """
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    nets = {}
+    scope = []
+    for line in lines:
+        text = line.strip()
+        found = re.match(r"^\(INSTANCE (.+)$", text)
+        if found:
+            scope.append(found.group(1))
+        elif text == ")" and scope and line.startswith(" " * len(scope)) and len(line) - len(line.lstrip()) == len(scope):
+            scope.pop()
+        else:
+            net = NET_LINE.match(line)
+            if net:
+                nets.setdefault(tuple(scope), {})[net.group(1).strip().lstrip("(")] = line[len(net.group(1)):]
+    module_scopes = {}
+    for key in nets:
+        if key[-1] == "dut":
+            module_scopes[key] = "txc_top"
+        elif len(key) >= 2 and key[-2] == "dut" and key[-1] in {f"u_bank{index}" for index in range(4)}:
+            module_scopes[key] = "txc_bank"
+    if len(module_scopes) != 5:
+        raise Failure(f"{shown(path)}: found {len(module_scopes)} module scopes with nets, not 5")
+    out = []
+    scope = []
+    added = 0
+    for line in lines:
+        out.append(line)
+        text = line.strip()
+        found = re.match(r"^\(INSTANCE (.+)$", text)
+        if found:
+            scope.append(found.group(1))
+            continue
+        if text == ")" and scope and len(line) - len(line.lstrip()) == len(scope):
+            scope.pop()
+            continue
+        if text == "(NET" and len(scope) >= 2 and tuple(scope[:-1]) in module_scopes:
+            parent = tuple(scope[:-1])
+            cell = pins[module_scopes[parent]].get(scope[-1])
+            if cell is None:
+                continue
+            have = nets.get(tuple(scope), {})
+            indent = " " * (len(scope) + 2)
+            for pin, net in sorted(cell.items()):
+                values = nets[parent].get(saif_name(net))
+                if saif_name(pin) not in have and values is not None:
+                    out.append(f"{indent}({saif_name(pin)}{values}")
+                    added += 1
+    with open(path, "w") as handle:
+        handle.write("\n".join(out))
+    return added
+
+
 def clock_toggles(path):
     """Transitions of the design's clk port in a SAIF."""
     with open(path) as handle:
@@ -129,7 +200,7 @@ def record(binary, test, until_ns, path, folder):
     return seconds
 
 
-def activity(binary, test, folder):
+def activity(binary, test, folder, pins):
     """Verdict, window and window SAIF of one test."""
     plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}"]
     lines, code, seconds = run([binary] + plusargs, os.path.join(folder, f"{test}.log"), RUN_SECONDS)
@@ -141,12 +212,14 @@ def activity(binary, test, folder):
     spent = seconds + record(binary, test, start, early, folder) + record(binary, test, end, late, folder)
     out = os.path.join(folder, f"{test}.window.saif")
     nets = difference(early, late, out, start, end)
+    added = expand_pins(out, pins)
     toggles = clock_toggles(out)
     expected = 2 * (end - start) / PERIOD_NS
     if toggles is None or abs(toggles - expected) > 2:
         raise Failure(f"{test}: clk toggles {toggles} times in the window, not about {expected:.0f}")
     print(f"{test}: gate-level run passes, window {start:.3f} to {end:.3f} ns "
-          f"({(end - start) / PERIOD_NS:.0f} cycles), {nets} nets recorded, {spent:.0f} s of simulation")
+          f"({(end - start) / PERIOD_NS:.0f} cycles), {nets} nets recorded, {added} cell inputs given their net's "
+          f"activity, {spent:.0f} s of simulation")
     return out
 
 
@@ -213,9 +286,10 @@ def main():
         check_models(known, used_masters(bank_netlist, top_netlist))
         files = gate_files(models, bank_netlist, top_netlist, os.path.join(ROOT, WRAPPER))
         files[-1:-1] = bench_files()
-        files.append(tracing_rules(build, bank_netlist))
+        files.append(tracing_rules(build))
         binary = verilator_build(files, TOP, build, args.jobs, extra=["--trace-saif", "--trace-underscore"])
-        saifs = {test: activity(binary, test, build) for test in ("sustained", "idle")}
+        pins = cell_pins(top_netlist, bank_netlist)
+        saifs = {test: activity(binary, test, build, pins) for test in ("sustained", "idle")}
     except Failure as error:
         print(f"FAIL idle-ratio: {error}")
         return 1
