@@ -103,10 +103,11 @@ check-slvt-bad:
 check-idle-ratio:
 	$(PYTHON) scripts/check_idle_ratio.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/idle_ratio
 
-# A top whose clock gates are all held open must fail on the ratio.
+# A top whose first-level clock gates are all held open must fail on the
+# ratio. The leaf gates stay, since they act as the data registers' enables.
 check-idle-ratio-bad:
 	mkdir -p $(CHECKS_BUILD)/bad/open_gates/txc_top $(CHECKS_BUILD)/bad/open_gates/txc_bank
-	awk '/^ ICGx/ { gate = 1 } gate && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)") } /;$$/ { gate = 0 } { print }' \
+	awk '/^ ICGx.*u_clock_ctl\.g_gate/ { gate = 1 } gate && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)") } /;$$/ { gate = 0 } { print }' \
 		$(BUILD)/txc_top/final.v > $(CHECKS_BUILD)/bad/open_gates/txc_top/final.v
 	! cmp -s $(BUILD)/txc_top/final.v $(CHECKS_BUILD)/bad/open_gates/txc_top/final.v
 	ln -sf $(abspath $(BUILD))/txc_top/final.def $(CHECKS_BUILD)/bad/open_gates/txc_top/final.def
