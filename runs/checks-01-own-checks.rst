@@ -28,8 +28,8 @@ input and failed there, as it must.
      - pass: bank utilization 55.5%, channels 10.82 um, layers
      - ``u_bank0`` moved 4 um: a channel of 14.82 um
    * - idle ratio (``make check-idle-ratio``)
-     - **fail**: no figure (below)
-     - not run
+     - pass: 3.9% (limit 15%), after two fixes to the check (below)
+     - the nine first-level clock gates held open: 66.0%, over 15%
    * - latency (``make check-latency``, also in CI)
      - pass: 10 cycles at most over 664 entries, limit 13
      - a limit of 9 cycles
@@ -69,7 +69,20 @@ them with the banks' registers, which are 175 ps past each bank's clock pin.
 The bank's tree (168 ps) and the skews are within the plan.
 
 The idle ratio check builds the routed netlists in Verilator and records
-the activity of the idle and sustained runs as SAIF. The recording held no
-net of the design, only empty instance scopes, so the check stopped on the
-clock's toggle count before any power was read. The ratio of idle to
-full-load standard-cell power is therefore not measured.
+the activity of the idle and sustained runs as SAIF. Its first run stopped
+on the clock's toggle count, because the recording held no net of the
+design: its tracing rules, meant to leave out the bench, the package and the
+bank's nets, had left out everything. With a rule for the package alone the
+recording held 242,307 nets, but the power session found activity on only
+116,598 of 433,802 pins, since the recording has the cells' outputs and not
+their inputs. The check now gives each cell input the activity of its net,
+from the netlists' connections. A build that made every signal visible to
+record the inputs directly passed the check's 20-minute build limit.
+
+::
+
+    standard-cell power at TT (W), macros excluded
+      sustained 0.043594  (sequential 0.022904, combinational 0.010627, clock 0.010066; macros 0.118488), activity on 433802 of 433802 pins
+      idle      0.001704  (sequential 0.000598, combinational 0.000109, clock 0.000996; macros 0.004898), activity on 433802 of 433802 pins
+    idle over full load: 3.9% (limit 15%)
+    PASS idle-ratio: 3.9% of full-load standard-cell power when idle
