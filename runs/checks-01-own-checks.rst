@@ -58,9 +58,9 @@ which drives all four banks. The north banks get it within 445 ps, the
 south banks only after the length of the spine. The bank side of the same
 ports takes at most 254.3 ps against its 329 ps, so the path as a whole
 meets the clock, but the split does not. A copy of the fill register for
-each pair of banks, placed beside that pair, with the top side of every bank
-input held to its budget in the top's constraints, is the fix that we see.
-It is not made yet.
+each pair of banks with the top side held to its budget in the layout steps
+was tried (run top-09). It brought the south banks to 487 and 547 ps but
+opened hold misses at the fill port, and was not kept.
 
 The clock tree check also compares each level with the plan of the clock
 tree (nominal insertion 200 ps in the top and 300 ps in the bank). The
