@@ -29,3 +29,11 @@ uncertainty_ns = [0.008, 0.027]
 [power]
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: the data and tag SRAMs (5,969 um2) plus about
+# 2,540 um2 of routed standard cells at 52% utilization, with a 1.08 um core
+# margin, gives a die of about 11,310 um2. The band is 2% either side.
+[[goal]]
+figure = "die_area_um2"
+min = 11080
+max = 11540

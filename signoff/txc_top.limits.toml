@@ -77,3 +77,12 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_sustained_rsp_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: two banks of the 52% outline (about 106.4 um high)
+# with a channel of at most 12 um and the port strips give a die about
+# 236.5 um high and 1.2 times as wide, about 67,100 um2. The band is 2%
+# either side.
+[[goal]]
+figure = "die_area_um2"
+min = 65760
+max = 68440
