@@ -232,7 +232,7 @@ line address and the 2-bit bank.
 Binning
 ~~~~~~~
 
-There are ``NUM_BINS`` bins (12) of 32 entries. A bin is free, open or
+There are ``NUM_BINS`` bins (16) of 32 entries. A bin is free, open or
 flushing. In each cycle ``txc_bin`` compares both lanes' tile requests with
 every open bin's line address. A request joins the open bin of its line, or
 allocates the lowest free bin, and both lanes can join or allocate in the
@@ -255,8 +255,9 @@ Bin store
 
 Slot k of bin b is stored in register file ``k mod 4`` at row
 ``8b + k / 4``, so four consecutive slots share one row. The register files
-have 128 rows, so ``NUM_BINS`` can be 12 to 16; we take 12, the accepted
-value that brings the top nearest its cell estimate. Each register file
+have 128 rows, so ``NUM_BINS`` can be 12 to 16. We take 16, so that the
+bins use every row. At 12 a quarter of the rows is never addressed, and the
+lanes stall far more often for want of a free bin. Each register file
 has one write port and one read port. Both lanes can append to the same
 register file in one cycle: one entry is written and the other waits in the
 register file's one-entry write buffer, which is written in the next cycle
@@ -417,6 +418,29 @@ across the boundary is in the plan of the clock tree: nominal insertion
 200 ps in the top and 300 ps in the bank, skew 25 ps inside the top, 15 ps
 from top to bank and 25 ps inside the bank.
 
+Fill distribution
+~~~~~~~~~~~~~~~~~
+
+The fill port register in ``txc_l2`` stands at the L2 port on the north
+edge. It drives the fill pins of the north banks (``u_bank0`` and
+``u_bank2``) directly. The south banks' fill pins are about 120 um further
+south, which no path from the north edge covers within the top's 533 ps.
+A fill taken for bank 1 or 3 therefore passes a second register, placed in
+the spine beside the south banks' fill pins, and reaches its bank one cycle
+later than a fill for a north bank. The second register loads only such
+fills, so it holds its data while no fill is taken for the south pair.
+
+The decision to take or drop a fill is made at the port register, as
+before. The drain after reset, the dropped fill for a bank with no miss and
+the counting of dropped fills therefore keep the edges that the interface
+specification gives. The L2 unit counts a south bank's miss as answered
+when the fill is taken, one cycle before the fill reaches the bank, which
+is safe because the bank cannot miss again before its fill. The bank keeps
+its ``busy`` output high until the fill is written, so an INVALIDATE still
+waits for every fill in the second register. ``txc_l2`` counts the second
+register's valid bits in its own busy term, so its clock stays open while a
+south fill is on its way.
+
 Responses
 ---------
 
@@ -531,7 +555,8 @@ test enable is ``scan_en``) for each bank and for each gated top unit:
      - a bank is busy, a route register or landing FIFO holds a response,
        or a tracker entry is in use
    * - L2 (``txc_l2``)
-     - a miss is pending or outstanding, a fill is at the port or the drain
+     - a miss is pending or outstanding, a fill is at the port or in the south
+       stage, or the drain
        runs
 
 Each gate's enable comes from a flip-flop placed beside the gate, on the

@@ -3,7 +3,10 @@
 // bank number as the request id. A fill is passed to its bank only while that
 // bank has a miss outstanding and no drain runs; any other fill is dropped and
 // counted. The drain follows every reset, so that the L2's answers to misses
-// from before the reset never reach a bank.
+// from before the reset never reach a bank. The port register drives the
+// north banks (0 and 2). A fill that is taken for a south bank (1 or 3) passes
+// one more register, placed beside the south banks' fill pins, and reaches
+// its bank a cycle later.
 module txc_l2
   import txc_pkg::*;
 #(
@@ -17,7 +20,8 @@ module txc_l2
   input  logic [3:0]              bank_miss_valid,
   input  logic [3:0][LINE_W-1:0]  bank_miss_line,
   output logic [3:0]              bank_fill_valid,
-  output logic [FILL_W-1:0]       fill_data,
+  output logic [FILL_W-1:0]       fill_data_north,
+  output logic [FILL_W-1:0]       fill_data_south,
 
   output logic                    l2_req_valid,
   input  logic                    l2_req_ready,
@@ -41,6 +45,11 @@ module txc_l2
   logic [1:0]        fill_id_q;
   logic              fill_take;
   logic              fill_port_clk;
+  logic [FILL_W-1:0] fill_data;
+  logic [3:0]        take_bank;
+  logic              south_take;
+  logic              south_stage_clk;
+  logic [1:0]        south_valid_q;
   logic [DRAIN_W-1:0] drain_left;
   logic              accept;
   logic              load;
@@ -84,9 +93,10 @@ module txc_l2
   end
 
   // fill port registers
-  // The data register is the only copy of the fill and drives all four banks'
-  // pins in the cycle after the port. A bank registers the fill at the end of
-  // that cycle, so the next fill, taken or dropped, may replace it at once.
+  // The data register drives the north banks' pins in the cycle after the
+  // port, and the south stage below. A north bank registers the fill at the
+  // end of that cycle, so the next fill, taken or dropped, may replace it at
+  // once.
   txc_clock_gate u_fill_port_gate (
     .clk         (free_clk),
     .enable      (l2_fill_valid),
@@ -118,9 +128,37 @@ module txc_l2
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_fill_valid[b] = fill_take && fill_id_q == 2'(b);
+      take_bank[b] = fill_take && fill_id_q == 2'(b);
     end
   end
+
+  // south fill stage
+  // The stage loads only a fill taken for bank 1 or 3, so its data stays
+  // steady while nothing is taken for the south pair. Its valid bits are the
+  // fill valids of banks 1 and 3, one cycle after the port register's.
+  assign south_take = take_bank[1] | take_bank[3];
+
+  txc_clock_gate u_south_stage_gate (
+    .clk         (free_clk),
+    .enable      (south_take),
+    .test_enable (scan_en),
+    .gated_clk   (south_stage_clk)
+  );
+
+  always_ff @(posedge south_stage_clk) begin
+    fill_data_south <= fill_data;
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      south_valid_q <= '0;
+    end else begin
+      south_valid_q <= {take_bank[3], take_bank[1]};
+    end
+  end
+
+  assign fill_data_north = fill_data;
+  assign bank_fill_valid = {south_valid_q[1], take_bank[2], south_valid_q[0], take_bank[0]};
 
   // drain after reset
   always_ff @(posedge clk) begin
@@ -176,6 +214,6 @@ module txc_l2
 
   assign l2_req_addr = {req_line, 6'b0};
 
-  assign l2_busy = (|outstanding) | (|pending) | fill_valid_q | l2_req_valid | draining | l2_req_count;
+  assign l2_busy = (|outstanding) | (|pending) | fill_valid_q | (|south_valid_q) | l2_req_valid | draining | l2_req_count;
 
 endmodule

@@ -5,7 +5,7 @@
 module txc_top
   import txc_pkg::*;
 #(
-  parameter int NUM_BINS = 12,
+  parameter int NUM_BINS = 16,
   parameter int ROUTE_STAGES = 1
 ) (
   input  logic              clk,
@@ -438,7 +438,8 @@ module txc_top
   logic [3:0]               miss_valid;
   logic [3:0][LINE_W-1:0]   miss_line;
   logic [3:0]               fill_valid;
-  logic [FILL_W-1:0]        fill_data;
+  logic [FILL_W-1:0]        fill_data_north;
+  logic [FILL_W-1:0]        fill_data_south;
   logic                     bank_inval_req;
   logic [3:0]               bank_inval_done;
 
@@ -457,7 +458,7 @@ module txc_top
     .miss_valid   (miss_valid[0]),
     .miss_line    (miss_line[0]),
     .fill_valid   (fill_valid[0]),
-    .fill_data    (fill_data),
+    .fill_data    (fill_data_north),
     .rsp_valid    (rsp_valid[0]),
     .rsp_data     (rsp_data[0]),
     .rsp_credit   (rsp_credit[0]),
@@ -479,7 +480,7 @@ module txc_top
     .miss_valid   (miss_valid[1]),
     .miss_line    (miss_line[1]),
     .fill_valid   (fill_valid[1]),
-    .fill_data    (fill_data),
+    .fill_data    (fill_data_south),
     .rsp_valid    (rsp_valid[1]),
     .rsp_data     (rsp_data[1]),
     .rsp_credit   (rsp_credit[1]),
@@ -501,7 +502,7 @@ module txc_top
     .miss_valid   (miss_valid[2]),
     .miss_line    (miss_line[2]),
     .fill_valid   (fill_valid[2]),
-    .fill_data    (fill_data),
+    .fill_data    (fill_data_north),
     .rsp_valid    (rsp_valid[2]),
     .rsp_data     (rsp_data[2]),
     .rsp_credit   (rsp_credit[2]),
@@ -523,7 +524,7 @@ module txc_top
     .miss_valid   (miss_valid[3]),
     .miss_line    (miss_line[3]),
     .fill_valid   (fill_valid[3]),
-    .fill_data    (fill_data),
+    .fill_data    (fill_data_south),
     .rsp_valid    (rsp_valid[3]),
     .rsp_data     (rsp_data[3]),
     .rsp_credit   (rsp_credit[3]),
@@ -573,7 +574,8 @@ module txc_top
     .bank_miss_valid (miss_valid),
     .bank_miss_line  (miss_line),
     .bank_fill_valid (fill_valid),
-    .fill_data       (fill_data),
+    .fill_data_north (fill_data_north),
+    .fill_data_south (fill_data_south),
     .l2_req_valid    (l2_req_valid),
     .l2_req_ready    (l2_req_ready),
     .l2_req_addr     (l2_req_addr),
