@@ -30,6 +30,7 @@ type
     in_reset: boolean;
     fill_valid: boolean;
     fill_line: line_id;
+    fill_ticks: 0..1;
   end;
 
   l2_entry: record
@@ -79,6 +80,7 @@ begin
   bank[b].in_reset := false;
   bank[b].fill_valid := false;
   undefine bank[b].fill_line;
+  undefine bank[b].fill_ticks;
 end;
 
 procedure clear_l2_control();
@@ -89,6 +91,7 @@ begin
     outstanding[b] := false;
     bank[b].fill_valid := false;
     undefine bank[b].fill_line;
+    undefine bank[b].fill_ticks;
   endfor;
   next_bank := 0;
   req_valid := false;
@@ -197,6 +200,7 @@ begin
     assert !bank[port_id].fill_valid "second fill for one miss";
     bank[port_id].fill_valid := true;
     bank[port_id].fill_line := port_line;
+    bank[port_id].fill_ticks := 0;
     outstanding[port_id] := false;
   endif;
   port_valid := false;
@@ -216,6 +220,7 @@ ruleset b: bank_id do
     undefine bank[b].line;
     bank[b].fill_valid := false;
     undefine bank[b].fill_line;
+    undefine bank[b].fill_ticks;
   end;
 endruleset;
 
@@ -252,9 +257,12 @@ end;
 
 -- time
 
+-- A fill taken for a south bank passes the south stage and reaches the bank
+-- a tick later. Every bank may take that path here, so a taken fill stays on
+-- its way across at most one tick.
 rule "tick"
   !port_valid & !any_bank_in_reset() &
-  forall b: bank_id do !bank[b].fill_valid endforall &
+  forall b: bank_id do !bank[b].fill_valid | bank[b].fill_ticks = 0 endforall &
   forall s: slot_id do !l2[s].valid | l2[s].age < L2_LATENCY endforall
 ==>
 begin
@@ -266,6 +274,11 @@ begin
   if drain > 0 then
     drain := drain - 1;
   endif;
+  for b: bank_id do
+    if bank[b].fill_valid then
+      bank[b].fill_ticks := 1;
+    endif;
+  endfor;
 end;
 
 -- properties
