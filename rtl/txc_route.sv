@@ -19,8 +19,11 @@ module txc_route
 
   localparam int DATA_W = (WIDTH > 0) ? WIDTH : 1;
 
-  logic              stage_valid [STAGES+1];
-  logic [DATA_W-1:0] stage_data [STAGES+1];
+  // The stage arrays count down. The rtl check's reader packs an ascending
+  // array with element 0 in its top bit, so under [STAGES+1] it named the
+  // flush stream register stage_valid[1] and paired it with this register.
+  logic              stage_valid [STAGES:0];
+  logic [DATA_W-1:0] stage_data [STAGES:0];
 
   assign stage_valid[0] = in_valid;
   assign stage_data[0] = in_data;
