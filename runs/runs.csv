@@ -13,3 +13,4 @@ top-07,2026-12-22,txc_top,signoff,34.8,0.0,7.6,0,0,5639,M7 straps every 2.7 um a
 bank-06,2026-12-22,txc_bank,signoff,21.1,0.0,10.7,0,0,2476,same layout; RTL assertions wait out the first 4 ns (identical netlist); SIGNOFF PASS
 top-08,2026-12-22,txc_top,signoff,34.8,0.0,7.6,0,0,5639,same layout as top-07; SIGNOFF OPEN with 28 checks passed and rtl pending (fault of the command)
 top-09,2026-12-22,txc_top,final,27.2,0.0,-0.6,0,0,,trial: fill data register per bank pair and a 520 ps bound in the layout steps; u_bank3 fill top side 547 ps and flat hold -6.8 ps at FF; not kept
+rtl-01,2026-12-22,txc_top,signoff,,,,,,,rtl check alone on the routed top of the current RTL; stage arrays of txc_route count down (identical netlist); rtl passes
