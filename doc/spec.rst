@@ -593,10 +593,20 @@ Scan
 ----
 
 Full scan covers every flip-flop but the two stages of the reset
-synchronizer, which have an asynchronous clear. Each bank has four chains
-and the top four of its own, so the top has twenty chains of at most 2,000
-flip-flops. In the RTL the scan ports are declared and ``scan_out`` is tied
-low; chains are stitched in the layout.
+synchronizer, which have an asynchronous clear. The top has twenty chains
+of at most 2,000 flip-flops. Each bank has four chains of its own (about
+705 flip-flops each), which ``scan_in[15:0]`` and ``scan_out[15:0]`` reach
+through the bank's pins. In the RTL the scan ports are declared, the banks'
+chains are wired to their ports and the top's ``scan_out`` is tied low.
+
+The top's own 8,136 scan flip-flops do not fit four chains of 2,000 (they
+did at 12 bins, before the south fill stage added 514). The layout therefore
+stitches them into all twenty chains: chains 16 to 19 hold top flip-flops
+alone, and each of chains 0 to 15 takes a share of them behind its bank
+chain, between the bank's ``scan_out`` pin and the top's port. The shares
+are chosen so that every chain is about 971 flip-flops long, which also
+halves the shift time of a pattern. The functional paths do not change,
+because the added connections reach only scan inputs.
 
 Floorplan
 ---------

@@ -7,6 +7,12 @@
 source flow/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
+# A level whose layout steps read budget views of its blocks is described
+# by the real ones
+if {[info exists bank_views]} {
+    set blocks [list $bank_views]
+}
+
 set corner $::env(CORNER)
 set stage cts
 if {[info exists ::env(ABSTRACT_FROM)]} {

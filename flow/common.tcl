@@ -62,12 +62,22 @@ proc read_libs {macros blocks {corners SS}} {
 # Repair keeps to the cells that synthesis may use, apart from the scan flops
 # and clock gates.
 proc load_stage {stage {corners SS}} {
-    global build_dir macros blocks sdc_file
+    global build_dir macros blocks
     read_libs $macros $blocks $corners
     read_db $build_dir/$stage.odb
-    read_sdc $sdc_file
+    read_constraints
     set_wire_values
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+}
+
+# The functional constraints, and the layout steps' own margins where a
+# level has them. Sign-off reads the functional constraints alone.
+proc read_constraints {} {
+    global sdc_file layout_sdc_file
+    read_sdc $sdc_file
+    if {[info exists layout_sdc_file]} {
+        read_sdc $layout_sdc_file
+    }
 }
 
 proc set_wire_values {} {
@@ -159,27 +169,41 @@ proc swap_scan_flops {scan_enable_port} {
 
 # Scan chains
 # This level's chains run from the scan_in ports that drive nothing to the
-# scan_out ports that the RTL ties low. Ports that the RTL wires to a block's
-# own chain stay as they are. The flops are cut into equal bands by height,
-# and each chain serpentines through its band in an even number of lanes, so
-# that it starts and ends on the side of the pins (east or west).
+# scan_out ports that the RTL ties low. A scan_out port that the RTL wires to
+# a block's own chain takes a share of this level's flops behind the block,
+# so that every chain comes out about equally long. Its share is found from
+# the length of the block's chains (block_netlist and block_chains). The
+# flops are cut into bands by height, taken in the order of the height at
+# which each chain starts, and each chain serpentines through its band in an
+# even number of lanes, so that it ends on the side of the pins.
 proc stitch_scan_chains {pin_side {lanes 8}} {
+    global block_netlist block_chains
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set chains {}
+    set ports [lmap bterm [$block getBTerms] { list [$bterm getName] $bterm }]
     set inputs {}
     set outputs {}
-    set ports [lmap bterm [$block getBTerms] { list [$bterm getName] $bterm }]
+    set through {}
     foreach bterm [lmap entry [lsort -dictionary -index 0 $ports] { lindex $entry 1 }] {
         set name [$bterm getName]
         set net [$bterm getNet]
         if {[string match scan_in* $name] && [llength [$net getITerms]] == 0} {
             lappend inputs $bterm
         }
-        if {[string match scan_out* $name] && [tied_net $net]} {
-            lappend outputs $bterm
+        if {[string match scan_out* $name]} {
+            if {[tied_net $net]} {
+                lappend outputs $bterm
+            } else {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                        lappend through [list $bterm $iterm]
+                    }
+                }
+            }
         }
     }
-    set chains [llength $inputs]
-    if {$chains == 0 || $chains != [llength $outputs]} {
+    if {[llength $inputs] == 0 || [llength $inputs] != [llength $outputs]} {
         error "scan: [llength $inputs] free scan inputs against [llength $outputs] tied scan outputs"
     }
 
@@ -191,10 +215,36 @@ proc stitch_scan_chains {pin_side {lanes 8}} {
     set flops [lsort -integer -index 2 $flops]
     set total [llength $flops]
 
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set first [expr {$total * $chain / $chains}]
-        set last [expr {$total * ($chain + 1) / $chains - 1}]
+    # Shares: a chain behind a block takes fewer flops by the block chain's length
+    set inner 0
+    if {[llength $through]} {
+        set text [read [open $block_netlist]]
+        set inner [expr {[regexp -all {\mSDFHx[0-9]} $text] / $block_chains}]
+    }
+    set count [expr {[llength $inputs] + [llength $through]}]
+    set share [expr {double($total + [llength $through] * $inner) / $count}]
+    if {$share < $inner} {
+        error "scan: $total flops cannot balance chains behind blocks of $inner flops"
+    }
+    foreach bterm $inputs output $outputs {
+        lappend chains [list [[$bterm getBBox] yCenter] [$bterm getNet] $output $share]
+    }
+    foreach entry $through {
+        lassign $entry bterm iterm
+        lappend chains [list [[$iterm getBBox] yCenter] [$iterm getNet] $bterm [expr {$share - $inner}]]
+    }
+    if {[llength $through]} {
+        set chains [lsort -integer -index 0 $chains]
+    }
+
+    set taken 0.0
+    set first 0
+    foreach chain $chains {
+        lassign $chain y previous output size
+        set taken [expr {$taken + $size}]
+        set last [expr {int(floor($taken + 1e-6)) - 1}]
         set band [lrange $flops $first $last]
+        set first [expr {$last + 1}]
         set order {}
         set size [llength $band]
         for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -204,14 +254,17 @@ proc stitch_scan_chains {pin_side {lanes 8}} {
             lappend order {*}[lsort -integer -index 1 {*}[expr {$decreasing ? "-decreasing" : ""}] $part]
         }
 
-        set previous [[lindex $inputs $chain] getNet]
+        set start [$previous getName]
         foreach entry $order {
             set inst [lindex $entry 0]
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
-        drive_port [lindex $outputs $chain] $previous
-        puts "scan: chain $chain [[lindex $inputs $chain] getName] to [[lindex $outputs $chain] getName], [llength $order] flops"
+        drive_port $output $previous
+        puts "scan: chain from $start to [$output getName], [llength $order] flops of this level"
+    }
+    if {$first != $total} {
+        error "scan: [expr {$total - $first}] flops left out of the chains"
     }
 }
 

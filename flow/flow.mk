@@ -16,7 +16,7 @@ stream_gds = klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) 
 
 COMMON_FLOW := flow/common.tcl
 BANK_SETUP := $(COMMON_FLOW) flow/txc_bank/setup.tcl
-TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl
+TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl constraints/txc_top.layout.sdc
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top clock-bank clock-top
 .PHONY: eq-bank eq-top check-floorplan-bank check-floorplan-bank-bad check-floorplan-top
@@ -104,6 +104,16 @@ abstract-bank-early: $(BANK_BUILD)/cts.odb
 
 $(BANK_VIEWS): $(BANK_BUILD)/txc_bank.lef
 
+# Budget view of the bank for the top's layout steps, from the partition
+# budgets of the specification: 889 ps, 27 ps setup uncertainty, 533 ps for
+# the top's side of every port. The scan pins have no budget in functional
+# mode and keep their real timing.
+BANK_BUDGET_VIEW := $(BANK_BUILD)/txc_bank.budget.lib
+
+$(BANK_BUDGET_VIEW): $(BANK_BUILD)/txc_bank.SS.lib flow/budget_view.py
+	python3 flow/budget_view.py $< $@ --period 889 --uncertainty 27 --top-budget 533 --keep 'scan_*' > $(BANK_BUILD)/budget_view.log 2>&1 \
+		$(call log_tail,$(BANK_BUILD)/budget_view.log)
+
 # Top
 $(TOP_BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/txc_top.*.sdc) $(SYNTH_SCRIPT)
 	mkdir -p $(TOP_BUILD)
@@ -115,7 +125,7 @@ $(TOP_BUILD)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	sed '/LAYER M4 ;/{n;s/RECT 0.1 0 8.260 33.600 ;/RECT 0 0 8.360 33.600 ;/}' $< > $@
 	grep -q 'RECT 0 0 8.360 33.600 ;' $@
 
-$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(TOP_BUILD)/fakeregfile_128x64.lef flow/netlist.tcl $(TOP_SETUP)
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(BANK_BUDGET_VIEW) $(TOP_BUILD)/fakeregfile_128x64.lef flow/netlist.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/netlist.tcl,netlist)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb flow/txc_top/floorplan.tcl $(TOP_SETUP)

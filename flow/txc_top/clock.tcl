@@ -100,7 +100,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 
 # The port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 
 estimate_parasitics -placement
 report_tree_latency {SS FF} $build_dir/cts.tree.rpt

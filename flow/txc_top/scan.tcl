@@ -21,19 +21,27 @@ proc source_net {net} {
 }
 
 # Chains
-# Each chain is walked from its scan_out port back to its scan_in port, one
-# flop at a time over the SI pins. The banks' chains (0 to 15) run through
-# their own pins and are only checked to reach them.
-set scan_in_nets {}
-foreach chain {16 17 18 19} {
-    dict set scan_in_nets [source_net [[$block findBTerm scan_in\[$chain\]] getNet]] $chain
+# Each chain is walked from its scan_out port back over the SI pins to where
+# it starts: its scan_in port (chains 16 to 19), or the scan_out pin of the
+# bank chain in front of it (chains 0 to 15), whose scan_in pin must be fed
+# from the chain's own scan_in port.
+set starts {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    if {$chain < 16} {
+        set bank [$block findInst u_bank[expr {$chain / 4}]]
+        set net [[$bank findITerm scan_out\[[expr {$chain % 4}]\]] getNet]
+    } else {
+        set net [source_net [[$block findBTerm scan_in\[$chain\]] getNet]]
+    }
+    dict set starts $net $chain
 }
+set bank_chain_flops [expr {[regexp -all {\mSDFHx[0-9]} [read [open $block_netlist]]] / $block_chains}]
 set chained {}
 set lengths {}
-foreach chain {16 17 18 19} {
+for {set chain 0} {$chain < 20} {incr chain} {
     set net [source_net [[$block findBTerm scan_out\[$chain\]] getNet]]
     set length 0
-    while {![dict exists $scan_in_nets $net]} {
+    while {![dict exists $starts $net]} {
         set flop ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} { set flop [$iterm getInst] }
@@ -48,19 +56,31 @@ foreach chain {16 17 18 19} {
         incr length
         set net [source_net [[$flop findITerm SI] getNet]]
     }
-    if {[dict get $scan_in_nets $net] != $chain} {
-        error "scan: scan_out\[$chain\] leads back to scan_in\[[dict get $scan_in_nets $net]\]"
+    if {[dict get $starts $net] != $chain} {
+        error "scan: scan_out\[$chain\] leads back to the start of chain [dict get $starts $net]"
     }
-    lappend lengths $length
-    puts "scan: chain $chain, $length flops"
+    if {$chain < 16} {
+        set bank u_bank[expr {$chain / 4}]
+        set pin scan_in\[[expr {$chain % 4}]\]
+        set feed [source_net [[[$block findInst $bank] findITerm $pin] getNet]]
+        if {[llength [$feed getBTerms]] == 0 || [[lindex [$feed getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+            error "scan: $bank/$pin is not fed from scan_in\[$chain\]"
+        }
+        lappend lengths [expr {$length + $bank_chain_flops}]
+        puts "scan: chain $chain, $bank_chain_flops flops in $bank and $length in the top"
+    } else {
+        lappend lengths $length
+        puts "scan: chain $chain, $length flops"
+    }
 }
 
 set flops [instances_of SDFHx*]
 if {[dict size $chained] != [llength $flops]} {
-    error "scan: [llength $flops] scan flops, of which [dict size $chained] are on the four chains"
+    error "scan: [llength $flops] scan flops, of which [dict size $chained] are on the chains"
 }
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-if {$spread > 2} {
+puts "scan: 20 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+if {$spread > 4} {
     error "scan: the chains differ by $spread flops"
 }
 
@@ -74,16 +94,6 @@ foreach inst [$block getInsts] {
         puts "scan: [$inst getName] ([[$inst getMaster] getName]) stays out of the chains"
     }
 }
-
-for {set chain 0} {$chain < 16} {incr chain} {
-    set bank u_bank[expr {$chain / 4}]
-    set pin scan_in\[[expr {$chain % 4}]\]
-    set through [source_net [[[$block findInst $bank] findITerm $pin] getNet]]
-    if {[llength [$through getBTerms]] == 0 || [[lindex [$through getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
-        error "scan: $bank/$pin is not fed from scan_in\[$chain\]"
-    }
-}
-puts "scan: chains 0 to 15 pass through the banks' pins"
 
 # Scan enable tree
 estimate_parasitics -placement

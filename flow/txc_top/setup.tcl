@@ -2,6 +2,7 @@
 
 set design txc_top
 set sdc_file constraints/txc_top.func.sdc
+set layout_sdc_file constraints/txc_top.layout.sdc
 set macros {fakeram_256x64 fakeregfile_128x64}
 
 # The kit's register file leaves a gap of 0.1 um between its M4 pins and its
@@ -10,8 +11,14 @@ set macros {fakeram_256x64 fakeregfile_128x64}
 # routing could not mend. The copy closes the gap, as fakeram_256x64 has it.
 set macro_lefs [dict create fakeregfile_128x64 $build_dir/fakeregfile_128x64.lef]
 set bank_dir [file dirname $build_dir]/txc_bank
-set blocks [list [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.lib \
-                      TT $bank_dir/txc_bank.TT.lib FF $bank_dir/txc_bank.FF.lib]]
+set bank_views [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.lib \
+                    TT $bank_dir/txc_bank.TT.lib FF $bank_dir/txc_bank.FF.lib]
+
+# The layout steps time the banks at SS by their budget view, in which every
+# bank port leaves the top exactly its 533 ps. The banks' spare time then
+# cannot hide a long path on the top's side. Hold at FF and sign-off use the
+# real views.
+set blocks [list [dict replace $bank_views SS $bank_dir/txc_bank.budget.lib]]
 
 # Floorplan
 # The die is 1.2 times as wide as high. Its height is two banks, the channel
@@ -38,4 +45,10 @@ set top_layer M7
 # Placement
 set place_density 0.60
 set scan_lanes 8
+
+# Scan
+# Each bank chain's length comes from the bank's netlist, so that the top's
+# flops behind the banks' chains can even out all twenty chains
+set block_netlist $bank_dir/final.v
+set block_chains 4
 
