@@ -100,7 +100,7 @@ finds no partner for them in the netlist, and the registers that read them
 then differ. Listed under ``[[retimed]]``, they made 271 registers differ,
 because the random runs cannot start them from matching states, so that
 entry was taken out again. ``make eq-top`` proves the routed top equal to
-its RTL with the banks as black boxes (eqcheck, registers free,
+its RTL with the banks as black boxes (the equivalence checker, registers free,
 EQUIVALENT), and the command's own ``equiv`` check passes. The item stands
 in ``signoff/pending`` as a fault of the command.
 
