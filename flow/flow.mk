@@ -192,16 +192,16 @@ eq-top: $(TOP_BUILD)/final.odb
 
 # Floorplan and scan targets of the placed layouts
 check-floorplan-bank: $(BANK_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --level txc_bank --def $(BANK_BUILD)/place.def
+	python3 scripts/check_floorplan.py --level txc_bank --stage placed --def $(BANK_BUILD)/place.def
 
 # A placed bank with one data SRAM turned by 90 degrees must fail the check
 check-floorplan-bank-bad: $(BANK_BUILD)/place.odb
 	sed '0,/\(fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) [A-Z]* ;/s//\1 E ;/' \
 		$(BANK_BUILD)/place.def > $(BANK_BUILD)/place.bad.def
-	! python3 scripts/check_floorplan.py --level txc_bank --def $(BANK_BUILD)/place.bad.def
+	! python3 scripts/check_floorplan.py --level txc_bank --stage placed --def $(BANK_BUILD)/place.bad.def
 
 check-floorplan-top: $(TOP_BUILD)/place.odb
-	python3 scripts/check_floorplan.py --level txc_top --def $(TOP_BUILD)/place.def
+	python3 scripts/check_floorplan.py --level txc_top --stage placed --def $(TOP_BUILD)/place.def
 
 # Pictures of the placed and routed top, drawn by openroad
 picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_BUILD) DEF=$(1) VIEW=$(2) RESOLUTION=$(3) PICTURE=$(4) \

@@ -12,7 +12,9 @@ ROOT = Path(__file__).resolve().parent.parent
 # Targets of each level
 TARGETS = {
     "txc_bank": {
-        "utilization": (0.48, 0.56),
+        "utilization": (0.51, 0.53),
+        # 45% at the floorplan, about 8% more cell area after port buffers and repair, 1.5 points either way
+        "placed_utilization": (0.47, 0.50),
         "utilization_target": 0.52,
         "top_layer": "M6",
         "supply_layers": {"M6"},
@@ -21,6 +23,7 @@ TARGETS = {
     },
     "txc_top": {
         "utilization": None,
+        "placed_utilization": None,
         "top_layer": "M7",
         "supply_layers": {"M9"},
         "chains": 4,
@@ -153,8 +156,9 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, level, design, settings, sizes, blocks):
+    def __init__(self, level, stage, design, settings, sizes, blocks):
         self.level = level
+        self.stage = stage
         self.targets = TARGETS[level]
         self.design = design
         self.settings = settings
@@ -198,7 +202,7 @@ class Checker:
                 cell_area += width * height
         free = (right - left) * (top - bottom) - macro_area
         share = cell_area / free
-        band = self.targets["utilization"]
+        band = self.targets["placed_utilization" if self.stage == "placed" else "utilization"]
         if band is None:
             limit = float(self.settings["place_density"])
             problems = [f"{share:.1%} is over the placement density {limit:.0%}"] if share > limit else []
@@ -206,7 +210,8 @@ class Checker:
         else:
             detail = (f"{share:.1%} (cells {cell_area:.0f} um2, free {free:.0f} um2), "
                       f"target {self.targets['utilization_target']:.0%}")
-            problems = [] if band[0] <= share <= band[1] else [f"{detail} is outside {band[0]:.0%} to {band[1]:.0%}"]
+            problems = [] if band[0] <= share <= band[1] else \
+                [f"{detail} is outside the {self.stage} band of {band[0]:.0%} to {band[1]:.0%}"]
             self.result("utilization", problems, detail)
 
     # Keep-outs: no standard cell within the halo of a macro, and no macro outside the core
@@ -475,7 +480,9 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", required=True, help="placed layout")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed layout")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="routed",
+                        help="stage of the layout, which sets the utilization band (default %(default)s)")
     parser.add_argument("--settings", help="flow settings, by default flow/LEVEL/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's")
     parser.add_argument("--before-scan", action="store_true", help="a floorplan, whose chains are not stitched yet")
@@ -502,7 +509,7 @@ def main():
         settings = read_settings(settings_file)
         sizes, blocks = read_lef_sizes(lefs)
         design = read_def(args.def_file)
-        checker = Checker(args.level, design, settings, sizes, blocks)
+        checker = Checker(args.level, args.stage, design, settings, sizes, blocks)
         for name in chosen:
             if name == "bank_channels" and args.level != "txc_top":
                 continue
