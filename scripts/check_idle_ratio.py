@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle over full-load standard-cell power of the routed design, from gate-level activity at TT."""
+"""Idle over full-load standard-cell power of the routed design at SS, TT and FF, from one gate-level activity."""
 
 import argparse
 import json
@@ -11,7 +11,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_flat_timing import constraints_tcl, design_tcl, level_inputs, run_session  # noqa: E402
+from check_flat_timing import Failure as TimingFailure  # noqa: E402
+from check_flat_timing import constraints_tcl, design_tcl, level_inputs, liberty_files, run_session  # noqa: E402
 from check_scan_shift import (Failure, check_models, gate_files, read_netlist, run, used_masters,  # noqa: E402
                               verilator_build, write_cell_models)
 from run_bench import DESIGN, PERIOD_NS, ROOT, expand, judge, shown  # noqa: E402
@@ -20,7 +21,7 @@ LIMIT = 0.15
 TOP = "txc_idle_top"
 WRAPPER = "tests/idle/txc_idle_top.sv"
 SCOPE = "txc_idle_top/bench/dut"
-CORNER = "TT"
+CORNERS = ["SS", "TT", "FF"]
 LEAST_ANNOTATED = 0.95
 RUN_SECONDS = 600
 
@@ -223,9 +224,9 @@ def activity(binary, test, folder, pins):
     return out
 
 
-def power_script(inputs, sdc, saif, path):
+def power_script(inputs, corner, sdc, saif, path):
     with open(path, "w") as handle:
-        handle.write(design_tcl(inputs, CORNER))
+        handle.write(design_tcl(inputs, corner))
         handle.write(constraints_tcl(sdc))
         handle.write(f"""\
 read_saif -scope {SCOPE} {saif}
@@ -238,21 +239,23 @@ puts "POWER done"
 
 
 def power_figures(lines):
-    """Power by group in W, and the pins by origin of their activity."""
+    """Total and leakage power by group in W, and the pins by origin of their activity."""
     rows = {}
+    leakage = {}
     origins = {}
     for line in lines:
         found = POWER_ROW.match(line.strip())
         if found:
             try:
                 rows[found.group(1)] = float(found.group(5))
+                leakage[found.group(1)] = float(found.group(4))
             except ValueError:
                 pass
         found = re.match(r"^(saif|vcd|user|propagated|clock|constant|input|default|unannotated)\s+(\d+)$",
                          line.strip())
         if found and found.group(1) not in origins:
             origins[found.group(1)] = int(found.group(2))
-    return rows, origins
+    return rows, leakage, origins
 
 
 def main():
@@ -265,7 +268,8 @@ def main():
                         help="sign-off run of the bank")
     parser.add_argument("--limit", type=float, default=LIMIT, help="largest ratio (default %(default)s)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "idle_ratio"), help="build folder")
-    parser.add_argument("--jobs", type=int, default=8, help="threads of the Verilator build")
+    parser.add_argument("--jobs", type=int, default=8,
+                        help="threads of the Verilator build, and of the power sessions, two to a session")
     parser.add_argument("--allow-stale", action="store_true", help="accept parasitics older than their layout")
     args = parser.parse_args()
 
@@ -274,13 +278,15 @@ def main():
     start = time.time()
     try:
         inputs, notes = level_inputs(os.path.abspath(args.layouts), os.path.abspath(args.top_run),
-                                     os.path.abspath(args.bank_run), [CORNER], args.allow_stale)
+                                     os.path.abspath(args.bank_run), CORNERS, args.allow_stale)
+        for corner in CORNERS:
+            liberty_files(corner)
         for note in notes:
             print(note)
         bank_netlist, top_netlist = inputs["txc_bank"]["netlist"], inputs["txc_top"]["netlist"]
         print(f"netlists: {shown(bank_netlist)}, {shown(top_netlist)}")
         for level, found in inputs.items():
-            print(f"{level} parasitics: {shown(found['spef'][CORNER])}")
+            print(f"{level} parasitics: " + ", ".join(shown(found["spef"][corner]) for corner in CORNERS))
         models = os.path.join(build, "cells.v")
         known = write_cell_models(models)
         check_models(known, used_masters(bank_netlist, top_netlist))
@@ -290,56 +296,69 @@ def main():
         binary = verilator_build(files, TOP, build, args.jobs, extra=["--trace-saif", "--trace-underscore"])
         pins = cell_pins(top_netlist, bank_netlist)
         saifs = {test: activity(binary, test, build, pins) for test in ("sustained", "idle")}
-    except Failure as error:
+        sdc = os.path.join(ROOT, "constraints", "txc_top.func.sdc")
+        sessions = [(corner, test) for corner in CORNERS for test in ("sustained", "idle")]
+        scripts = {(corner, test): power_script(inputs, corner, sdc, saifs[test],
+                                                os.path.join(build, f"power_{corner}_{test}.tcl"))
+                   for corner, test in sessions}
+    except (Failure, TimingFailure) as error:
         print(f"FAIL idle-ratio: {error}")
         return 1
 
-    sdc = os.path.join(ROOT, "constraints", "txc_top.func.sdc")
-    scripts = {test: power_script(inputs, sdc, saif, os.path.join(build, f"power_{test}.tcl"))
-               for test, saif in saifs.items()}
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {test: pool.submit(run_session, script, os.path.join(build, f"power_{test}.log"))
-                   for test, script in scripts.items()}
-        results = {test: future.result() for test, future in futures.items()}
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs // 2)) as pool:
+        futures = {session: pool.submit(run_session, script, os.path.join(build, f"power_{session[0]}_{session[1]}.log"))
+                   for session, script in scripts.items()}
+        results = {session: future.result() for session, future in futures.items()}
 
     problems = []
     standard = {}
-    print(f"standard-cell power at {CORNER} (W), macros excluded")
-    for test in ("sustained", "idle"):
-        lines, status, seconds = results[test]
-        rows, origins = power_figures(lines)
-        log = shown(os.path.join(build, f"power_{test}.log"))
+    print("standard-cell power (mW), macros excluded")
+    for corner, test in sessions:
+        lines, status, seconds = results[(corner, test)]
+        rows, leakage, origins = power_figures(lines)
+        log = shown(os.path.join(build, f"power_{corner}_{test}.log"))
         if status != 0 or "POWER done" not in lines:
-            problems.append(f"{test}: power session {status}, see {log}")
+            problems.append(f"{corner} {test}: power session {status}, see {log}")
             continue
         unannotated = [line for line in lines if line.startswith("FLAT unannotated")]
         if not unannotated or unannotated[0].split()[2] != "0":
-            problems.append(f"{test}: loaded nets without parasitics ({unannotated[0] if unannotated else '?'})")
+            problems.append(f"{corner} {test}: loaded nets without parasitics "
+                            f"({unannotated[0] if unannotated else '?'})")
         missing = [name for name in ("Sequential", "Combinational", "Clock", "Macro", "Total") if name not in rows]
         if missing or not origins.get("saif"):
-            problems.append(f"{test}: report not understood (no {', '.join(missing) or 'annotation count'}), see {log}")
+            problems.append(f"{corner} {test}: report not understood "
+                            f"(no {', '.join(missing) or 'annotation count'}), see {log}")
             continue
         annotated, pins = origins["saif"], sum(origins.values())
         share = annotated / pins
         if share < LEAST_ANNOTATED:
-            problems.append(f"{test}: activity for {share:.1%} of the cell pins only")
-        standard[test] = rows["Total"] - rows["Macro"] - rows.get("Pad", 0.0)
-        print(f"  {test:9s} {standard[test]:.6f}  (sequential {rows['Sequential']:.6f}, combinational "
-              f"{rows['Combinational']:.6f}, clock {rows['Clock']:.6f}; macros {rows['Macro']:.6f}), "
+            problems.append(f"{corner} {test}: activity for {share:.1%} of the cell pins only")
+        standard[(corner, test)] = rows["Total"] - rows["Macro"] - rows.get("Pad", 0.0)
+        leaking = leakage["Total"] - leakage["Macro"] - leakage.get("Pad", 0.0)
+        print(f"  {corner} {test:9s} {standard[(corner, test)] * 1e3:8.3f}  (sequential {rows['Sequential'] * 1e3:.3f}, "
+              f"combinational {rows['Combinational'] * 1e3:.3f}, clock {rows['Clock'] * 1e3:.3f}, "
+              f"of which leakage {leaking * 1e3:.3f}; macros {rows['Macro'] * 1e3:.3f}), "
               f"activity on {annotated} of {pins} pins, {seconds:.0f} s")
 
-    if len(standard) == 2:
-        ratio = standard["idle"] / standard["sustained"]
-        print(f"idle over full load: {ratio:.1%} (limit {args.limit:.0%})")
-        if ratio > args.limit:
-            problems.append(f"idle power is {ratio:.1%} of full load, over {args.limit:.0%}")
+    ratios = {}
+    for corner in CORNERS:
+        if (corner, "idle") not in standard or (corner, "sustained") not in standard:
+            problems.append(f"{corner}: no ratio, since a power session gave no figure")
+            continue
+        ratios[corner] = standard[(corner, "idle")] / standard[(corner, "sustained")]
+        print(f"{corner} idle over full load: {ratios[corner]:.1%} "
+              f"({standard[(corner, 'idle')] * 1e3:.3f} mW over {standard[(corner, 'sustained')] * 1e3:.3f} mW, "
+              f"limit {args.limit:.0%})")
+        if ratios[corner] > args.limit:
+            problems.append(f"{corner}: idle power is {ratios[corner]:.1%} of full load, over {args.limit:.0%}")
     print(f"{time.time() - start:.0f} s in all, files in {shown(build)}")
     if problems:
         for problem in problems:
             print(problem)
         print("FAIL idle-ratio")
         return 1
-    print(f"PASS idle-ratio: {ratio:.1%} of full-load standard-cell power when idle")
+    summary = ", ".join(f"{corner} {ratios[corner]:.1%}" for corner in CORNERS)
+    print(f"PASS idle-ratio: {summary} of full-load standard-cell power when idle")
     return 0
 
 

@@ -99,12 +99,15 @@ check-slvt-bad:
 	status=$$?; echo "$$out"; \
 	test $$status -ne 0 && echo "$$out" | grep -q 'txc_bank: .* SLVT, over the limit of 32%'
 
-# Idle over full-load standard-cell power, from gate-level activity at TT
+# Idle over full-load standard-cell power at SS, TT and FF, from one
+# gate-level activity
 check-idle-ratio:
-	$(PYTHON) scripts/check_idle_ratio.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/idle_ratio
+	$(PYTHON) scripts/check_idle_ratio.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/idle_ratio \
+		--jobs $(THREADS)
 
 # A top whose first-level clock gates are all held open must fail on the
-# ratio. The leaf gates stay, since they act as the data registers' enables.
+# ratio at every corner. The leaf gates stay, since they act as the data
+# registers' enables.
 check-idle-ratio-bad:
 	mkdir -p $(CHECKS_BUILD)/bad/open_gates/txc_top $(CHECKS_BUILD)/bad/open_gates/txc_bank
 	awk '/^ ICGx.*u_clock_ctl\.g_gate/ { gate = 1 } gate && /\.ENA\(/ { sub(/\.ENA\([^)]*\)/, ".ENA(1'"'"'b1)") } /;$$/ { gate = 0 } { print }' \
@@ -114,9 +117,11 @@ check-idle-ratio-bad:
 	ln -sf $(abspath $(BUILD))/txc_bank/final.v $(CHECKS_BUILD)/bad/open_gates/txc_bank/final.v
 	ln -sf $(abspath $(BUILD))/txc_bank/final.def $(CHECKS_BUILD)/bad/open_gates/txc_bank/final.def
 	@out=$$($(PYTHON) scripts/check_idle_ratio.py $(SIGNOFF_RUNS) --layouts $(CHECKS_BUILD)/bad/open_gates \
-		--build $(CHECKS_BUILD)/idle_ratio_bad); \
+		--build $(CHECKS_BUILD)/idle_ratio_bad --jobs $(THREADS)); \
 	status=$$?; echo "$$out"; \
-	test $$status -ne 0 && echo "$$out" | grep -q 'idle power is .* of full load, over 15%'
+	test $$status -ne 0 && for corner in SS TT FF; do \
+		echo "$$out" | grep -q "^$$corner: idle power is .* of full load, over 15%" || \
+		{ echo "the open gates pass at $$corner"; exit 1; }; done
 
 # Gate-level shift through all twenty chains
 check-scan-shift:
