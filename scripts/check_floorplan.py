@@ -156,7 +156,7 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, level, stage, design, settings, sizes, blocks):
+    def __init__(self, level, stage, design, settings, sizes, blocks, block_chain=None):
         self.level = level
         self.stage = stage
         self.targets = TARGETS[level]
@@ -164,6 +164,7 @@ class Checker:
         self.settings = settings
         self.sizes = sizes
         self.blocks = blocks
+        self.block_chain = block_chain
         self.failures = []
         self.passes = []
         for name, component in design["components"].items():
@@ -430,14 +431,21 @@ class Checker:
                 problems.append(f"{port} leads to {len(following)} scan inputs")
                 continue
             instance, pin = following[0]
-            if instance != "PIN" and instance not in flops:
-                # A partition's own chain: its scan output must come back to the matching port
-                back = pin_net.get((instance, pin.replace("scan_in", "scan_out")))
-                if back is None or successors(back) != [("PIN", port.replace("scan_in", "scan_out"))]:
-                    problems.append(f"{port} runs through {instance} but does not come back to its scan_out")
-                continue
-            own += 1
             length = 0
+            if instance != "PIN" and instance not in flops:
+                # A partition's own chain, then this level's flops behind it up to the matching port
+                back = pin_net.get((instance, pin.replace("scan_in", "scan_out")))
+                following = successors(back) if back is not None else []
+                if len(following) != 1:
+                    problems.append(f"{port} runs through {instance} but does not come back out of it")
+                    continue
+                if self.block_chain is None:
+                    problems.append(f"{port} runs through {instance}, whose chain length is not known")
+                    continue
+                length = self.block_chain
+                instance, pin = following[0]
+            else:
+                own += 1
             while instance != "PIN":
                 if instance in visited:
                     problems.append(f"{instance} is in two chains")
@@ -485,6 +493,8 @@ def main():
                         help="stage of the layout, which sets the utilization band (default %(default)s)")
     parser.add_argument("--settings", help="flow settings, by default flow/LEVEL/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's")
+    parser.add_argument("--block-def", help="the partition's routed layout, for the length of its chains "
+                        "(by default txc_bank/final.def beside the level's folder)")
     parser.add_argument("--before-scan", action="store_true", help="a floorplan, whose chains are not stitched yet")
     parser.add_argument("--checks", help=f"comma-separated checks to run (default all of {', '.join(CHECKS)})")
     args = parser.parse_args()
@@ -509,7 +519,17 @@ def main():
         settings = read_settings(settings_file)
         sizes, blocks = read_lef_sizes(lefs)
         design = read_def(args.def_file)
-        checker = Checker(args.level, args.stage, design, settings, sizes, blocks)
+        block_chain = None
+        if args.level == "txc_top":
+            block_def = Path(args.block_def) if args.block_def else \
+                Path(args.def_file).resolve().parent.parent / "txc_bank" / "final.def"
+            if not block_def.is_file():
+                raise Failure(f"missing file {block_def}")
+            block = read_def(str(block_def))
+            block_flops = sum(1 for component in block["components"].values()
+                              if SCAN_FLOP.match(component["master"]))
+            block_chain = -(-block_flops // TARGETS["txc_bank"]["chains"])
+        checker = Checker(args.level, args.stage, design, settings, sizes, blocks, block_chain)
         for name in chosen:
             if name == "bank_channels" and args.level != "txc_top":
                 continue
