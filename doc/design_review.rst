@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work started.
 The review worked concrete cases through the plan step by step (data flow,
 limits and errors, mode changes, budgets) and kept only faults that could be
 shown with a failing case. Rows R1 to R13 come from the first plan. The
-changed plan was reviewed the same way, which gave rows S1 to S6. Pin counts
+changed plan was reviewed the same way, which gave rows S1 to S6. A review
+of the first full pass against the requirements gave rows C1 to C7, and the
+south fill stage that C1 brought was reviewed on its own, which gave rows F1
+to F3. Pin counts
 on the bank and die edges, the enable slack of the first-level clock gates,
 idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
 were checked too and showed no fault.
@@ -193,6 +196,94 @@ were checked too and showed no fault.
        unique among outstanding requests and allows its reuse only after
        its response with ``last``.
      - the testbench checks the rule in every test
+   * - C1
+     - The one fill register at the L2 port on the north edge drives all
+       four banks, and the fill bus takes 632 ps on the top side to the
+       south banks against the top's 533 ps. The top's layout steps timed
+       the banks by their real views, so the 75 ps that the bank side left
+       over hid the miss from placement, repair and flat timing's paths.
+     - high
+     - A second fill register for the south banks in the spine (rows F1 to
+       F3). The top's layout steps time the banks at SS by a budget view in
+       which every bank port leaves the top exactly 533 ps, and give the
+       port inputs 15 ps of hold margin. Sign-off reads the real views.
+     - flat timing check, every port of every instance, both modes at SS
+       and FF
+   * - C2
+     - At 12 bins rows 96 to 127 of every bin store register file are never
+       addressed, and the bins run stalls its lanes 575 cycles against 42
+       at 16 bins.
+     - medium
+     - ``NUM_BINS`` is 16, the planned value.
+     - every testbench run, mutants and coverage at 16 bins
+   * - C3
+     - The bank's floorplan started at 48%, and repair and the clock tree
+       took the routed bank to 55.5% against the 52% target, which the
+       floorplan check's band of 48% to 56% let pass.
+     - medium
+     - The floorplan starts at 45%, and the check's band for the routed
+       bank is 51% to 53%.
+     - floorplan check on the routed bank, and once on the 55.5% layout,
+       which must fail
+   * - C4
+     - The top's rtl check failed, and its pending row blamed the command.
+       Its reading of the RTL numbers an ascending unpacked array from the
+       other end, so it paired the flush route's register with the flush
+       stream register of the same bank.
+     - medium
+     - The route's stage arrays count down, which changes names only and
+       gives a byte-identical netlist.
+     - sign-off rtl check of the top
+   * - C5
+     - Six mutants survived the testbench: the bank output queue's credit
+       bypass and room count, the resets of two bank port registers, one
+       bit of the bin's last-entry index and a first-level gate enable held
+       open.
+     - medium
+     - New tests, listed in the testbench's description. The design is not
+       changed for a mutant.
+     - sign-off mutants at both levels
+   * - C6
+     - The idle ratio was reported at TT, while the targets stand at SS,
+       0.63 V and 100 C, where leakage weighs more in the idle figure.
+     - low
+     - The ratio is reported at SS, TT and FF from the same runs, and each
+       must stay under 15%.
+     - idle ratio check
+   * - C7
+     - Files outside tools/ named the equivalence tool.
+     - low
+     - They now say "the equivalence checker".
+     - a search of every file outside tools/ for the four tool names
+   * - F1
+     - The south stage adds 514 flops, and the top's 8,136 scan flops no
+       longer fit its four chains of 2,000 (2,034 each).
+     - high
+     - The top's flops are shared over all twenty chains: each bank chain
+       takes 266 of them between the bank's ``scan_out`` pin and its port,
+       and every chain holds about 970 flops. The added connections reach
+       only scan inputs.
+     - scan stage of the top's layout; scan shift check through all twenty
+       chains
+   * - F2
+     - If the L2 unit's gate enable held only the outstanding misses and the
+       south stage's valid bits, the gate would shut during the drain after
+       a reset with no traffic, the drain would stop, and a fill dropped
+       while the gate is shut would not be counted.
+     - medium
+     - No change. The L2 unit's busy term also holds the drain, as the
+       specification's clock gating table says, and the drop decision and
+       count come from flops on the free clock.
+     - testbench reset (drain edges, a fill that nothing asked for at
+       R100), ctl (fills that nothing asked for), idle
+   * - F3
+     - The Murphi model of the miss and fill protocol delivered a taken fill
+       in the same tick, so it did not cover a fill still in the south stage
+       after ``txc_l2`` has cleared its outstanding bit, nor a reset then.
+     - low
+     - The model lets a taken fill reach its bank one tick later, with a
+       reset clearing it on the way.
+     - make model (the miss and fill model passes, 14,408 states)
 
 A row counts as closed only when the test or run in its last column has
 passed. The results are kept in runs/.
