@@ -252,12 +252,16 @@ def tiles_in_bank(bank, columns, rows):
 # models), on a texture at base 0 of 64 x 128 texels. A request for tile
 # (tx, ty) is unsplit with fx = fy = 0, on line tx + 16 ty.
 
-MODEL_LINES = [64 * k for k in range(8)] + [1, 65, 129]
+MODEL_LINES = [64 * k for k in range(8)] + [1, 65, 129, 16, 80, 17, 81]
 
 # Rounds of the reset sweep, one per offset of the reset from the acceptance
 # of a miss. The RTL sends the miss's L2 request 84 cycles after the
 # acceptance, and the testbench fails the test if no round reaches it.
 SWEEP_ROUNDS = 88
+
+# Two tiles of each bank for the resets in a stream of hits: the streamed
+# line and the line that waits out the drain after the reset
+STREAM_TILES = [((0, 0), (0, 4)), ((1, 0), (1, 4)), ((0, 1), (0, 5)), ((1, 1), (1, 5))]
 
 # Eight lines of one set in an order whose miss count (22) changes if any bit
 # of the set's replacement tree sticks at 0 or 1 (17 to 20)
@@ -361,7 +365,8 @@ def output_room_phase(case, texture, rounds=40):
 
 
 def reset_phases(case, texture):
-    """Model tests 2, 1 and 3, each round after a reset of the testbench."""
+    """Model tests 2, 1 and 3, each round after a reset of the testbench, then
+    resets in a stream of hits on each bank."""
     # 2: a request held through the reset, and a fill that nothing asked for
     model_tile(case, texture, 0, 1, 0, hold=True)
     case.end_phase()
@@ -381,6 +386,19 @@ def reset_phases(case, texture):
         model_tile(case, texture, 0, 0, 4, hold=True)
         for k in range(16):
             model_tile(case, texture, 0, 0, 8, hold=k == 0)
+    case.end_phase()
+    case.model.reset()
+
+    # The shortest reset while a bank streams hits and returns flush credits,
+    # then 16 entries for another line of that bank, which wait out the drain
+    # and fill its input queue. A credit of the old run would let the stream
+    # send a ninth entry into the eight-entry queue.
+    for streamed, waiting in STREAM_TILES:
+        model_tile(case, texture, 0, *streamed, hold=True)
+        for k in range(64):
+            model_tile(case, texture, 0, *streamed, hold=k == 0)
+        for k in range(16):
+            model_tile(case, texture, 0, *waiting, hold=k == 0)
     case.end_phase()
     case.model.reset()
 

@@ -44,6 +44,7 @@ module txc_tb;
   // timing of the model tests
   localparam int RELEASE_FIRST = 30;
   localparam int STRAY_FILL_EDGE = 100;
+  localparam int STREAM_RESET_FIRST = 4;
 
   // An idle cache has no request in flight, no outstanding miss and no
   // response in the last IDLE_CYCLES cycles
@@ -1021,6 +1022,35 @@ module txc_tb;
     end
   endtask
 
+  // Each round warms a line of one bank, streams 64 hits to it and cuts the
+  // stream with the shortest reset a few cycles after its first response.
+  // The 16 requests after the reset go to another line of the same bank,
+  // miss and wait out the drain in its input queue.
+  task automatic stream_reset(input int phase);
+    int seen;
+    for (int round = 0; lane_has(0, phase); round++) begin
+      drive_round(0, phase);
+      wait_answered($sformatf("before stream reset round %0d", round));
+      seen = received;
+      drive_round(0, phase);
+      while (received == seen) begin
+        @(negedge clk);
+      end
+      repeat (STREAM_RESET_FIRST + 3 * round) @(negedge clk);
+      assert_reset();
+      fork
+        begin
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+        drive_round(0, phase);
+      join
+      wait_answered($sformatf("in stream reset round %0d", round));
+      check_round("stream reset", round, round % 4);
+      check_status($sformatf("after stream reset round %0d", round), 1'b0);
+    end
+  endtask
+
   task automatic run_requests(input int phase);
     @(negedge clk);
     phase_start[phase] = cycle;
@@ -1125,12 +1155,14 @@ module txc_tb;
         @(negedge clk);
         output_room(phase);
       end else if (drain_probe_phase >= 0 && phase >= drain_probe_phase) begin
-        // the drain probe, the stale fill and the reset sweep follow in turn
+        // the drain probe, the stale fill, the reset sweep and the resets in
+        // a stream of hits follow in turn
         @(negedge clk);
         case (phase - drain_probe_phase)
           0: drain_probe(phase);
           1: stale_fill(phase);
-          default: reset_sweep(phase);
+          2: reset_sweep(phase);
+          default: stream_reset(phase);
         endcase
       end else if (!skip_requests) begin
         run_requests(phase);
