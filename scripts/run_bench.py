@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build the txc_top testbench once and run its tests."""
+"""Build the txc_top testbench and the bank's own testbench once each and run their tests."""
 
 import argparse
 import glob
@@ -10,12 +10,15 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "txc_tb"
 PERIOD_NS = 0.889
 RUN_SECONDS = 120
 DESIGN = "designs/txc_top.json"
+BANK_DESIGN = "designs/txc_bank.json"
+BANK_SIGNOFF = "signoff/txc_bank.toml"
 
 
 def expand(patterns):
@@ -45,6 +48,27 @@ def all_files():
     return files, design["bench"].get("plusargs", [])
 
 
+def bank_benches():
+    """The bank's own benches as the bank's sign-off configuration lists them, each on
+    the bank's RTL and the models of its macros: (top, files, plusargs)."""
+    with open(os.path.join(ROOT, BANK_DESIGN)) as handle:
+        design = json.load(handle)
+    with open(os.path.join(ROOT, BANK_SIGNOFF), "rb") as handle:
+        config = tomllib.load(handle)
+    models = [name for macro in config.get("macro", []) if macro["name"] in design["macros"]
+              for name in macro.get("model", [])]
+    benches = []
+    for bench in config.get("extra_bench", []):
+        files = expand(design["files"]) + expand(models) + expand(bench["files"])
+        missing = [name for name in files if not os.path.isfile(os.path.join(ROOT, name))]
+        if missing:
+            sys.exit("missing source files: " + " ".join(missing))
+        benches.append((bench["top"], files, bench.get("plusargs", [])))
+    if not benches:
+        sys.exit(f"{BANK_SIGNOFF} lists no bench of the bank's own")
+    return benches
+
+
 def simulator_command():
     """SIM_CMD from the environment, else as tools/sim.mk sets it."""
     command = os.environ.get("SIM_CMD", "")
@@ -59,17 +83,18 @@ def simulator_command():
     return command
 
 
-def verilator_build(files, build, jobs):
-    obj = os.path.join(build, "verilator")
+def verilator_build(files, build, jobs, top=TOP):
+    obj = os.path.join(build, "verilator" if top == TOP else top)
+    log_name = "build.log" if top == TOP else f"{top}.build.log"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", TOP, "-Mdir", obj, "-o", TOP, "-j", str(jobs)] + files
+               "--top-module", top, "-Mdir", obj, "-o", top, "-j", str(jobs)] + files
     start = time.time()
-    with open(os.path.join(build, "build.log"), "w") as log:
+    with open(os.path.join(build, log_name), "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    print(f"build: {time.time() - start:.1f} s, log in {shown(build)}/build.log")
+    print(f"build of {top}: {time.time() - start:.1f} s, log in {shown(build)}/{log_name}")
     if result.returncode != 0:
         sys.exit("Verilator build failed")
-    return os.path.join(obj, TOP)
+    return os.path.join(obj, top)
 
 
 def shown(path):
@@ -116,50 +141,67 @@ def run(command, log_path):
     return verdict, seconds, lines
 
 
+def run_one(name, command, build):
+    """One run, with its line of results."""
+    verdict, seconds, lines = run(command, os.path.join(build, f"{name.replace(':', '-')}.log"))
+    figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
+    print(f"{name:12s} {verdict:24s} {seconds:6.1f} s  {'  '.join(figures)}", flush=True)
+    if verdict != "pass":
+        for line in [line for line in lines if line.startswith("ERROR")][:5]:
+            print("    " + line)
+    return name, verdict, seconds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", default="verilator",
                         help="verilator, or any other name to run the command in SIM_CMD")
-    parser.add_argument("--tests", default="", help="comma-separated test names (default: the runs in the design file)")
+    parser.add_argument("--tests", default="",
+                        help="comma-separated test names, bank:NAME for the bank's bench (default: every run)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "tb"), help="build folder")
     parser.add_argument("--jobs", type=int, default=8, help="threads of the Verilator build")
     args = parser.parse_args()
 
+    # each bench: top, files, runs, and the prefix of its run names
     files, runs = all_files()
+    benches = [(TOP, files, runs, "")]
+    benches += [(top, bank_files, bank_runs, "bank:") for top, bank_files, bank_runs in bank_benches()]
     if args.tests:
-        runs = [f"+test={name}" for name in args.tests.split(",") if name]
+        wanted = [name for name in args.tests.split(",") if name]
+        chosen = []
+        for top, bench_files, _, prefix in benches:
+            names = [name[len(prefix):] for name in wanted
+                     if (name.startswith(prefix) if prefix else ":" not in name)]
+            if names:
+                chosen.append((top, bench_files, [f"+test={name}" for name in names], prefix))
+        benches = chosen
     build = os.path.join(os.path.abspath(args.build), args.sim)
     os.makedirs(build, exist_ok=True)
-
-    if args.sim == "verilator":
-        binary = verilator_build(files, build, args.jobs)
-    else:
-        file_list = os.path.join(build, "files.f")
-        with open(file_list, "w") as handle:
-            handle.write("\n".join(os.path.join(ROOT, name) for name in files) + "\n")
+    if args.sim != "verilator":
         template = simulator_command()
 
     results = []
-    for entry in runs:
-        plusargs = entry.split() + [f"+period_ns={PERIOD_NS}"]
-        name = ",".join(arg.lstrip("+") for arg in entry.split()).replace("test=", "")
+    for top, bench_files, bench_runs, prefix in benches:
         if args.sim == "verilator":
-            command = [binary] + plusargs
+            binary = verilator_build(bench_files, build, args.jobs, top)
         else:
-            command = shlex.split(template.format(files=file_list, top=TOP, args=" ".join(plusargs)))
-        verdict, seconds, lines = run(command, os.path.join(build, f"{name}.log"))
-        figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
-        results.append((name, verdict, seconds))
-        print(f"{name:10s} {verdict:24s} {seconds:6.1f} s  {'  '.join(figures)}", flush=True)
-        if verdict != "pass":
-            for line in [line for line in lines if line.startswith("ERROR")][:5]:
-                print("    " + line)
+            file_list = os.path.join(build, "files.f" if top == TOP else f"{top}.files.f")
+            with open(file_list, "w") as handle:
+                handle.write("\n".join(os.path.join(ROOT, name) for name in bench_files) + "\n")
+        for entry in bench_runs:
+            plusargs = entry.split() + [f"+period_ns={PERIOD_NS}"]
+            name = prefix + ",".join(arg.lstrip("+") for arg in entry.split()).replace("test=", "")
+            if args.sim == "verilator":
+                command = [binary] + plusargs
+            else:
+                command = shlex.split(template.format(files=file_list, top=top, args=" ".join(plusargs)))
+            results.append(run_one(name, command, build))
 
     passed = sum(1 for _, verdict, _ in results if verdict == "pass")
     total_seconds = sum(seconds for _, _, seconds in results)
     print(f"runs: {total_seconds:.1f} s together, logs in {shown(build)}")
     print(f"{passed} passed, {len(results) - passed} failed")
-    return 0 if passed == len(results) else 1
+    return 0 if results and passed == len(results) else 1
 
 
 if __name__ == "__main__":

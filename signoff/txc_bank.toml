@@ -64,3 +64,10 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# The bank's own testbench drives its ports directly, for what the top cannot
+# make: credits held back, a two-stage credit loop and inputs during reset
+[[extra_bench]]
+top = "txc_bank_tb"
+files = ["tests/bank/txc_bank_tb.sv"]
+plusargs = ["+test=stream", "+test=hold", "+test=reset", "+test=random"]
