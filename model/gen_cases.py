@@ -655,6 +655,26 @@ def timeout():
     case.aim(1, 0, 4 * tiles[2][1][0] + 3, 4 * tiles[2][1][1] + 1)
     case.read(ref.CTL_TIMEOUT)
     case.end_phase()
+
+    # Every bin of every bank flushed with its last slot at 31 and at 0, so
+    # that each bit of the last slot is seen high and low from each bin. In
+    # each round lane 0 opens bins 0 to 15 in order, bin b on a line of bank
+    # (b + round) mod 4, and the rounds rotate the banks over the bins.
+    lines = {bank: rng.sample(tiles_in_bank(bank, 16, 16), 4) for bank in range(4)}
+    case.write(ref.CTL_TIMEOUT, 1023)
+    for round_ in range(4):
+        order = [lines[(b + round_) % 4][b // 4] for b in range(16)]
+        for k in range(32):
+            for b, (tx, ty) in enumerate(order):
+                case.at_tile(0, 0, tx, ty, hold=k == 0 and b == 0)
+    case.end_phase()
+
+    case.write(ref.CTL_TIMEOUT, 20)
+    for round_ in range(4):
+        for b in range(16):
+            case.at_tile(0, 0, *lines[(b + round_) % 4][b // 4], hold=b == 0)
+    case.read(ref.CTL_TIMEOUT)
+    case.end_phase()
     return case
 
 
