@@ -53,12 +53,9 @@ check-place-logs-bank: $(BUILD)/txc_bank/place.odb
 check-place-logs-bad:
 	! $(call check_stage_logs,$(STAGE_LOG_FAULT))
 
-# Hand-off views: GDS, DEF and netlist from each level's final stage, LEF and
-# Liberty of both levels; the extracted parasitics come from the sign-off runs
-views: gds-bank abstract-bank gds-top
-	$(call lay_out,txc_top,flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=final)
-	$(call lay_out,txc_top,flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=final)
-	$(call lay_out,txc_top,flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=final)
+# Hand-off views of both levels: GDS, DEF and netlist of the final stage, LEF,
+# Liberty and SPEF at each corner, and standalone SDC of each mode
+views: gds-bank abstract-bank spef-bank sdc-bank gds-top abstract-top spef-top sdc-top
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.

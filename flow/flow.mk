@@ -202,3 +202,62 @@ picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_BUILD) DEF=$(1) VIEW=$(2) RE
 pictures-top: $(TOP_BUILD)/final.odb
 	$(call picture,$(TOP_BUILD)/scan.def,placed,0.27,$(TOP_BUILD)/placed.png)
 	$(call picture,$(TOP_BUILD)/final.def,routed,0.27,$(TOP_BUILD)/routed.png)
+
+# Hand-off views
+# The top's abstract, like the bank's, takes a session for each corner. Then
+# for each level the parasitics at every sign-off corner, and the constraints
+# of each mode as the timer reads them on the final layout at each corner,
+# resolved into one standalone SDC.
+.PHONY: abstract-top spef-bank spef-top sdc-bank sdc-top
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/txc_top.$(corner).lib)
+abstract-top: $(TOP_BUILD)/txc_top.lef
+
+$(TOP_BUILD)/txc_top.lef: $(TOP_BUILD)/final.odb flow/abstract.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=final)
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=final)
+	$(call lay_out,txc_top,flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=final)
+
+$(TOP_VIEWS): $(TOP_BUILD)/txc_top.lef
+
+BANK_SPEF := $(foreach corner,$(VIEW_CORNERS),$(BANK_BUILD)/txc_bank.$(corner).spef)
+TOP_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/txc_top.$(corner).spef)
+spef-bank: $(BANK_SPEF)
+spef-top: $(TOP_SPEF)
+
+$(BANK_BUILD)/txc_bank.%.spef: $(BANK_BUILD)/final.odb flow/spef.tcl $(BANK_SETUP)
+	$(call lay_out,txc_bank,flow/spef.tcl,spef_$*,CORNER=$*)
+
+$(TOP_BUILD)/txc_top.%.spef: $(TOP_BUILD)/final.odb flow/spef.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/spef.tcl,spef_$*,CORNER=$*)
+
+# Each session writes sdc/MODE.CORNER.sdc and the mean arrival beside it
+BANK_WRITTEN_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BANK_BUILD)/sdc/$(mode).$(corner).sdc))
+TOP_WRITTEN_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/sdc/$(mode).$(corner).sdc))
+.SECONDARY: $(BANK_WRITTEN_SDC) $(TOP_WRITTEN_SDC)
+view_session = $(call lay_out,$(1),flow/sdc.tcl,sdc_$(subst .,_,$(2)),MODE=$(basename $(2)) CORNER=$(subst .,,$(suffix $(2))))
+
+$(BANK_BUILD)/sdc/%.sdc: $(BANK_BUILD)/final.odb $(BANK_SPEF) flow/sdc.tcl $(wildcard constraints/txc_bank.*.sdc) $(BANK_SETUP)
+	$(call view_session,txc_bank,$*)
+
+$(TOP_BUILD)/sdc/%.sdc: $(TOP_BUILD)/final.odb $(TOP_SPEF) $(BANK_VIEWS) flow/sdc.tcl $(wildcard constraints/txc_top.*.sdc) $(TOP_SETUP)
+	$(call view_session,txc_top,$*)
+
+# write_sdc keeps each port delay's reference pin, a register inside the
+# layout, which a timer that sees the level as one Liberty cell cannot find
+resolve_sdc = python3 scripts/resolve_sdc.py --slow $(1)/sdc/$(3).SS --typical $(1)/sdc/$(3).TT --fast $(1)/sdc/$(3).FF \
+	--title "$(2), $(3) mode, standalone constraints of the final layout" \
+	--budgets constraints/$(2).$(3).sdc -o $(1)/$(2).$(3).sdc
+
+BANK_SDC := $(foreach mode,$(VIEW_MODES),$(BANK_BUILD)/txc_bank.$(mode).sdc)
+TOP_SDC := $(foreach mode,$(VIEW_MODES),$(TOP_BUILD)/txc_top.$(mode).sdc)
+sdc-bank: $(BANK_SDC)
+sdc-top: $(TOP_SDC)
+
+$(BANK_BUILD)/txc_bank.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(BANK_BUILD)/sdc/%.$(corner).sdc) scripts/resolve_sdc.py
+	$(call resolve_sdc,$(BANK_BUILD),txc_bank,$*)
+
+$(TOP_BUILD)/txc_top.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/sdc/%.$(corner).sdc) scripts/resolve_sdc.py
+	$(call resolve_sdc,$(TOP_BUILD),txc_top,$*)
