@@ -16,6 +16,11 @@ synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) '$(4)' $(5) \
 # Synthesis script, for dependencies
 SYNTH_SCRIPT := tools/gatesyn_synth.tcl
 
+# The layout tool as a command that runs one Tcl script, for checks that
+# start their own sessions
+LAYOUT_CMD ?= laypnr -exit
+export LAYOUT_CMD
+
 # $(call lay_out,LEVEL,SCRIPT,LOG_NAME[,VARIABLES])
 lay_out = $(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) laypnr -exit $(2) \
 	> $(BUILD)/$(1)/$(3).log 2>&1 $(call log_tail,$(BUILD)/$(1)/$(3).log)
