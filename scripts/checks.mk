@@ -132,3 +132,18 @@ check-scan-shift-bad:
 		--top-netlist $(BUILD)/txc_top/final.v --build $(CHECKS_BUILD)/scan_shift_bad $(if $(SIM),--sim $(SIM))); \
 	status=$$?; echo "$$out"; \
 	test $$status -ne 0 && echo "$$out" | grep -q 'the pattern does not come out'
+
+# Every hand-off view of both levels read back in fresh sessions
+.PHONY: views-check views-check-bad
+views-check:
+	$(PYTHON) scripts/check_views.py --layouts $(BUILD) --build $(CHECKS_BUILD)/views
+
+# The top's functional constraints with one port misspelled must fail.
+views-check-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	sed 's/{req0_valid}/{req0_vaild}/' $(BUILD)/txc_top/txc_top.func.sdc > $(CHECKS_BUILD)/bad/txc_top.func.sdc
+	! cmp -s $(BUILD)/txc_top/txc_top.func.sdc $(CHECKS_BUILD)/bad/txc_top.func.sdc
+	@out=$$($(PYTHON) scripts/check_views.py --layouts $(BUILD) --build $(CHECKS_BUILD)/views_bad \
+		--sdc txc_top.func=$(CHECKS_BUILD)/bad/txc_top.func.sdc); \
+	status=$$?; echo "$$out"; \
+	test $$status -ne 0 && echo "$$out" | grep -q "txc_top func SS: .* names in the constraints match nothing"
