@@ -55,7 +55,7 @@ check-place-logs-bad:
 
 # Hand-off views of both levels: GDS, DEF and netlist of the final stage, LEF,
 # Liberty and SPEF at each corner, and standalone SDC of each mode
-views: gds-bank abstract-bank spef-bank sdc-bank gds-top abstract-top spef-top sdc-top
+views: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-top abstract-top spef-top sdc-top
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.

@@ -261,3 +261,10 @@ $(BANK_BUILD)/txc_bank.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(BANK_BUILD)/sdc
 
 $(TOP_BUILD)/txc_top.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(TOP_BUILD)/sdc/%.$(corner).sdc) scripts/resolve_sdc.py
 	$(call resolve_sdc,$(TOP_BUILD),txc_top,$*)
+
+# Every pin of the bank along its spine edge, in order
+.PHONY: pins-bank
+pins-bank: $(BANK_BUILD)/txc_bank.pins.csv
+
+$(BANK_BUILD)/txc_bank.pins.csv: $(BANK_BUILD)/final.odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(BANK_BUILD)/final.def --csv $@ > /dev/null
