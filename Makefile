@@ -20,6 +20,7 @@ help:
 	@echo "make place-top     the same for txc_top"
 	@echo "make signoff       every level from RTL to GDS, then sign-off and the own checks"
 	@echo "make views         the hand-off views of both levels"
+	@echo "make views-check   every view read back in fresh sessions"
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -56,6 +57,13 @@ check-place-logs-bad:
 # Hand-off views of both levels: GDS, DEF and netlist of the final stage, LEF,
 # Liberty and SPEF at each corner, and standalone SDC of each mode
 views: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-top abstract-top spef-top sdc-top
+
+# The generated tables of the integration notes, from the views, the sign-off
+# parasitics and the logs of the flat timing and clock tree checks
+.PHONY: integration-tables
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --layouts $(BUILD) --checks $(BUILD)/checks \
+		--top-run $(BUILD)/signoff/txc_top --bank-run $(BUILD)/signoff/txc_bank
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.

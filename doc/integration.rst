@@ -2,10 +2,18 @@ Integration notes
 =================
 
 Picabo-TXC is delivered as one hard macro, ``txc_top``, that the ray-tracing
-core places beside its shader dispatch. These notes say what the core must
-provide and what the hand-off views contain. The ports and protocols are in
-the interface specification, and the design itself is in the Picabo-TXC
+core places beside its shader dispatch. Inside it stand four copies of the
+hardened bank partition ``txc_bank``. The ports and protocols are in the
+interface specification, and the design itself is in the Picabo-TXC
 specification.
+
+Tables whose title ends in "generated" are written by
+``scripts/integration_tables.py`` from the final layouts, the hand-off
+views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
+``make integration-tables`` writes them again, and it refuses a log or view
+that is older than the layout it describes. The figures in them now come
+from a build of the current RTL, and they are written again from the
+layouts that are released.
 
 What the core must provide
 --------------------------
@@ -16,16 +24,426 @@ What the core must provide
 * ``rst_n``, asynchronous, low across at least one rising edge of ``clk``.
   The macro synchronizes its release itself.
 * Request lanes driven from registers, with valid and data steady until the
-  handshake, arriving at most 355 ps after the clock edge. Responses leave
-  the macro within the same budget, and the core must take one response per
-  lane per cycle, because the response lanes have no ready.
+  handshake. The core must take one response per lane per cycle, because
+  the response lanes have no ready.
 * An L2 that answers every request exactly once, in any order, within 500
-  cycles, and never sends a fill before its request has been accepted. The
-  L2 port sits on the north edge with a budget of 445 ps each way.
+  cycles, and never sends a fill before its request has been accepted.
 * Ray IDs that are unique among the requests still outstanding on both
   lanes. An ID may be used again after its response with ``last``.
 * Texture memory that is written only while no request uses it, followed by
   a write to the INVALIDATE register before requests for the new contents.
+
+Every port is timed against a budget, the part of the cycle that the logic
+outside the macro may take. It counts from the mean clock arrival at the
+macro's registers. For a request input, for example, the data must arrive
+355 ps after that mean arrival. Every input is taken as driven by a
+``BUFx2_ASAP7_75t_R`` and every output as loaded by 5 fF. The table gives
+each port's budget, the plain numbers of the standalone SDC that stand for
+it (see Constraints), and the budget in scan shift.
+
+.. begin generated top-ports
+
+.. list-table:: Ports of txc_top and their budgets (generated)
+   :header-rows: 1
+   :widths: 22 6 8 10 14 12 12 10
+
+   * - port
+     - dir
+     - edge
+     - layers
+     - budget (ps)
+     - SDC -max (ps)
+     - SDC -min (ps)
+     - shift (ps)
+   * - ``l2_fill_data[511:0]``
+     - in
+     - north
+     - M5 and M7
+     - 445
+     - 815.8
+     - 217.2
+     - 4000
+   * - ``l2_fill_id[1:0]``
+     - in
+     - north
+     - M5 and M7
+     - 445
+     - 815.8
+     - 217.2
+     - 4000
+   * - ``l2_fill_valid``
+     - in
+     - north
+     - M5
+     - 445
+     - 815.8
+     - 217.2
+     - 4000
+   * - ``l2_req_addr[33:0]``
+     - out
+     - north
+     - M5 and M7
+     - 445
+     - 74.2
+     - -217.2
+     - 4000
+   * - ``l2_req_id[1:0]``
+     - out
+     - north
+     - M5 and M7
+     - 445
+     - 74.2
+     - -217.2
+     - 4000
+   * - ``l2_req_ready``
+     - in
+     - north
+     - M7
+     - 445
+     - 815.8
+     - 217.2
+     - 4000
+   * - ``l2_req_valid``
+     - out
+     - north
+     - M5
+     - 445
+     - 74.2
+     - -217.2
+     - 4000
+   * - ``clk``
+     - in
+     - west
+     - M4
+     - clock, 889 ps
+     - 
+     - 
+     - 
+   * - ``ctl_ack``
+     - out
+     - west
+     - M4
+     - 400
+     - 29.2
+     - -217.2
+     - 4000
+   * - ``ctl_addr[11:0]``
+     - in
+     - west
+     - M4 and M6
+     - 400
+     - 770.8
+     - 217.2
+     - 4000
+   * - ``ctl_rdata[31:0]``
+     - out
+     - west
+     - M4 and M6
+     - 400
+     - 29.2
+     - -217.2
+     - 4000
+   * - ``ctl_req``
+     - in
+     - west
+     - M6
+     - 400
+     - 770.8
+     - 217.2
+     - 4000
+   * - ``ctl_wdata[31:0]``
+     - in
+     - west
+     - M4 and M6
+     - 400
+     - 770.8
+     - 217.2
+     - 4000
+   * - ``ctl_we``
+     - in
+     - west
+     - M4
+     - 400
+     - 770.8
+     - 217.2
+     - 4000
+   * - ``rst_n``
+     - in
+     - west
+     - M6
+     - 0 from the clk port
+     - 0.0
+     - 0.0
+     - 0
+   * - ``scan_en``
+     - in
+     - west
+     - M4
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``scan_in[19:0]``
+     - in
+     - west
+     - M4 and M6
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``scan_out[19:0]``
+     - out
+     - west
+     - M4 and M6
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``req0_data[111:0]``
+     - in
+     - south
+     - M5 and M7
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``req0_ready``
+     - out
+     - south
+     - M5
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``req0_valid``
+     - in
+     - south
+     - M7
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``req1_data[111:0]``
+     - in
+     - south
+     - M5 and M7
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``req1_ready``
+     - out
+     - south
+     - M5
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``req1_valid``
+     - in
+     - south
+     - M7
+     - 355
+     - 725.8
+     - 217.2
+     - 4000
+   * - ``rsp0_data[80:0]``
+     - out
+     - south
+     - M5 and M7
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``rsp0_valid``
+     - out
+     - south
+     - M7
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``rsp1_data[80:0]``
+     - out
+     - south
+     - M5 and M7
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+   * - ``rsp1_valid``
+     - out
+     - south
+     - M7
+     - 355
+     - -15.8
+     - -217.2
+     - 4000
+
+.. end generated top-ports
+
+Outline and pins
+----------------
+
+.. begin generated top-outline
+
+.. list-table:: Outline of txc_top (generated)
+   :header-rows: 1
+
+   * - box
+     - from (um)
+     - to (um)
+     - size (um)
+   * - die
+     - 0.000, 0.000
+     - 279.936, 233.280
+     - 279.936 x 233.280
+   * - core
+     - 1.080, 1.080
+     - 278.856, 232.200
+     - 277.776 x 231.120
+
+.. list-table:: Signal pins of txc_top by edge (generated)
+   :header-rows: 1
+   :widths: 8 6 10 18 58
+
+   * - edge
+     - pins
+     - layers
+     - span (um)
+     - ports, north to south on the west edge, west to east on the north and south edges
+   * - north
+     - 553
+     - M5 and M7
+     - x 106.140 to 173.820
+     - ``l2_fill_data[511:0]``, ``l2_fill_id[1:0]``, ``l2_fill_valid``, ``l2_req_addr[33:0]``, ``l2_req_id[1:0]``, ``l2_req_ready``, ``l2_req_valid``
+   * - west
+     - 122
+     - M4 and M6
+     - y 111.804 to 121.548
+     - ``scan_out[19:0]``, ``scan_in[19:0]``, ``scan_en``, ``rst_n``, ``clk``, ``ctl_we``, ``ctl_wdata[31:0]``, ``ctl_req``, ``ctl_rdata[31:0]``, ``ctl_addr[11:0]``, ``ctl_ack``
+   * - south
+     - 392
+     - M5 and M7
+     - x 106.140 to 173.776
+     - ``req0_data[111:0]``, ``req0_ready``, ``req0_valid``, ``rsp0_data[80:0]``, ``rsp0_valid``, ``req1_data[111:0]``, ``req1_ready``, ``req1_valid``, ``rsp1_data[80:0]``, ``rsp1_valid``
+
+.. end generated top-outline
+
+The macro routes signals up to M7, and over a bank only on M7, so the core
+must not route over the macro below M8.
+
+Power
+-----
+
+The supply pins are the M9 straps of both rails, which run the full height
+of the core. The core feeds them at bumps that stand on those straps, and
+the sign-off command takes each bump as five feed points along its strap,
+under a 16 um pad.
+
+.. begin generated top-supply
+
+.. list-table:: Supply pins of txc_top (generated)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+     - centres (um)
+   * - ``VDD``
+     - M9
+     - 22 upright straps
+     - 1.60
+     - 12.50
+     - x 8.28 to 270.78
+   * - ``VSS``
+     - M9
+     - 22 upright straps
+     - 1.60
+     - 12.50
+     - x 5.08 to 267.58
+
+.. list-table:: Bump plan of txc_top (generated)
+   :header-rows: 1
+   :widths: 8 8 28 28 14 8
+
+   * - net
+     - bumps
+     - x of the bump columns (um)
+     - y of the bump rows (um)
+     - feed points per bump
+     - layer
+   * - ``VDD``
+     - 30
+     - 8.28, 58.28, 108.28, 158.28, 208.28, 258.28
+     - 16.64, 66.64, 116.64, 166.64, 216.64
+     - 5
+     - M9
+   * - ``VSS``
+     - 25
+     - 30.08, 80.08, 130.08, 180.08, 230.08
+     - 16.64, 66.64, 116.64, 166.64, 216.64
+     - 5
+     - M9
+
+.. end generated top-supply
+
+For static IR analysis we take 5 mW for each 256x128 SRAM, 3 mW for each
+128x64 register file, 2 mW for each 256x64 SRAM and 1 mW for each 64x28
+SRAM at full rate. The drop is shared as 2.1% in the top and 0.4% in each
+bank, 2.5% per rail in all, with the bumps of each rail at a pitch of 50 um
+or less.
+
+Constraints
+-----------
+
+The constraints come in two modes. ``func`` runs ``clk`` at 889 ps with
+``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en`` held
+high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early and
+late derates on cells and nets (10% on the SRAM macros, whose views are
+typical only). ``rst_n`` is asynchronous, bounded by a maximum delay of one
+period and free of hold checks, and its input delay of 0 counts from the
+edge at the ``clk`` port.
+
+The project's constraints express each budget against a reference register
+of the layout, so that it follows the clock tree at every corner. They need
+a helper of the sign-off command for that. The standalone SDC of the views
+gives every budget as a plain number instead. Each input delay is the budget
+plus the mean clock arrival at the registers, and each output delay is the
+budget minus that mean, both counted from the edge at the ``clk`` port. The
+mean is the average over the registers' clock pins of the midpoint of early
+and late arrival, without SRAMs and clock gates, taken at SS for ``-max``
+and at FF for ``-min``. A request input, for example, has ``-max`` 355 ps
+plus the mean at SS. Setup is therefore timed as budgeted at SS and hold at
+FF, which are the corners of the specification's timing targets. Another
+corner needs the mean of its own, as in this table.
+
+.. begin generated mean-arrival
+
+.. list-table:: Mean clock arrival at the registers (generated)
+   :header-rows: 1
+
+   * - level
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``txc_bank``
+     - 181.5
+     - 134.0
+     - 107.2
+   * - ``txc_top``
+     - 370.8
+     - 273.0
+     - 217.2
+
+.. end generated mean-arrival
+
+Note that the timer derates the reference register's clock path like any
+other, so the project's constraints are tighter than these numbers by the
+derate of the clock tree. In this build that was 30 ps on input paths at
+SS and 18 ps on hold at FF.
 
 Hand-off views
 --------------
@@ -52,40 +470,421 @@ them is committed.
      - ``build/txc_top/txc_top.{SS,TT,FF}.lib``
      - ``build/txc_bank/txc_bank.{SS,TT,FF}.lib``
    * - parasitics
-     - ``build/signoff/txc_top/parasitics/*.spef``
-     - ``build/signoff/txc_bank/parasitics/*.spef``
+     - ``build/txc_top/txc_top.{SS,TT,FF}.spef``
+     - ``build/txc_bank/txc_bank.{SS,TT,FF}.spef``
    * - constraints
-     - ``constraints/txc_top.func.sdc``, ``txc_top.shift.sdc``
-     - ``constraints/txc_bank.func.sdc``, ``txc_bank.shift.sdc``
+     - ``build/txc_top/txc_top.{func,shift}.sdc``
+     - ``build/txc_bank/txc_bank.{func,shift}.sdc``
+   * - pin order
+     -
+     - ``build/txc_bank/txc_bank.pins.csv``
 
 Each Liberty view is written in a session with its one corner loaded, from
 constraints without the clock port's driving cell, because a view written
 with several corners loaded carries the slow corner's clock-to-output at
 every corner.
 
-Constraints
------------
+The parasitics are extracted by the layout tool from the final layout with
+the kit's extraction rules, in a session for each corner. The kit has one
+rules model, so the three files hold the same extraction. The project's own
+checks, and the figures below that come from them, read the sign-off
+command's extraction instead, which gives less net capacitance.
 
-The constraints come in two modes. ``func`` runs ``clk`` at 889 ps with
-``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en`` held
-high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early and
-late derates on cells and nets (10% on the SRAM macros, whose views are
-typical only). Port delays count from the mean clock arrival at the
-registers, so they stay correct once the tree is built. ``rst_n`` is
-asynchronous, bounded by a maximum delay of one period and free of hold
-checks.
+.. begin generated spef
 
-Power and physical
+.. list-table:: Net capacitance of the views' SPEF against the sign-off extraction (generated)
+   :header-rows: 1
+
+   * - level
+     - nets
+     - views (pF)
+     - sign-off (pF)
+     - difference
+   * - ``txc_bank``
+     - 18915
+     - 33.77
+     - 31.84
+     - +6.1%
+   * - ``txc_top``
+     - 43228
+     - 88.62
+     - 80.97
+     - +9.5%
+
+.. end generated spef
+
+``make views-check`` reads every view back in fresh sessions. The timer
+reads each level's netlist with its Liberty, SPEF and standalone SDC at
+each corner (the shift constraints at SS), and fails on a name in the
+constraints that matches nothing, on a loaded net without parasitics and
+on any other message about the views. The layout tool reads the bank's LEF
+and Liberty as the top's flow does, links the four banks under the top's
+netlist, and reads the top's own LEF and Liberty. Both blocks' pins and
+outlines are held to their final layouts. KLayout reads both GDS files.
+``make views-check-bad`` misspells one port in the top's functional SDC,
+which the check must fail on.
+
+The bank partition
 ------------------
 
-The macro has its supply pins on M9 and routes signals up to M7. Over a bank
-the top routes only M7, so the core must not route over the macro below M8.
-Request and response pins are on the south edge, the L2 pins on the north
-edge, and control, scan, clock and reset on the west edge. For static IR
-analysis we take 5 mW for each 256x128 SRAM, 3 mW for each 128x64 register
-file, 2 mW for each 256x64 SRAM and 1 mW for each 64x28 SRAM at full rate.
-The drop is shared as 2.1% in the top and 0.4% in each bank, 2.5% per rail
-in all, with the supply fed at bumps at a pitch of 50 um or less.
+Pin order
+~~~~~~~~~
+
+Every pin of ``txc_bank`` is on its east edge, which faces the spine. Bus
+bits alternate between M4 and M6.
+
+.. begin generated bank-pins
+
+.. list-table:: Pins of txc_bank along its east edge, from north to south (738 pins, generated)
+   :header-rows: 1
+
+   * - order
+     - pins
+     - layers
+     - y (um)
+   * - 1
+     - ``miss_valid``
+     - M6
+     - 103.632
+   * - 2 to 29
+     - ``miss_line[27]`` to ``miss_line[0]`` (28)
+     - M4 and M6 alternating, from M4
+     - 103.500 to 100.560
+   * - 30
+     - ``fill_valid``
+     - M4
+     - 100.428
+   * - 31 to 542
+     - ``fill_data[511]`` to ``fill_data[0]`` (512)
+     - M6 and M4 alternating, from M6
+     - 100.304 to 44.220
+   * - 543 to 546
+     - ``scan_out[3]`` to ``scan_out[0]`` (4)
+     - M6 and M4 alternating, from M6
+     - 43.984 to 42.636
+   * - 547 to 550
+     - ``scan_in[3]`` to ``scan_in[0]`` (4)
+     - M6 and M4 alternating, from M6
+     - 42.192 to 40.860
+   * - 551
+     - ``scan_en``
+     - M6
+     - 40.464
+   * - 552
+     - ``rst_n``
+     - M4
+     - 39.996
+   * - 553
+     - ``inval_req``
+     - M6
+     - 39.568
+   * - 554
+     - ``inval_done``
+     - M4
+     - 39.132
+   * - 555
+     - ``clk``
+     - M6
+     - 38.672
+   * - 556
+     - ``busy``
+     - M4
+     - 38.220
+   * - 557
+     - ``rsp_valid``
+     - M6
+     - 37.904
+   * - 558 to 643
+     - ``rsp_data[85]`` to ``rsp_data[0]`` (86)
+     - M4 and M6 alternating, from M4
+     - 37.692 to 20.432
+   * - 644
+     - ``rsp_credit``
+     - M4
+     - 20.268
+   * - 645
+     - ``flush_valid``
+     - M6
+     - 20.048
+   * - 646 to 673
+     - ``flush_line[27]`` to ``flush_line[0]`` (28)
+     - M4 and M6 alternating, from M4
+     - 19.836 to 14.352
+   * - 674 to 737
+     - ``flush_entry[63]`` to ``flush_entry[0]`` (64)
+     - M4 and M6 alternating, from M4
+     - 14.172 to 1.360
+   * - 738
+     - ``flush_credit``
+     - M4
+     - 1.164
+
+In the top the banks are placed as ``u_bank0`` N, ``u_bank1`` N, ``u_bank2``
+FN, ``u_bank3`` FN (DEF orientations), which keep this order from north to
+south.
+
+.. end generated bank-pins
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every bank port is registered just inside the bank. The top takes 60% of
+the period for its side, from its register to the bank's pin, and the bank
+40%, from the pin to its register. One set of budgets serves all four
+instances, because mirroring keeps every pin's place on the spine edge.
+
+.. begin generated bank-budgets
+
+.. list-table:: Port budgets of every txc_bank instance (generated)
+   :header-rows: 1
+
+   * - mode
+     - constraint
+     - -max (ps)
+     - -min (ps)
+   * - func
+     - input delay
+     - 533
+     - 0
+   * - func
+     - output delay
+     - 533
+     - 0
+   * - shift
+     - input delay
+     - 6000
+     - 0
+   * - shift
+     - output delay
+     - 6000
+     - 0
+
+.. end generated bank-budgets
+
+Flat timing reads both levels' netlists and sign-off parasitics together
+and measures each side of every bank port against the bank's mean clock
+arrival. The top side may take 533 ps and the bank side 329 ps (356 ps less
+the setup uncertainty). Each cell gives the worst bit of the port, and a
+figure in bold is over its budget. The scan ports lead to the top's scan
+ports rather than to a register, so they are not judged.
+
+.. begin generated flat-budgets
+
+.. list-table:: Flat timing against the bank budgets, top side / bank side in ps, func SS (generated)
+   :header-rows: 1
+   :widths: 18 6 19 19 19 19
+
+   * - port
+     - dir
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+   * - mean clock arrival
+     - 
+     - 370.7
+     - 369.3
+     - 363.8
+     - 364.5
+   * - ``fill_data``
+     - in
+     - 408.5 / 244.9
+     - 529.3 / 253.0
+     - 458.1 / 242.4
+     - **553.5** / 249.9
+   * - ``fill_valid``
+     - in
+     - 467.2 / 292.8
+     - 385.3 / 294.8
+     - 435.2 / 290.4
+     - 341.5 / 296.0
+   * - ``flush_entry``
+     - in
+     - 199.3 / 216.9
+     - 348.7 / 224.4
+     - 195.5 / 213.6
+     - 379.4 / 234.9
+   * - ``flush_line``
+     - in
+     - 254.6 / 223.6
+     - 448.1 / 224.6
+     - 220.5 / 210.8
+     - 364.9 / 229.9
+   * - ``flush_valid``
+     - in
+     - 222.8 / 272.4
+     - 331.6 / 274.8
+     - 193.5 / 263.8
+     - 244.6 / 270.1
+   * - ``inval_req``
+     - in
+     - 290.2 / 166.7
+     - 303.2 / 169.2
+     - 297.0 / 166.4
+     - 306.8 / 170.4
+   * - ``rsp_credit``
+     - in
+     - 223.9 / 154.9
+     - 297.0 / 153.2
+     - 214.5 / 141.7
+     - 225.6 / 143.5
+   * - ``rst_n``
+     - in
+     - 270.5 / 169.4
+     - 452.6 / 170.5
+     - 279.5 / 172.0
+     - 438.0 / 171.2
+   * - ``scan_en``
+     - in
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``scan_in``
+     - in
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - ``busy``
+     - out
+     - 383.4 / 214.8
+     - 450.7 / 194.7
+     - 379.8 / 213.7
+     - 438.9 / 201.6
+   * - ``flush_credit``
+     - out
+     - 90.1 / 244.6
+     - 189.4 / 253.1
+     - 56.4 / 250.9
+     - 132.2 / 250.8
+   * - ``inval_done``
+     - out
+     - 380.0 / 208.3
+     - 447.2 / 193.9
+     - 337.4 / 205.3
+     - 419.5 / 197.0
+   * - ``miss_line``
+     - out
+     - 252.6 / 277.5
+     - 403.1 / 286.6
+     - 143.1 / 271.8
+     - 285.6 / 292.0
+   * - ``miss_valid``
+     - out
+     - 110.8 / 215.2
+     - 222.5 / 220.7
+     - 88.2 / 204.0
+     - 207.9 / 213.9
+   * - ``rsp_data``
+     - out
+     - 145.2 / 284.0
+     - 71.8 / 271.9
+     - 119.5 / 287.0
+     - 54.2 / 263.7
+   * - ``rsp_valid``
+     - out
+     - 113.2 / 245.4
+     - 123.6 / 236.4
+     - 118.9 / 245.9
+     - 116.1 / 235.7
+   * - ``scan_out``
+     - out
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+
+.. list-table:: Flat timing of both levels (generated)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ps)
+     - hold slack (ps)
+   * - func
+     - SS
+     - 35.9
+     - 21.7
+   * - func
+     - FF
+     - 278.2
+     - 4.8
+   * - shift
+     - SS
+     - 624.2
+     - 21.7
+   * - shift
+     - FF
+     - 759.8
+     - 4.8
+
+Over budget: u_bank3 fill_data: top side 553.5 ps at fill_data[64] against
+533.
+
+.. end generated flat-budgets
+
+Clock
+-----
+
+The plan of the clock tree gives 200 ps of nominal insertion in the top and
+300 ps in the bank, and 25 ps of skew inside the top, 15 ps from the top to
+a bank and 25 ps inside a bank. Across both levels, at SS with the
+derates, insertion is limited to 595 ps and skew to 100 ps. The table gives
+the tree as built, from the clock tree check. Inside a level the figures
+are nominal (midway between early and late), and a bank's insertion counts
+from its ``clk`` pin.
+
+.. begin generated clock
+
+.. list-table:: Clock insertion and skew as built, SS (generated)
+   :header-rows: 1
+   :widths: 30 10 12 14 12 22
+
+   * - sinks
+     - count
+     - mean (ps)
+     - insertion (ps)
+     - skew (ps)
+     - bank mean less top mean (ps)
+   * - top registers
+     - 8146
+     - 374.0
+     - 390.6
+     - 24.4
+     - 
+   * - ``u_bank0`` from its clk pin (202.2)
+     - 2834
+     - 168.5
+     - 175.7
+     - 17.1
+     - -3.3
+   * - ``u_bank1`` from its clk pin (197.5)
+     - 2834
+     - 171.8
+     - 179.0
+     - 17.1
+     - -4.7
+   * - ``u_bank2`` from its clk pin (196.4)
+     - 2834
+     - 167.4
+     - 174.6
+     - 17.1
+     - -10.2
+   * - ``u_bank3`` from its clk pin (197.2)
+     - 2834
+     - 167.4
+     - 174.6
+     - 17.1
+     - -9.5
+   * - both levels, late arrivals
+     - 19482
+     - 
+     - 418.3
+     - 36.4
+     - 
+
+.. end generated clock
 
 Scan
 ----
@@ -94,4 +893,152 @@ There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
 0 to 15 pass the banks (chains 4b to 4b + 3 in bank b) and chains 16 to 19
 the top's own flip-flops. The two stages of the reset synchronizer are not
 on any chain, because they have an asynchronous clear. ``scan_en`` also
-opens every clock gate.
+opens every clock gate. A scan flip-flop drives only the complement of its
+state, so a chain with an odd length gives out its input inverted.
+
+.. begin generated scan
+
+.. list-table:: Scan chains of txc_top, traced in the final netlists (20 chains, generated)
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flip-flops of
+     - length
+     - inverted
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - u_bank0 chain 0
+     - 704
+     - no
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - u_bank0 chain 1
+     - 705
+     - yes
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - u_bank0 chain 2
+     - 704
+     - no
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - u_bank0 chain 3
+     - 705
+     - yes
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - u_bank1 chain 0
+     - 704
+     - no
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - u_bank1 chain 1
+     - 705
+     - yes
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - u_bank1 chain 2
+     - 704
+     - no
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - u_bank1 chain 3
+     - 705
+     - yes
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - u_bank2 chain 0
+     - 704
+     - no
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - u_bank2 chain 1
+     - 705
+     - yes
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - u_bank2 chain 2
+     - 704
+     - no
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - u_bank2 chain 3
+     - 705
+     - yes
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - u_bank3 chain 0
+     - 704
+     - no
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - u_bank3 chain 1
+     - 705
+     - yes
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - u_bank3 chain 2
+     - 704
+     - no
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - u_bank3 chain 3
+     - 705
+     - yes
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - txc_top
+     - 2034
+     - no
+   * - 17
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - txc_top
+     - 2034
+     - no
+   * - 18
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - txc_top
+     - 2034
+     - no
+   * - 19
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - txc_top
+     - 2034
+     - no
+
+Chains 16, 17, 18, 19 are longer than the 2,000 flip-flops that the
+interface specification allows.
+
+.. end generated scan
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, and serve every corner with a 10%
+derate. Every figure that involves an SRAM is therefore an estimate: the
+slack of paths that start or end at an SRAM, the clock arrival at the SRAM
+clock pins, and the SRAM
+power that the static IR analysis assumes. The port budgets, the outlines,
+the pin order and the scan chains do not depend on them.
