@@ -299,6 +299,10 @@ proc drive_port {bterm net} {
     $bterm connect $net
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
+    } elseif {[$old getName] eq [$bterm getName]} {
+        # A net that keeps the port's name but not the port is merged with
+        # the port by every reader of the written netlist
+        $old rename "[string map {[ _ ] {}} [$bterm getName]]_link"
     }
 }
 

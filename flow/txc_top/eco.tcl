@@ -1,6 +1,10 @@
 # txc_top repair round on a placed database
 
-estimate_parasitics -placement
+# Parasitics from placement, unless the caller has routes to estimate from
+if {![info exists repair_parasitics]} {
+    set repair_parasitics placement
+}
+estimate_parasitics -$repair_parasitics
 
 # The scan enable is held by case analysis, so its net needs -case_ports to get a tree
 repair_design -case_ports

@@ -28,7 +28,10 @@ report_tree_latency {SS FF} $build_dir/final.latency.rpt
 report_design_area
 report_checks -path_delay max -group_path_count 5 -digits 1 > $build_dir/final.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/final.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final.limits.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Limits as sign-off counts them, with the scan enable's tree switching
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final.limits.rpt

@@ -126,13 +126,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # The repairs see the routes only if the estimate is taken again inside the
-# incremental session. The tree is evened out first, since the routes move
-# its skew by up to 15 ps from the placement's estimate.
+# incremental session, as the repair round does with repair_parasitics. The
+# tree is evened out first, since the routes move its skew by up to 15 ps
+# from the placement's estimate.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_clock_tree -max_skew 25
-estimate_parasitics -global_routing
-
+set repair_parasitics global_routing
 source flow/txc_top/eco.tcl
 detailed_placement
 global_route -end_incremental
