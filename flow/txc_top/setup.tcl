@@ -47,8 +47,10 @@ set place_density 0.60
 set scan_lanes 8
 
 # Scan
-# Each bank chain's length comes from the bank's netlist, so that the top's
-# flops behind the banks' chains can even out all twenty chains
-set block_netlist $bank_dir/final.v
+# Each bank chain's length comes from the bank's placed netlist, so that the
+# top's flops behind the banks' chains can even out all twenty chains. The
+# chains are stitched at placement and no later stage adds a flop, and the
+# early flow of the top has no routed bank.
+set block_netlist $bank_dir/place.v
 set block_chains 4
 
