@@ -628,19 +628,21 @@ above and below for the port logic. The spine takes the width that is left.
      - core (um)
      - utilization
    * - ``txc_top``
-     - 279.9 x 233.3
-     - 277.8 x 231.1, spine 67.8 wide
-     - 81% with the banks and SRAMs counted
+     - 283.8 x 236.5
+     - 281.7 x 234.4, spine 68.7 wide
+     - 52% partition utilization, the outline goal of 65,760 to 68,440 um2
    * - ``txc_bank``
-     - 105.0 x 104.8
-     - 102.8 x 102.6
-     - 81% with the SRAMs counted, 55.5% of the core outside them
+     - 106.5 x 106.4
+     - 104.3 x 104.2
+     - 52.0% of the core outside the SRAMs
 
-The figures are those of the final layouts (runs top-07 and bank-05). The
-bank's core is sized for 48% at the floorplan, which the port buffers,
-repair and the clock tree take to 55.5%, above the 52% aim. The channels
-between the west banks and between the east banks are 10.82 um wide, under
-the 12 um limit.
+The figures are those of the final layouts (runs top-16 and bank-08). The
+bank's core is sized for 45% at the floorplan, and the port buffers, repair
+and the clock tree take it to 52.0% when routed, which the floorplan check
+holds to 51% to 53%. The top's die follows from the banks, the channels and
+the 1.2 aspect ratio, and its area of 67,130 um2 lies inside its outline
+goal. The channels between the west banks and between the east banks are
+10.74 um wide, under the 12 um limit.
 
 Inside the bank the four data SRAMs stand in a row along the north edge,
 facing each other in pairs across two 12 um channels that open south toward
