@@ -644,6 +644,18 @@ the 1.2 aspect ratio, and its area of 67,130 um2 lies inside its outline
 goal. The channels between the west banks and between the east banks are
 10.74 um wide, under the 12 um limit.
 
+The requirements estimate about 24,000 cells for each bank and 18,000 for
+the top, about 114,000 as placed in all. Both estimates are off, at any bin
+count. The bank's datapath is narrow, so it synthesizes to 13,328 cells and
+holds 17,049 logic cells when routed. The top holds the landing FIFOs, the
+lane pipelines, the bin store's buffers and the fill port, so it
+synthesizes to 30,883 cells, and the layout adds about 8,300 buffers for
+slew and load, 7,100 hold buffers (about a third of them in front of scan
+inputs) and 4,200 timing repair buffers, for 52,784 logic cells. The whole design holds 120,980 logic cells (runs bank-08
+and top-16, by the SLVT check's count, with fill, decap and tap cells left
+out). The bank is not padded, and the top's function is not cut, to meet
+the estimates.
+
 Inside the bank the four data SRAMs stand in a row along the north edge,
 facing each other in pairs across two 12 um channels that open south toward
 the filter. The four tag SRAMs stand in a block of two by two in the
