@@ -164,6 +164,9 @@ def abstract_script(build):
         handle.write(f"""\
 source flow/common.tcl
 source flow/txc_top/setup.tcl
+if {{[info exists bank_views]}} {{
+    set blocks [list $bank_views]
+}}
 read_lefs $macros $blocks
 read_libs $macros $blocks {tcl_list(CORNERS)}
 puts "VIEWS read"
