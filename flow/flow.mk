@@ -76,9 +76,12 @@ $(BANK_BUILD)/final.odb: $(BANK_BUILD)/eco.odb flow/txc_bank/finish.tcl $(BANK_S
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb flow/stream_gds.py
 	$(call stream_gds,$(BANK_BUILD)/final.def,txc_bank,$@,fakeram7_64x28 fakeram_256x128,$(BANK_BUILD)/gds.log)
 
-# Picture of the routed bank, drawn by openroad
+# Pictures of the placed and routed bank, drawn by openroad
 .PHONY: picture-bank
 picture-bank: $(BANK_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BANK_BUILD)/place.def RESOLUTION=0.25 PICTURE=$(BANK_BUILD)/placed.png \
+		openroad -no_splash -exit flow/txc_bank/picture.tcl > $(BANK_BUILD)/picture.placed.log 2>&1 \
+		$(call log_tail,$(BANK_BUILD)/picture.placed.log)
 	QT_QPA_PLATFORM=offscreen DEF=$(BANK_BUILD)/final.def RESOLUTION=0.25 PICTURE=$(BANK_BUILD)/routed.png \
 		openroad -no_splash -exit flow/txc_bank/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
 		$(call log_tail,$(BANK_BUILD)/picture.log)
