@@ -1062,37 +1062,8 @@ module txc_tb;
     join
   endtask
 
-  // first-level clock gates of txc_clock_ctl, in its order
-  localparam int GATES = 9;
-
+  // read by the clock-gate probes of txc_tb_gates.sv
   bit idle_window_open = 1'b0;
-  bit gate_seen_open [GATES];
-
-  function automatic string gate_name(input int gate);
-    case (gate)
-      0, 1, 2, 3: return $sformatf("bank %0d", gate);
-      4: return "lanes";
-      5: return "bins";
-      6: return "flush";
-      7: return "responses";
-      default: return "L2";
-    endcase
-  endfunction
-
-  // The enables are sampled at the falling edge, between the updates of
-  // their flops, so the check adds no cycle to the window.
-  always @(negedge clk) begin
-    if (idle_window_open) begin
-      for (int gate = 0; gate < GATES; gate++) begin
-        if (dut.u_clock_ctl.enable_q[gate] !== 1'b0 && !gate_seen_open[gate]) begin
-          gate_seen_open[gate] = 1'b1;
-          errors++;
-          $error("%0t: clock gate of %s enabled in the idle window (u_clock_ctl.enable_q[%0d] is %b)",
-                 $realtime, gate_name(gate), gate, dut.u_clock_ctl.enable_q[gate]);
-        end
-      end
-    end
-  end
 
   task automatic idle_window();
     real start_ns;
