@@ -70,4 +70,4 @@ load_ff = 5
 [[extra_bench]]
 top = "txc_bank_tb"
 files = ["tests/bank/txc_bank_tb.sv"]
-plusargs = ["+test=stream", "+test=hold", "+test=reset", "+test=random"]
+plusargs = ["+test=stream", "+test=hold", "+test=reset", "+test=stray", "+test=random"]

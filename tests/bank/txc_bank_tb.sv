@@ -101,6 +101,10 @@ module txc_bank_tb;
   int                fill_max = 20;
   int                misses = 0;
 
+  // fill that nothing asked for, sent by the fill driver at its next turn
+  bit                stray_fill = 1'b0;
+  logic [FILL_W-1:0] stray_data;
+
   // Fetch history since the last reset or invalidate. A line may be fetched
   // again only after another line of its set, and only once five lines of
   // the set have been fetched, since a line is evicted only from a full set.
@@ -306,6 +310,10 @@ module txc_bank_tb;
         fill_valid = 1'b1;
         fill_data = line_data(open_line);
         miss_open = 1'b0;
+      end else if (stray_fill) begin
+        fill_valid = 1'b1;
+        fill_data = stray_data;
+        stray_fill = 1'b0;
       end
     end
   end
@@ -520,6 +528,30 @@ module txc_bank_tb;
     wait_answered("after the credits were released");
   endtask
 
+  // A fill offered to an idle bank with no miss pending carries another
+  // line's texels. The bank must drop it, so every warm line then hits and
+  // still gives its own texels.
+  task automatic fill_not_asked(input logic [LINE_W-1:0] lines [$], input logic [LINE_W-1:0] other);
+    int base_misses;
+    wait_answered("before a fill that nothing asked for");
+    base_misses = misses;
+    // The RTL asserts that a fill comes only for a pending miss, since the
+    // top drops every other fill. It is switched off around this fill alone.
+    $assertoff(0, dut.u_miss.a_fill_expected);
+    stray_data = line_data(other);
+    stray_fill = 1'b1;
+    while (stray_fill) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    $asserton(0, dut.u_miss.a_fill_expected);
+    send_burst(lines, 4 * lines.size());
+    wait_answered("after a fill that nothing asked for");
+    if (misses != base_misses) begin
+      fail($sformatf("%0d misses on warm lines after a fill that nothing asked for", misses - base_misses));
+    end
+  endtask
+
   // random traffic: misses, evictions, fills after 1 to 40 cycles, credits
   // held now and then, both route depths and invalidates
   task automatic random_traffic(input int rounds);
@@ -600,6 +632,15 @@ module txc_bank_tb;
         warm(lines);
         send_burst(lines, 100);
         wait_answered("after the resets");
+      end
+      "stray": begin
+        // each line of four sets of four tags filled, then a stray fill
+        // while its set and way are still the bank's last miss
+        line_pool(lines, 4, 4);
+        foreach (lines[k]) begin
+          warm('{lines[k]});
+          fill_not_asked(lines[0:k], LINE_W'('h777_7700));
+        end
       end
       "random": begin
         random_traffic(120);
