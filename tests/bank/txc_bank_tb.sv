@@ -545,7 +545,11 @@ module txc_bank_tb;
     end
     repeat (8) @(negedge clk);
     $asserton(0, dut.u_miss.a_fill_expected);
-    send_burst(lines, 4 * lines.size());
+    repeat (2) begin
+      foreach (lines[k]) begin
+        send(lines[k]);
+      end
+    end
     wait_answered("after a fill that nothing asked for");
     if (misses != base_misses) begin
       fail($sformatf("%0d misses on warm lines after a fill that nothing asked for", misses - base_misses));
