@@ -1062,21 +1062,16 @@ module txc_tb;
     join
   endtask
 
-  // read by the clock-gate probes of txc_tb_gates.sv
-  bit idle_window_open = 1'b0;
-
   task automatic idle_window();
     real start_ns;
     repeat (64) @(posedge clk);
     start_ns = $realtime;
-    idle_window_open = 1'b1;
     repeat (400) begin
       @(posedge clk);
       if (rsp_valid != 2'b00 || l2_req_valid !== 1'b0) begin
         fail("response or L2 request in the idle window");
       end
     end
-    idle_window_open = 1'b0;
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
