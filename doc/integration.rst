@@ -11,9 +11,8 @@ Tables whose title ends in "generated" are written by
 ``scripts/integration_tables.py`` from the final layouts, the hand-off
 views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
 ``make integration-tables`` writes them again, and it refuses a log or view
-that is older than the layout it describes. The figures in them now come
-from a build of the current RTL, and they are written again from the
-layouts that are released.
+that is older than the layout it describes. The figures in them come from
+the layouts of release 1.0 and its sign-off run.
 
 What the core must provide
 --------------------------
@@ -60,56 +59,56 @@ it (see Constraints), and the budget in scan shift.
      - north
      - M5 and M7
      - 445
-     - 815.8
-     - 217.2
+     - 802.6
+     - 212.7
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
      - 445
-     - 815.8
-     - 217.2
+     - 802.6
+     - 212.7
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
      - 445
-     - 815.8
-     - 217.2
+     - 802.6
+     - 212.7
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 74.2
-     - -217.2
+     - 87.4
+     - -212.7
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 74.2
-     - -217.2
+     - 87.4
+     - -212.7
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
      - 445
-     - 815.8
-     - 217.2
+     - 802.6
+     - 212.7
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
      - 445
-     - 74.2
-     - -217.2
+     - 87.4
+     - -212.7
      - 4000
    * - ``clk``
      - in
@@ -124,48 +123,48 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 400
-     - 29.2
-     - -217.2
+     - 42.4
+     - -212.7
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 770.8
-     - 217.2
+     - 757.6
+     - 212.7
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
      - 400
-     - 29.2
-     - -217.2
+     - 42.4
+     - -212.7
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
      - 400
-     - 770.8
-     - 217.2
+     - 757.6
+     - 212.7
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 770.8
-     - 217.2
+     - 757.6
+     - 212.7
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
      - 400
-     - 770.8
-     - 217.2
+     - 757.6
+     - 212.7
      - 4000
    * - ``rst_n``
      - in
@@ -180,104 +179,104 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
      - 355
-     - 725.8
-     - 217.2
+     - 712.6
+     - 212.7
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
      - 355
-     - -15.8
-     - -217.2
+     - -2.6
+     - -212.7
      - 4000
 
 .. end generated top-ports
@@ -296,12 +295,12 @@ Outline and pins
      - size (um)
    * - die
      - 0.000, 0.000
-     - 279.936, 233.280
-     - 279.936 x 233.280
+     - 283.824, 236.520
+     - 283.824 x 236.520
    * - core
      - 1.080, 1.080
-     - 278.856, 232.200
-     - 277.776 x 231.120
+     - 282.744, 235.440
+     - 281.664 x 234.360
 
 .. list-table:: Signal pins of txc_top by edge (generated)
    :header-rows: 1
@@ -315,17 +314,17 @@ Outline and pins
    * - north
      - 553
      - M5 and M7
-     - x 106.140 to 173.820
+     - x 107.628 to 176.172
      - ``l2_fill_data[511:0]``, ``l2_fill_id[1:0]``, ``l2_fill_valid``, ``l2_req_addr[33:0]``, ``l2_req_id[1:0]``, ``l2_req_ready``, ``l2_req_valid``
    * - west
      - 122
      - M4 and M6
-     - y 111.804 to 121.548
+     - y 113.436 to 123.084
      - ``scan_out[19:0]``, ``scan_in[19:0]``, ``scan_en``, ``rst_n``, ``clk``, ``ctl_we``, ``ctl_wdata[31:0]``, ``ctl_req``, ``ctl_rdata[31:0]``, ``ctl_addr[11:0]``, ``ctl_ack``
    * - south
      - 392
      - M5 and M7
-     - x 106.140 to 173.776
+     - x 107.676 to 176.144
      - ``req0_data[111:0]``, ``req0_ready``, ``req0_valid``, ``rsp0_data[80:0]``, ``rsp0_valid``, ``req1_data[111:0]``, ``req1_ready``, ``req1_valid``, ``rsp1_data[80:0]``, ``rsp1_valid``
 
 .. end generated top-outline
@@ -360,10 +359,10 @@ under a 16 um pad.
      - x 8.28 to 270.78
    * - ``VSS``
      - M9
-     - 22 upright straps
+     - 23 upright straps
      - 1.60
      - 12.50
-     - x 5.08 to 267.58
+     - x 5.08 to 280.08
 
 .. list-table:: Bump plan of txc_top (generated)
    :header-rows: 1
@@ -430,13 +429,13 @@ corner needs the mean of its own, as in this table.
      - TT (ps)
      - FF (ps)
    * - ``txc_bank``
-     - 181.5
-     - 134.0
-     - 107.2
+     - 174.2
+     - 127.4
+     - 101.2
    * - ``txc_top``
-     - 370.8
-     - 273.0
-     - 217.2
+     - 357.6
+     - 264.8
+     - 212.7
 
 .. end generated mean-arrival
 
@@ -501,15 +500,15 @@ command's extraction instead, which gives less net capacitance.
      - sign-off (pF)
      - difference
    * - ``txc_bank``
-     - 18915
-     - 33.77
-     - 31.84
-     - +6.1%
+     - 19003
+     - 30.93
+     - 29.12
+     - +6.2%
    * - ``txc_top``
-     - 43228
-     - 88.62
-     - 80.97
-     - +9.5%
+     - 54473
+     - 95.35
+     - 87.80
+     - +8.6%
 
 .. end generated spef
 
@@ -545,75 +544,75 @@ bits alternate between M4 and M6.
    * - 1
      - ``miss_valid``
      - M6
-     - 103.632
+     - 105.232
    * - 2 to 29
      - ``miss_line[27]`` to ``miss_line[0]`` (28)
      - M4 and M6 alternating, from M4
-     - 103.500 to 100.560
+     - 105.132 to 102.096
    * - 30
      - ``fill_valid``
      - M4
-     - 100.428
+     - 102.012
    * - 31 to 542
      - ``fill_data[511]`` to ``fill_data[0]`` (512)
      - M6 and M4 alternating, from M6
-     - 100.304 to 44.220
+     - 101.904 to 44.892
    * - 543 to 546
      - ``scan_out[3]`` to ``scan_out[0]`` (4)
      - M6 and M4 alternating, from M6
-     - 43.984 to 42.636
+     - 44.624 to 43.308
    * - 547 to 550
      - ``scan_in[3]`` to ``scan_in[0]`` (4)
      - M6 and M4 alternating, from M6
-     - 42.192 to 40.860
+     - 42.832 to 41.484
    * - 551
      - ``scan_en``
      - M6
-     - 40.464
+     - 41.040
    * - 552
      - ``rst_n``
      - M4
-     - 39.996
+     - 40.620
    * - 553
      - ``inval_req``
      - M6
-     - 39.568
+     - 40.144
    * - 554
      - ``inval_done``
      - M4
-     - 39.132
+     - 39.708
    * - 555
      - ``clk``
      - M6
-     - 38.672
+     - 39.248
    * - 556
      - ``busy``
      - M4
-     - 38.220
+     - 38.844
    * - 557
      - ``rsp_valid``
      - M6
-     - 37.904
+     - 38.480
    * - 558 to 643
      - ``rsp_data[85]`` to ``rsp_data[0]`` (86)
      - M4 and M6 alternating, from M4
-     - 37.692 to 20.432
+     - 38.268 to 20.752
    * - 644
      - ``rsp_credit``
      - M4
-     - 20.268
+     - 20.556
    * - 645
      - ``flush_valid``
      - M6
-     - 20.048
+     - 20.368
    * - 646 to 673
      - ``flush_line[27]`` to ``flush_line[0]`` (28)
      - M4 and M6 alternating, from M4
-     - 19.836 to 14.352
+     - 20.172 to 14.608
    * - 674 to 737
      - ``flush_entry[63]`` to ``flush_entry[0]`` (64)
      - M4 and M6 alternating, from M4
-     - 14.172 to 1.360
+     - 14.364 to 1.360
    * - 738
      - ``flush_credit``
      - M4
@@ -682,58 +681,58 @@ ports rather than to a register, so they are not judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 370.7
-     - 369.3
-     - 363.8
-     - 364.5
+     - 352.1
+     - 351.2
+     - 349.9
+     - 348.8
    * - ``fill_data``
      - in
-     - 408.5 / 244.9
-     - 529.3 / 253.0
-     - 458.1 / 242.4
-     - **553.5** / 249.9
+     - 422.9 / 239.7
+     - 465.2 / 246.2
+     - 459.0 / 239.3
+     - 471.9 / 246.5
    * - ``fill_valid``
      - in
-     - 467.2 / 292.8
-     - 385.3 / 294.8
-     - 435.2 / 290.4
-     - 341.5 / 296.0
+     - 458.2 / 273.5
+     - 404.3 / 277.6
+     - 439.0 / 272.4
+     - 361.3 / 279.3
    * - ``flush_entry``
      - in
-     - 199.3 / 216.9
-     - 348.7 / 224.4
-     - 195.5 / 213.6
-     - 379.4 / 234.9
+     - 238.5 / 207.6
+     - 440.8 / 220.5
+     - 200.6 / 209.8
+     - 399.0 / 217.5
    * - ``flush_line``
      - in
-     - 254.6 / 223.6
-     - 448.1 / 224.6
-     - 220.5 / 210.8
-     - 364.9 / 229.9
+     - 254.0 / 195.8
+     - 458.0 / 198.2
+     - 206.6 / 192.7
+     - 417.0 / 198.6
    * - ``flush_valid``
      - in
-     - 222.8 / 272.4
-     - 331.6 / 274.8
-     - 193.5 / 263.8
-     - 244.6 / 270.1
+     - 206.0 / 258.8
+     - 391.1 / 262.3
+     - 205.2 / 253.4
+     - 266.8 / 261.2
    * - ``inval_req``
      - in
-     - 290.2 / 166.7
-     - 303.2 / 169.2
-     - 297.0 / 166.4
-     - 306.8 / 170.4
+     - 276.7 / 164.7
+     - 355.9 / 167.8
+     - 225.6 / 134.3
+     - 306.4 / 168.5
    * - ``rsp_credit``
      - in
-     - 223.9 / 154.9
-     - 297.0 / 153.2
-     - 214.5 / 141.7
-     - 225.6 / 143.5
+     - 216.1 / 155.3
+     - 229.1 / 155.3
+     - 240.9 / 148.5
+     - 201.9 / 149.7
    * - ``rst_n``
      - in
-     - 270.5 / 169.4
-     - 452.6 / 170.5
-     - 279.5 / 172.0
-     - 438.0 / 171.2
+     - 245.3 / 168.8
+     - 367.2 / 166.8
+     - 285.2 / 165.7
+     - 404.3 / 165.9
    * - ``scan_en``
      - in
      - not judged
@@ -748,46 +747,46 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 383.4 / 214.8
-     - 450.7 / 194.7
-     - 379.8 / 213.7
-     - 438.9 / 201.6
+     - 401.2 / 191.7
+     - 408.2 / 194.4
+     - 372.4 / 196.9
+     - 411.5 / 190.1
    * - ``flush_credit``
      - out
-     - 90.1 / 244.6
-     - 189.4 / 253.1
-     - 56.4 / 250.9
-     - 132.2 / 250.8
+     - 89.8 / 230.7
+     - 306.0 / 229.9
+     - 51.6 / 237.1
+     - 225.2 / 230.5
    * - ``inval_done``
      - out
-     - 380.0 / 208.3
-     - 447.2 / 193.9
-     - 337.4 / 205.3
-     - 419.5 / 197.0
+     - 403.6 / 184.0
+     - 408.5 / 185.5
+     - 324.8 / 185.5
+     - 393.6 / 189.0
    * - ``miss_line``
      - out
-     - 252.6 / 277.5
-     - 403.1 / 286.6
-     - 143.1 / 271.8
-     - 285.6 / 292.0
+     - 291.7 / 279.9
+     - 434.4 / 288.6
+     - 134.8 / 277.7
+     - 350.4 / 293.3
    * - ``miss_valid``
      - out
-     - 110.8 / 215.2
-     - 222.5 / 220.7
-     - 88.2 / 204.0
-     - 207.9 / 213.9
+     - 205.4 / 197.6
+     - 269.8 / 197.2
+     - 89.9 / 193.7
+     - 264.8 / 197.5
    * - ``rsp_data``
      - out
-     - 145.2 / 284.0
-     - 71.8 / 271.9
-     - 119.5 / 287.0
-     - 54.2 / 263.7
+     - 254.4 / 268.9
+     - 206.0 / 271.3
+     - 178.7 / 260.7
+     - 133.6 / 262.1
    * - ``rsp_valid``
      - out
-     - 113.2 / 245.4
-     - 123.6 / 236.4
-     - 118.9 / 245.9
-     - 116.1 / 235.7
+     - 208.0 / 200.3
+     - 181.1 / 204.3
+     - 107.4 / 195.2
+     - 98.0 / 200.3
    * - ``scan_out``
      - out
      - not judged
@@ -804,23 +803,20 @@ ports rather than to a register, so they are not judged.
      - hold slack (ps)
    * - func
      - SS
-     - 35.9
-     - 21.7
+     - 34.3
+     - 22.0
    * - func
      - FF
-     - 278.2
-     - 4.8
+     - 247.9
+     - 7.8
    * - shift
      - SS
-     - 624.2
-     - 21.7
+     - 604.3
+     - 22.0
    * - shift
      - FF
-     - 759.8
-     - 4.8
-
-Over budget: u_bank3 fill_data: top side 553.5 ps at fill_data[64] against
-533.
+     - 749.1
+     - 7.8
 
 .. end generated flat-budgets
 
@@ -849,39 +845,39 @@ from its ``clk`` pin.
      - bank mean less top mean (ps)
    * - top registers
      - 8146
-     - 374.0
-     - 390.6
-     - 24.4
+     - 361.5
+     - 369.6
+     - 13.9
      - 
-   * - ``u_bank0`` from its clk pin (202.2)
+   * - ``u_bank0`` from its clk pin (192.9)
      - 2834
-     - 168.5
-     - 175.7
-     - 17.1
-     - -3.3
-   * - ``u_bank1`` from its clk pin (197.5)
+     - 159.1
+     - 166.3
+     - 15.5
+     - -9.4
+   * - ``u_bank1`` from its clk pin (191.6)
      - 2834
-     - 171.8
-     - 179.0
-     - 17.1
-     - -4.7
-   * - ``u_bank2`` from its clk pin (196.4)
+     - 159.6
+     - 166.8
+     - 15.5
+     - -10.3
+   * - ``u_bank2`` from its clk pin (191.5)
      - 2834
-     - 167.4
-     - 174.6
-     - 17.1
-     - -10.2
-   * - ``u_bank3`` from its clk pin (197.2)
+     - 158.5
+     - 165.6
+     - 15.5
+     - -11.6
+   * - ``u_bank3`` from its clk pin (190.5)
      - 2834
-     - 167.4
-     - 174.6
-     - 17.1
-     - -9.5
+     - 158.4
+     - 165.6
+     - 15.5
+     - -12.6
    * - both levels, late arrivals
      - 19482
      - 
-     - 418.3
-     - 36.4
+     - 397.6
+     - 29.4
      - 
 
 .. end generated clock
@@ -890,8 +886,9 @@ Scan
 ----
 
 There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
-0 to 15 pass the banks (chains 4b to 4b + 3 in bank b) and chains 16 to 19
-the top's own flip-flops. The two stages of the reset synchronizer are not
+0 to 15 pass the banks (chains 4b to 4b + 3 in bank b) and then about 266 of
+the top's flip-flops each, and chains 16 to 19 hold the rest of the top's
+flip-flops, so that every chain is 970 or 971 long. The two stages of the reset synchronizer are not
 on any chain, because they have an asynchronous clear. ``scan_en`` also
 opens every clock gate. A scan flip-flop drives only the complement of its
 state, so a chain with an odd length gives out its input inverted.
@@ -910,126 +907,123 @@ state, so a chain with an odd length gives out its input inverted.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - u_bank0 chain 0
-     - 704
+     - u_bank0 chain 0, then txc_top
+     - 970
      - no
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - u_bank0 chain 1
-     - 705
+     - u_bank0 chain 1, then txc_top
+     - 971
      - yes
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - u_bank0 chain 2
-     - 704
+     - u_bank0 chain 2, then txc_top
+     - 970
      - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - u_bank0 chain 3
-     - 705
+     - u_bank0 chain 3, then txc_top
+     - 971
      - yes
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
-     - u_bank1 chain 0
-     - 704
+     - u_bank1 chain 0, then txc_top
+     - 970
      - no
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - u_bank1 chain 1
-     - 705
+     - u_bank1 chain 1, then txc_top
+     - 971
      - yes
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - u_bank1 chain 2
-     - 704
+     - u_bank1 chain 2, then txc_top
+     - 970
      - no
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - u_bank1 chain 3
-     - 705
+     - u_bank1 chain 3, then txc_top
+     - 971
      - yes
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - u_bank2 chain 0
-     - 704
+     - u_bank2 chain 0, then txc_top
+     - 970
      - no
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - u_bank2 chain 1
-     - 705
+     - u_bank2 chain 1, then txc_top
+     - 971
      - yes
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
-     - u_bank2 chain 2
-     - 704
+     - u_bank2 chain 2, then txc_top
+     - 970
      - no
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
-     - u_bank2 chain 3
-     - 705
+     - u_bank2 chain 3, then txc_top
+     - 971
      - yes
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
-     - u_bank3 chain 0
-     - 704
+     - u_bank3 chain 0, then txc_top
+     - 970
      - no
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
-     - u_bank3 chain 1
-     - 705
+     - u_bank3 chain 1, then txc_top
+     - 971
      - yes
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
-     - u_bank3 chain 2
-     - 704
+     - u_bank3 chain 2, then txc_top
+     - 970
      - no
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
-     - u_bank3 chain 3
-     - 705
+     - u_bank3 chain 3, then txc_top
+     - 971
      - yes
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - txc_top
-     - 2034
+     - 970
      - no
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - txc_top
-     - 2034
+     - 970
      - no
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
      - txc_top
-     - 2034
+     - 970
      - no
    * - 19
      - ``scan_in[19]``
      - ``scan_out[19]``
      - txc_top
-     - 2034
+     - 970
      - no
-
-Chains 16, 17, 18, 19 are longer than the 2,000 flip-flops that the
-interface specification allows.
 
 .. end generated scan
 

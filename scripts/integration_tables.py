@@ -339,7 +339,8 @@ def scan_chains(layouts):
     bank_netlist = need(os.path.join(layouts, "txc_bank", "final.v"))
     top_netlist = need(os.path.join(layouts, "txc_top", "final.v"))
     chains, _ = expected_chains(bank_netlist, top_netlist)
-    rows = [[str(chain), f"``scan_in[{chain}]``", f"``scan_out[{chain}]``", owner(chain), str(length),
+    rows = [[str(chain), f"``scan_in[{chain}]``", f"``scan_out[{chain}]``",
+             owner(chain) + (", then txc_top" if chain < 16 else ""), str(length),
              "yes" if flips else "no"] for chain, (length, flips) in sorted(chains.items())]
     text = table(f"Scan chains of txc_top, traced in the final netlists ({len(chains)} chains, generated)",
                  ["chain", "input", "output", "flip-flops of", "length", "inverted"], rows)
