@@ -240,9 +240,14 @@ were checked too and showed no fault.
        bit of the bin's last-entry index and a first-level gate enable held
        open.
      - medium
-     - New tests, listed in the testbench's description. The design is not
-       changed for a mutant.
-     - sign-off mutants at both levels
+     - New tests, listed in the testbench's description: the bank's own
+       testbench for the four bank mutants and for a fill with no miss
+       pending, and the timeout test's full and one-entry bins for the
+       last-entry index. The gate enable held open changes power only and
+       stays a listed survivor, since the bench may not look inside the
+       design. The design is not changed for a mutant.
+     - sign-off mutants at both levels (bank 30 of 30 and 20 of 20 with the
+       bank's own testbench, top 29 of 30 and 20 of 20)
    * - C6
      - The idle ratio was reported at TT, while the targets stand at SS,
        0.63 V and 100 C, where leakage weighs more in the idle figure.

@@ -14,3 +14,11 @@ bank-06,2026-12-22,txc_bank,signoff,21.1,0.0,10.7,0,0,2476,same layout; RTL asse
 top-08,2026-12-22,txc_top,signoff,34.8,0.0,7.6,0,0,5639,same layout as top-07; SIGNOFF OPEN with 28 checks passed and rtl pending (fault of the command)
 top-09,2026-12-22,txc_top,final,27.2,0.0,-0.6,0,0,,trial: fill data register per bank pair and a 520 ps bound in the layout steps; u_bank3 fill top side 547 ps and flat hold -6.8 ps at FF; not kept
 rtl-01,2026-12-22,txc_top,signoff,,,,,,,rtl check alone on the routed top of the current RTL; stage arrays of txc_route count down (identical netlist); rtl passes
+bank-07,2026-12-22,txc_bank,signoff,31.0,0.0,11.1,0,0,2483,core sized for 45%: routed 52.0% and 11328 um2; every check passes but record (figures moved with the outline)
+top-10,2026-12-22,txc_top,final,,,,,,,16 bins and the south fill stage; real bank views in the layout steps; fill_data top side 563 and 645 ps against 533; flat hold -3.7 ps at FF
+top-12,2026-12-22,txc_top,final,,,,,,,bank budget view at SS in the layout steps and -15 ps input hold margin; flat timing meets every budget (worst top side 477.6 ps; flat hold +6.7 ps)
+top-14,2026-12-22,txc_top,final,,,,,,,top flops shared over all twenty chains behind the bank chains; chains of 970 and 971 flops
+top-15,2026-12-22,txc_top,signoff,,,,0,0,,first whole run at 16 bins: structure (two drivers on scan_out[15:0]) and electrical (scan_en slew 329 ps) fail
+bank-08,2026-12-22,txc_bank,signoff,31.0,0.0,11.1,0,0,2483,same layout as bank-07 with --record; SIGNOFF PASS with 28 checks
+top-16,2026-12-22,txc_top,signoff,38.2,0.0,7.8,0,0,7151,bank scan links renamed; repair at global route on route estimates; SIGNOFF PASS with 29 checks
+checks-03,2026-12-22,txc_top,final,34.3,0.0,7.8,,,,flat timing figures; every own check on the layouts of top-16 and bank-08 passes; flat worst top side 471.9 ps; idle ratio 6.2% at SS
