@@ -630,7 +630,7 @@ above and below for the port logic. The spine takes the width that is left.
    * - ``txc_top``
      - 283.8 x 236.5
      - 281.7 x 234.4, spine 68.7 wide
-     - 52% partition utilization, the outline goal of 65,760 to 68,440 um2
+     - 83% with the banks and SRAMs counted
    * - ``txc_bank``
      - 106.5 x 106.4
      - 104.3 x 104.2
@@ -640,8 +640,8 @@ The figures are those of the final layouts (runs top-16 and bank-08). The
 bank's core is sized for 45% at the floorplan, and the port buffers, repair
 and the clock tree take it to 52.0% when routed, which the floorplan check
 holds to 51% to 53%. The top's die follows from the banks, the channels and
-the 1.2 aspect ratio, and its area of 67,130 um2 lies inside its outline
-goal. The channels between the west banks and between the east banks are
+the 1.2 aspect ratio, and its area of 67,130 um2 lies inside the outline
+goal of 65,760 to 68,440 um2 that 52% partition utilization gives. The channels between the west banks and between the east banks are
 10.74 um wide, under the 12 um limit.
 
 The requirements estimate about 24,000 cells for each bank and 18,000 for
