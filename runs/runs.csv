@@ -22,3 +22,4 @@ top-15,2026-12-22,txc_top,signoff,,,,0,0,,first whole run at 16 bins: structure 
 bank-08,2026-12-22,txc_bank,signoff,31.0,0.0,11.1,0,0,2483,same layout as bank-07 with --record; SIGNOFF PASS with 28 checks
 top-16,2026-12-22,txc_top,signoff,38.2,0.0,7.8,0,0,7151,bank scan links renamed; repair at global route on route estimates; SIGNOFF PASS with 29 checks
 checks-03,2026-12-22,txc_top,final,34.3,0.0,7.8,,,,flat timing figures; every own check on the layouts of top-16 and bank-08 passes; flat worst top side 471.9 ps; idle ratio 6.2% at SS
+rel-1.0,2026-12-22,both,signoff,38.2,0.0,7.8,0,0,7151,make signoff from a clean checkout of 1b17319: SIGNOFF PASS at both levels and every own check passes; then --release PASS at both levels; layouts identical to bank-08 and top-16
