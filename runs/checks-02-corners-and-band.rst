@@ -1,5 +1,5 @@
 Checks 02: the idle ratio at every corner, and the bank's utilization band
-=========================================================================
+==========================================================================
 
 Both checks ran on fresh layouts of the 16-bin design. Both levels were
 built from commit 9366e7e with ``make gds-bank abstract-bank gds-top

@@ -1,5 +1,5 @@
 Top 15 and 16: two drivers on the scan outputs, and the scan enable's slew
-=========================================================================
+==========================================================================
 
 Run top-15 was the first whole sign-off of the top at 16 bins, with the
 south fill stage, the budget view in the layout steps and the twenty even
