@@ -6,6 +6,10 @@ THREADS ?= 8
 BUILD ?= build
 export PLATFORM_DIR THREADS
 
+# The layout tool's own settings, which flow/common.tcl sources at each stage
+LAYOUT_SETTINGS := $(abspath tools/layout_settings.tcl)
+export LAYOUT_SETTINGS
+
 # A failed step prints the end of its log
 log_tail = || { tail -n 40 $(1); exit 1; }
 
