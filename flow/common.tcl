@@ -68,6 +68,8 @@ proc load_stage {stage {corners SS}} {
     read_constraints
     set_wire_values
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+    # Settings and commands of the layout tool beyond OpenROAD's (LAYOUT_SETTINGS)
+    source $::env(LAYOUT_SETTINGS)
 }
 
 # The functional constraints, and the layout steps' own margins where a
@@ -134,6 +136,20 @@ proc port_names {patterns} {
         }
     }
     lsort -dictionary -unique $names
+}
+
+# The driver of a net, seen through the buffers and inverters in front of it
+# (repair may put a pair of inverters in place of a buffer)
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
 }
 
 # Scan flops

@@ -14,7 +14,7 @@ BANK_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open
 stream_gds = klayout -zz -r flow/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(1) \
 	-rd top=$(2) -rd gds_file=$(3) -rd macros='$(4)' > $(5) 2>&1 $(call log_tail,$(5))
 
-COMMON_FLOW := flow/common.tcl
+COMMON_FLOW := flow/common.tcl $(LAYOUT_SETTINGS)
 BANK_SETUP := $(COMMON_FLOW) flow/txc_bank/setup.tcl
 TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl constraints/txc_top.layout.sdc
 

@@ -19,8 +19,9 @@ set_dont_touch [get_cells [lsort -unique $port_buffers]]
 
 estimate_parasitics -placement
 
-# The scan enable is held by case analysis, so its net needs -case_ports to get a tree
-repair_design -case_ports
+# The scan enable is held by case analysis, so its net needs the repair that
+# takes such ports in too, to get a tree
+repair_design_held_ports
 repair_timing -setup -setup_margin 10
 
 # Hold is repaired once the tree stands, at the fast corner. The SRAM inputs

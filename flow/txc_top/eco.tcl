@@ -6,8 +6,12 @@ if {![info exists repair_parasitics]} {
 }
 estimate_parasitics -$repair_parasitics
 
-# The scan enable is held by case analysis, so its net needs -case_ports to get a tree
-repair_design -case_ports
+# The scan enable is held by case analysis in functional mode, but switches
+# in shift mode, where sign-off holds its tree to the slew limits too. Its
+# tree is repaired with the case lifted, as a switching net.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 
 # Hold is repaired once the tree stands, at the fast corner. The SRAM inputs

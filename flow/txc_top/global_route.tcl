@@ -131,7 +131,7 @@ report_worst_slack -min -digits 1
 # from the placement's estimate.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_clock_tree -max_skew 25
+even_clock_tree 25
 set repair_parasitics global_routing
 source flow/txc_top/eco.tcl
 detailed_placement

@@ -7,19 +7,6 @@ load_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The driver of a net, seen through the buffers in front of it
-proc source_net {net} {
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return $net
-}
-
 # Chains
 # Each chain is walked from its scan_out port back over the SI pins to where
 # it starts: its scan_in port (chains 16 to 19), or the scan_out pin of the
@@ -96,8 +83,12 @@ foreach inst [$block getInsts] {
 }
 
 # Scan enable tree
+# The scan enable is held by case analysis in functional mode, but switches
+# in shift mode: its tree is built with the case lifted, as a switching net
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
