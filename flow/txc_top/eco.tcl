@@ -17,5 +17,10 @@ repair_timing -setup -setup_margin 10
 # Hold is repaired once the tree stands, at the fast corner. The SRAM inputs
 # need about 50 ps of it, and the scan chains join flops back to back.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # The kit's delay cells HB1xp67 to HB4xp67 give up to twice a BUFx2's
+    # delay for at most 1.4 times its area, and are free for hold repair alone
+    set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5
+    set_dont_use $delay_cells
 }
