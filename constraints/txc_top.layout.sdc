@@ -4,11 +4,18 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port inputs' hold
-# Port delays count from the registers' mean clock arrival. Flat timing takes
-# that mean over the banks' registers as well, and there read hold at the L2
-# fill port 4 ps short where the top alone met it. The layout steps therefore
-# see every timed input 15 ps early, so that hold repair leaves that margin.
+# Port delays count from the registers' mean clock arrival. The layout steps
+# see the banks through their views, so their mean is the top's registers'
+# alone, while flat timing and sign-off take the mean over the banks'
+# registers as well. Release 1.0 therefore timed every input 15 ps early
+# here, because its tree put the banks' registers 5 to 10 ps ahead of the
+# top's, which flat timing read as 4 ps of hold lost at the L2 fill port.
+# The tree now balances the banks by their registers' mean insertion
+# (flow/tree_view.py): on the routed top of run top-17 the banks' registers
+# came 1 to 4 ps after the top's mean at SS and FF, so that the flat mean is
+# no earlier than the top's. The inputs' minimum delay is therefore the
+# constraints' own 0 here too; the hold repair's own 5 ps margin stays.
 set timed_inputs [get_ports {req0_valid req0_data[*] req1_valid req1_data[*]
     l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*]
     ctl_req ctl_we ctl_addr[*] ctl_wdata[*] scan_en scan_in[*]}]
-set_input_delay {*}$outside -min -15 $timed_inputs
+set_input_delay {*}$outside -min 0 $timed_inputs

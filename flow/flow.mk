@@ -113,9 +113,17 @@ $(BANK_VIEWS): $(BANK_BUILD)/txc_bank.lef
 # mode and keep their real timing.
 BANK_BUDGET_VIEW := $(BANK_BUILD)/txc_bank.budget.lib
 
-$(BANK_BUDGET_VIEW): $(BANK_BUILD)/txc_bank.SS.lib flow/budget_view.py
-	python3 flow/budget_view.py $< $@ --period 889 --uncertainty 27 --top-budget 533 --keep 'scan_*' > $(BANK_BUILD)/budget_view.log 2>&1 \
+$(BANK_BUDGET_VIEW): $(BANK_BUILD)/txc_bank.SS.lib flow/budget_view.py flow/tree_view.py
+	python3 flow/budget_view.py $< $@.full --period 889 --uncertainty 27 --top-budget 533 --keep 'scan_*' > $(BANK_BUILD)/budget_view.log 2>&1 \
 		$(call log_tail,$(BANK_BUILD)/budget_view.log)
+	python3 flow/tree_view.py $@.full $@ >> $(BANK_BUILD)/budget_view.log 2>&1 $(call log_tail,$(BANK_BUILD)/budget_view.log)
+
+# The bank's fast view for the top's layout steps, its clock tree path at the
+# registers' mean insertion, as in the budget view
+BANK_TREE_VIEW_FF := $(BANK_BUILD)/txc_bank.FF.tree.lib
+
+$(BANK_TREE_VIEW_FF): $(BANK_BUILD)/txc_bank.FF.lib flow/tree_view.py
+	python3 flow/tree_view.py $< $@ > $(BANK_BUILD)/tree_view.log 2>&1 $(call log_tail,$(BANK_BUILD)/tree_view.log)
 
 # Top
 $(TOP_BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/txc_top.*.sdc) $(SYNTH_SCRIPT)
@@ -128,7 +136,7 @@ $(TOP_BUILD)/fakeregfile_128x64.lef: $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	sed '/LAYER M4 ;/{n;s/RECT 0.1 0 8.260 33.600 ;/RECT 0 0 8.360 33.600 ;/}' $< > $@
 	grep -q 'RECT 0 0 8.360 33.600 ;' $@
 
-$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(BANK_BUDGET_VIEW) $(TOP_BUILD)/fakeregfile_128x64.lef flow/netlist.tcl $(TOP_SETUP)
+$(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(BANK_BUDGET_VIEW) $(BANK_TREE_VIEW_FF) $(TOP_BUILD)/fakeregfile_128x64.lef flow/netlist.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/netlist.tcl,netlist)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb flow/txc_top/floorplan.tcl $(TOP_SETUP)

@@ -16,9 +16,11 @@ set bank_views [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.
 
 # The layout steps time the banks at SS by their budget view, in which every
 # bank port leaves the top exactly its 533 ps. The banks' spare time then
-# cannot hide a long path on the top's side. Hold at FF and sign-off use the
-# real views.
-set blocks [list [dict replace $bank_views SS $bank_dir/txc_bank.budget.lib]]
+# cannot hide a long path on the top's side. Hold at FF reads the real arcs.
+# Both views give the bank's clock insertion as its registers' mean, so that
+# the tree balances the banks' registers on the top's (flow/tree_view.py).
+# Sign-off uses the real views.
+set blocks [list [dict replace $bank_views SS $bank_dir/txc_bank.budget.lib FF $bank_dir/txc_bank.FF.tree.lib]]
 
 # Floorplan
 # The die is 1.2 times as wide as high. Its height is two banks, the channel
