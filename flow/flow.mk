@@ -148,7 +148,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/place.tcl flow/txc_top/e
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/place.odb flow/txc_top/scan.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/scan.tcl,scan)
 
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb flow/txc_top/clock.tcl flow/txc_top/eco.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/scan.odb flow/txc_top/clock.tcl flow/txc_top/scan_order.tcl flow/txc_top/eco.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/clock.tcl,clock)
 
 # Global route with its congestion record and picture; detailed route; fill

@@ -98,6 +98,8 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     [[[$block findInst $bank] findITerm clk] getNet] setNonDefaultRule NULL
 }
 
+source flow/txc_top/scan_order.tcl
+
 # The port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_constraints
