@@ -214,6 +214,13 @@ check-floorplan-bank-bad: $(BANK_BUILD)/place.odb
 check-floorplan-top: $(TOP_BUILD)/place.odb
 	python3 scripts/check_floorplan.py --level txc_top --stage placed --def $(TOP_BUILD)/place.def
 
+# Buffers that the layout steps added to the routed top, by class
+# (scripts/buffer_report.tcl), in build/txc_top/buffers.log
+.PHONY: buffer-report-top
+buffer-report-top: $(TOP_BUILD)/final.odb scripts/buffer_report.tcl
+	$(call lay_out,txc_top,scripts/buffer_report.tcl,buffers,DB=$(TOP_BUILD)/final.odb)
+	grep -q '^added   buffers' $(TOP_BUILD)/buffers.log
+
 # Pictures of the placed and routed top, drawn by openroad
 picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_BUILD) DEF=$(1) VIEW=$(2) RESOLUTION=$(3) PICTURE=$(4) \
 	openroad -no_splash -exit flow/txc_top/picture.tcl > $(4).log 2>&1 $(call log_tail,$(4).log) && \
