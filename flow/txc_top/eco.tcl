@@ -22,5 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 5
+    # A delay cell can be too weak for its load, such as a register file's
+    # write data pin: the slew and load repair follows, with the delay cells
+    # still free, and hold repair again behind it
+    repair_design
+    repair_timing -hold -hold_margin 5
     set_dont_use $delay_cells
 }
