@@ -221,6 +221,14 @@ buffer-report-top: $(TOP_BUILD)/final.odb scripts/buffer_report.tcl
 	$(call lay_out,txc_top,scripts/buffer_report.tcl,buffers,DB=$(TOP_BUILD)/final.odb)
 	grep -q '^added   buffers' $(TOP_BUILD)/buffers.log
 
+# How much the setup repair's buffers of the top are still needed, on its
+# global routes (scripts/timing_buffer_trace.tcl), in build/txc_top/timing_buffers.log
+TRACE_LIMIT ?= 150
+.PHONY: timing-buffer-trace
+timing-buffer-trace: $(TOP_BUILD)/grt.odb scripts/timing_buffer_trace.tcl
+	$(call lay_out,txc_top,scripts/timing_buffer_trace.tcl,timing_buffers,LIMIT=$(TRACE_LIMIT))
+	grep -q '^repair again:' $(TOP_BUILD)/timing_buffers.log
+
 # Pictures of the placed and routed top, drawn by openroad
 picture = QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TOP_BUILD) DEF=$(1) VIEW=$(2) RESOLUTION=$(3) PICTURE=$(4) \
 	openroad -no_splash -exit flow/txc_top/picture.tcl > $(4).log 2>&1 $(call log_tail,$(4).log) && \
