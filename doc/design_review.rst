@@ -205,8 +205,10 @@ were checked too and showed no fault.
      - high
      - A second fill register for the south banks in the spine (rows F1 to
        F3). The top's layout steps time the banks at SS by a budget view in
-       which every bank port leaves the top exactly 533 ps, and give the
-       port inputs 15 ps of hold margin. Sign-off reads the real views.
+       which every bank port leaves the top exactly 533 ps. In release 1.0
+       they also gave the port inputs 15 ps of hold margin; since release
+       1.1 the tree balances the banks' registers on the top's mean clock
+       arrival instead (run top-18). Sign-off reads the real views.
      - flat timing check, every port of every instance, both modes at SS
        and FF
    * - C2

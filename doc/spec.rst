@@ -649,12 +649,16 @@ the top, about 114,000 as placed in all. Both estimates are off, at any bin
 count. The bank's datapath is narrow, so it synthesizes to 13,328 cells and
 holds 17,049 logic cells when routed. The top holds the landing FIFOs, the
 lane pipelines, the bin store's buffers and the fill port, so it
-synthesizes to 30,883 cells, and the layout adds about 8,300 buffers for
-slew and load, 7,100 hold buffers (about a third of them in front of scan
-inputs) and 4,200 timing repair buffers, for 52,784 logic cells. The whole design holds 120,980 logic cells (runs bank-08
-and top-16, by the SLVT check's count, with fill, decap and tap cells left
-out). The bank is not padded, and the top's function is not cut, to meet
-the estimates.
+synthesizes to 30,883 cells. In release 1.0 its layout added about 8,500
+buffers for slew and load (nearly all of them against crosstalk, which no
+limit asks for), 7,100 hold buffers and 4,200 timing buffers, for 52,784
+logic cells; since release 1.1 it adds about 6,300 in all, for about 38,700
+(the README gives the release's counts). The bank is not padded, and the
+top's function is not cut, to meet the estimates. The sign-off
+configuration's ``cells`` setting (48,000 for the bank, 36,000 for the top)
+is not the estimate but a ceiling for the synthesized netlist at twice it,
+since synthesis settings alone move the count by about half; the sign-off
+command allows 1.5 times the setting.
 
 Inside the bank the four data SRAMs stand in a row along the north edge,
 facing each other in pairs across two 12 um channels that open south toward

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Picabo-TXC is commit 1b17319, tagged ``v1.0``. It holds the
+Release 1.0 of Picabo-TXC is commit 1b17319. It holds the
 RTL at 16 bins with the south fill stage, the testbenches, the constraints
 of both modes, the layout flow of both levels, the sign-off configuration
 and the project's own checks. Both levels are signed off, and nothing is

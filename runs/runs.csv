@@ -23,3 +23,15 @@ bank-08,2026-12-22,txc_bank,signoff,31.0,0.0,11.1,0,0,2483,same layout as bank-0
 top-16,2026-12-22,txc_top,signoff,38.2,0.0,7.8,0,0,7151,bank scan links renamed; repair at global route on route estimates; SIGNOFF PASS with 29 checks
 checks-03,2026-12-22,txc_top,final,34.3,0.0,7.8,,,,flat timing figures; every own check on the layouts of top-16 and bank-08 passes; flat worst top side 471.9 ps; idle ratio 6.2% at SS
 rel-1.0,2026-12-22,both,signoff,38.2,0.0,7.8,0,0,7151,make signoff from a clean checkout of 1b17319: SIGNOFF PASS at both levels and every own check passes; then --release PASS at both levels; layouts identical to bank-08 and top-16
+top-17,2026-12-23,txc_top,grt,24.5,0.0,10.1,0,,,crosstalk cures off and delay cells free for hold repair: 8024 added buffers (hold 4315; slew and load 137; timing 3572) against 19695
+top-18,2026-12-23,txc_top,grt,48.7,0.0,9.7,0,,,input hold margin 0: 7814 added buffers; banks' registers 22 to 27 ps ahead of the top's mean at SS
+top-19,2026-12-23,txc_top,grt,46.0,0.0,9.8,0,,,22 ps latency on the bank pins built as skew: 1270 clock buffers and 5801 hold buffers; not kept
+top-20,2026-12-23,txc_top,grt,13.9,0.0,9.7,0,,,mean-insertion bank views: 7394 added buffers; banks' registers 7 to 10 ps ahead at SS on global routes
+top-21,2026-12-23,txc_top,grt,33.7,0.0,5.0,0,,,scan chains ordered by clock leaf: links between leaves 3854 to 623; 6021 added buffers
+top-22,2026-12-23,txc_top,signoff,43.9,0.0,7.4,0,,5913,routed trial (slack and electrical only): 6216 added buffers; flat timing; power TT 43.331 mW SS 35.287 mW
+top-23,2026-12-23,txc_top,final,65.8,0.0,9.4,0,,5868,724 port registers clocked 20 ps early: 1939 hold buffers (port to D 893); top registers spread 33.9 ps at SS; not kept
+top-24,2026-12-23,txc_top,signoff,42.9,0.0,10.1,0,,5920,recover_power at global route: TT 43.325 mW SS 35.251 mW; not kept
+top-25,2026-12-23,txc_top,signoff,66.1,0.0,8.7,0,,,clock tree of BUFx4 and BUFx6f: 739 clock buffers; TT 43.323 mW; five HB1xp67 over the slew limit; not kept
+top-26,2026-12-23,txc_top,final,37.6,0.0,10.6,0,,5939,clock power placement: TT 43.527 mW SS 35.458 mW; not kept
+top-27,2026-12-23,txc_top,signoff,62.6,0.0,2.6,0,0,5922,clean checkout of fdd3016: every check passes but record; hold at FF +2.6 ps at ctl_wdata[2]
+top-28,2026-12-23,txc_top,signoff,47.4,0.0,10.6,0,,5913,hold repair aimed at 8 ps (slack and electrical): 6268 added buffers
