@@ -21,16 +21,16 @@ txc_top,bench_idle_end_ns,1138.36
 txc_top,bench_idle_start_ns,782.764
 txc_top,bench_sustained_lane_req_per_kcycle,2000
 txc_top,bench_sustained_rsp_per_kcycle,2000
-txc_top,cell_area_um2,7151.14
+txc_top,cell_area_um2,5913.34
 txc_top,core_area_um2,66010.8
 txc_top,die_area_um2,67130.1
 txc_top,excepted_endpoints,8
 txc_top,exceptions,6
-txc_top,hold_slack_ns,0.007803
+txc_top,hold_slack_ns,0.010641
 txc_top,max_delays_ns,0.889
 txc_top,period_ns,0.889
-txc_top,power_mw,246.491
-txc_top,setup_slack_ns,0.038156
+txc_top,power_mw,245.033
+txc_top,setup_slack_ns,0.047437
 txc_top,synth_cells,30883
 txc_top,timed_endpoints,38700
-txc_top,wire_length_um,491662
+txc_top,wire_length_um,473929
