@@ -12,7 +12,7 @@ Tables whose title ends in "generated" are written by
 views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
 ``make integration-tables`` writes them again, and it refuses a log or view
 that is older than the layout it describes. The figures in them come from
-the layouts of release 1.0 and its sign-off run.
+the layouts of release 1.1 (commit 4cff09c) and its sign-off run.
 
 What the core must provide
 --------------------------
@@ -59,56 +59,56 @@ it (see Constraints), and the budget in scan shift.
      - north
      - M5 and M7
      - 445
-     - 802.6
-     - 212.7
+     - 778.0
+     - 199.4
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
      - 445
-     - 802.6
-     - 212.7
+     - 778.0
+     - 199.4
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
      - 445
-     - 802.6
-     - 212.7
+     - 778.0
+     - 199.4
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 87.4
-     - -212.7
+     - 112.0
+     - -199.4
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 87.4
-     - -212.7
+     - 112.0
+     - -199.4
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
      - 445
-     - 802.6
-     - 212.7
+     - 778.0
+     - 199.4
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
      - 445
-     - 87.4
-     - -212.7
+     - 112.0
+     - -199.4
      - 4000
    * - ``clk``
      - in
@@ -123,48 +123,48 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 400
-     - 42.4
-     - -212.7
+     - 67.0
+     - -199.4
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 757.6
-     - 212.7
+     - 733.0
+     - 199.4
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
      - 400
-     - 42.4
-     - -212.7
+     - 67.0
+     - -199.4
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
      - 400
-     - 757.6
-     - 212.7
+     - 733.0
+     - 199.4
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 757.6
-     - 212.7
+     - 733.0
+     - 199.4
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
      - 400
-     - 757.6
-     - 212.7
+     - 733.0
+     - 199.4
      - 4000
    * - ``rst_n``
      - in
@@ -179,104 +179,104 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
      - 355
-     - 712.6
-     - 212.7
+     - 688.0
+     - 199.4
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
      - 355
-     - -2.6
-     - -212.7
+     - 22.0
+     - -199.4
      - 4000
 
 .. end generated top-ports
@@ -433,9 +433,9 @@ corner needs the mean of its own, as in this table.
      - 127.4
      - 101.2
    * - ``txc_top``
-     - 357.6
-     - 264.8
-     - 212.7
+     - 333.0
+     - 247.5
+     - 199.4
 
 .. end generated mean-arrival
 
@@ -505,10 +505,10 @@ command's extraction instead, which gives less net capacitance.
      - 29.12
      - +6.2%
    * - ``txc_top``
-     - 54473
-     - 95.35
-     - 87.80
-     - +8.6%
+     - 40423
+     - 90.63
+     - 83.72
+     - +8.3%
 
 .. end generated spef
 
@@ -681,58 +681,58 @@ ports rather than to a register, so they are not judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 352.1
-     - 351.2
-     - 349.9
-     - 348.8
+     - 339.0
+     - 337.0
+     - 336.8
+     - 333.1
    * - ``fill_data``
      - in
-     - 422.9 / 239.7
-     - 465.2 / 246.2
-     - 459.0 / 239.3
-     - 471.9 / 246.5
+     - 414.2 / 260.7
+     - 463.2 / 262.0
+     - 445.3 / 259.2
+     - 467.5 / 262.2
    * - ``fill_valid``
      - in
-     - 458.2 / 273.5
-     - 404.3 / 277.6
-     - 439.0 / 272.4
-     - 361.3 / 279.3
+     - 474.1 / 275.9
+     - 322.2 / 287.8
+     - 427.5 / 276.9
+     - 393.0 / 288.2
    * - ``flush_entry``
      - in
-     - 238.5 / 207.6
-     - 440.8 / 220.5
-     - 200.6 / 209.8
-     - 399.0 / 217.5
+     - 204.3 / 216.6
+     - 411.5 / 235.0
+     - 189.1 / 208.1
+     - 318.4 / 231.8
    * - ``flush_line``
      - in
-     - 254.0 / 195.8
-     - 458.0 / 198.2
-     - 206.6 / 192.7
-     - 417.0 / 198.6
+     - 224.5 / 208.2
+     - 413.1 / 211.3
+     - 188.0 / 191.2
+     - 356.3 / 219.5
    * - ``flush_valid``
      - in
-     - 206.0 / 258.8
-     - 391.1 / 262.3
-     - 205.2 / 253.4
-     - 266.8 / 261.2
+     - 201.1 / 261.2
+     - 281.2 / 268.8
+     - 217.7 / 258.0
+     - 287.1 / 272.2
    * - ``inval_req``
      - in
-     - 276.7 / 164.7
-     - 355.9 / 167.8
-     - 225.6 / 134.3
-     - 306.4 / 168.5
+     - 279.8 / 179.2
+     - 303.1 / 185.9
+     - 281.9 / 179.0
+     - 305.8 / 185.6
    * - ``rsp_credit``
      - in
-     - 216.1 / 155.3
-     - 229.1 / 155.3
-     - 240.9 / 148.5
-     - 201.9 / 149.7
+     - 202.3 / 168.2
+     - 263.2 / 182.4
+     - 204.7 / 152.9
+     - 214.5 / 170.8
    * - ``rst_n``
      - in
-     - 245.3 / 168.8
-     - 367.2 / 166.8
-     - 285.2 / 165.7
-     - 404.3 / 165.9
+     - 196.4 / 177.3
+     - 425.6 / 179.0
+     - 146.0 / 168.8
+     - 152.9 / 160.6
    * - ``scan_en``
      - in
      - not judged
@@ -747,46 +747,46 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 401.2 / 191.7
-     - 408.2 / 194.4
-     - 372.4 / 196.9
-     - 411.5 / 190.1
+     - 329.0 / 219.6
+     - 373.5 / 204.3
+     - 327.2 / 224.6
+     - 375.6 / 188.5
    * - ``flush_credit``
      - out
-     - 89.8 / 230.7
-     - 306.0 / 229.9
-     - 51.6 / 237.1
-     - 225.2 / 230.5
+     - 109.0 / 228.3
+     - 240.7 / 233.3
+     - 82.0 / 221.7
+     - 262.5 / 246.9
    * - ``inval_done``
      - out
-     - 403.6 / 184.0
-     - 408.5 / 185.5
-     - 324.8 / 185.5
-     - 393.6 / 189.0
+     - 338.0 / 203.4
+     - 372.7 / 184.0
+     - 285.8 / 197.3
+     - 362.6 / 187.4
    * - ``miss_line``
      - out
-     - 291.7 / 279.9
-     - 434.4 / 288.6
-     - 134.8 / 277.7
-     - 350.4 / 293.3
+     - 247.9 / 277.5
+     - 385.3 / 310.6
+     - 150.4 / 276.2
+     - 374.3 / 319.7
    * - ``miss_valid``
      - out
-     - 205.4 / 197.6
-     - 269.8 / 197.2
-     - 89.9 / 193.7
-     - 264.8 / 197.5
+     - 122.5 / 205.6
+     - 288.2 / 207.2
+     - 91.1 / 191.4
+     - 185.8 / 196.7
    * - ``rsp_data``
      - out
-     - 254.4 / 268.9
-     - 206.0 / 271.3
-     - 178.7 / 260.7
-     - 133.6 / 262.1
+     - 238.9 / 277.9
+     - 87.1 / 269.9
+     - 103.2 / 259.0
+     - 94.7 / 259.6
    * - ``rsp_valid``
      - out
-     - 208.0 / 200.3
-     - 181.1 / 204.3
-     - 107.4 / 195.2
-     - 98.0 / 200.3
+     - 137.8 / 230.7
+     - 94.7 / 204.0
+     - 152.6 / 212.9
+     - 92.7 / 191.6
    * - ``scan_out``
      - out
      - not judged
@@ -804,19 +804,19 @@ ports rather than to a register, so they are not judged.
    * - func
      - SS
      - 34.3
-     - 22.0
+     - 28.9
    * - func
      - FF
-     - 247.9
-     - 7.8
+     - 267.0
+     - 10.6
    * - shift
      - SS
-     - 604.3
-     - 22.0
+     - 741.2
+     - 28.9
    * - shift
      - FF
-     - 749.1
-     - 7.8
+     - 811.5
+     - 10.6
 
 .. end generated flat-budgets
 
@@ -845,39 +845,39 @@ from its ``clk`` pin.
      - bank mean less top mean (ps)
    * - top registers
      - 8146
-     - 361.5
-     - 369.6
-     - 13.9
+     - 336.2
+     - 346.4
+     - 18.3
      - 
-   * - ``u_bank0`` from its clk pin (192.9)
+   * - ``u_bank0`` from its clk pin (179.0)
      - 2834
-     - 159.1
-     - 166.3
+     - 160.0
+     - 167.2
      - 15.5
-     - -9.4
-   * - ``u_bank1`` from its clk pin (191.6)
+     - +2.8
+   * - ``u_bank1`` from its clk pin (176.4)
      - 2834
-     - 159.6
-     - 166.8
+     - 160.6
+     - 167.8
      - 15.5
-     - -10.3
-   * - ``u_bank2`` from its clk pin (191.5)
+     - +0.8
+   * - ``u_bank2`` from its clk pin (177.9)
      - 2834
-     - 158.5
-     - 165.6
+     - 158.9
+     - 166.1
      - 15.5
-     - -11.6
-   * - ``u_bank3`` from its clk pin (190.5)
+     - +0.6
+   * - ``u_bank3`` from its clk pin (174.1)
      - 2834
-     - 158.4
-     - 165.6
+     - 159.0
+     - 166.2
      - 15.5
-     - -12.6
+     - -3.1
    * - both levels, late arrivals
      - 19482
      - 
-     - 397.6
-     - 29.4
+     - 374.3
+     - 23.5
      - 
 
 .. end generated clock

@@ -630,13 +630,14 @@ above and below for the port logic. The spine takes the width that is left.
    * - ``txc_top``
      - 283.8 x 236.5
      - 281.7 x 234.4, spine 68.7 wide
-     - 83% with the banks and SRAMs counted
+     - 82% with the banks and SRAMs counted
    * - ``txc_bank``
      - 106.5 x 106.4
      - 104.3 x 104.2
      - 52.0% of the core outside the SRAMs
 
-The figures are those of the final layouts (runs top-16 and bank-08). The
+The figures are those of the final layouts of release 1.1 (run top-28 and,
+unchanged since release 1.0, bank-08). The
 bank's core is sized for 45% at the floorplan, and the port buffers, repair
 and the clock tree take it to 52.0% when routed, which the floorplan check
 holds to 51% to 53%. The top's die follows from the banks, the channels and

@@ -35,3 +35,4 @@ top-25,2026-12-23,txc_top,signoff,66.1,0.0,8.7,0,,,clock tree of BUFx4 and BUFx6
 top-26,2026-12-23,txc_top,final,37.6,0.0,10.6,0,,5939,clock power placement: TT 43.527 mW SS 35.458 mW; not kept
 top-27,2026-12-23,txc_top,signoff,62.6,0.0,2.6,0,0,5922,clean checkout of fdd3016: every check passes but record; hold at FF +2.6 ps at ctl_wdata[2]
 top-28,2026-12-23,txc_top,signoff,47.4,0.0,10.6,0,,5913,hold repair aimed at 8 ps (slack and electrical): 6268 added buffers
+rel-1.1,2026-12-23,both,signoff,47.4,0.0,10.6,0,0,5913,make signoff from a clean checkout of 4cff09c: SIGNOFF PASS at both levels and every own check passes; then --release PASS at both levels; top layout identical to top-28
