@@ -30,21 +30,17 @@ Cause
 -----
 
 The slew and load repair of release 1.0 ran in four places (placement, the
-scan stage, the clock tree stage and global route). Global route's round
-wrote::
-
-    [INFO RSZ-9972] Found 8568 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 8890 buffers in 8262 nets.
-
-The layout tool's ``repair_design`` buffers nets that run into or over
-hardened blocks against crosstalk from their neighbours, even when the
-sign-off aim (its model of coupling) is not set; its ``set_signoff_parts
--noise_cures`` turns that off. No limit asks for it: the constraints set no
+scan stage, the clock tree stage and global route). At global route it
+found 8,568 nets that run into or over the banks and inserted 8,890 buffers
+in 8,262 nets (``build/txc_top/grt.log``; ``tools/README.rst`` quotes the
+messages). The layout tool buffers such nets against crosstalk from their
+neighbours, its noise cures, even when its model of coupling is not in use,
+and a setting of its own turns that off. No limit asks for it: the constraints set no
 slew, load or fanout limit, the repairs run with their default margins of
 0, and sign-off holds the design to the Liberty's own limits (320 ps of
-slew, each pin's capacitance). In the spine every net that crosses from one
-side of the banks to the other runs over them on M7, so nearly every long
-net of the top was cured. Of the 8,321 ``load_slew`` buffers, 1,698 stood
+slew, each pin's capacitance). The cures count both the nets into the
+banks' pins and those that cross the banks on M7, the top's only signal
+layer over them. Of the 8,321 ``load_slew`` buffers, 1,698 stood
 right behind a flop's QN and 1,022 right behind an INVx1 (the inverters
 that synthesis puts behind the flops' QN outputs); the rest stood behind
 other cells or behind each other.
@@ -52,7 +48,7 @@ other cells or behind each other.
 Fix
 ---
 
-``tools/layout_settings.tcl`` sets ``-noise_cures 0``, and every layout
+``tools/layout_settings.tcl`` turns the noise cures off, and every layout
 stage of both levels sources it. The bank has no hardened block and its
 layout came out byte for byte the same. With the cures off the top's scan
 enable tree, which they had buffered, went over the slew limit when timed

@@ -121,7 +121,7 @@ Run top-23: the port registers clocked early
 Sign-off holds the registers on port paths within 5% of the period (44.45
 ps) of the mean clock arrival at every corner. Run top-23 gave the 724
 flops that an input port's buffer drives directly a clock latency of -20
-ps, which the tree builder builds as skew (``-latency_as_skew``), with the
+ps, which the tree builder can build as skew with an option of its own, with the
 flow of run top-22 otherwise:
 
 .. list-table::

@@ -75,8 +75,8 @@ Attempts at the rest
      - 739 clock buffers in place of 452; five HB1xp67 over the slew
        limit (fixed in commit fdd3016)
    * - top-26
-     - the layout tool's clock power placement (``set_signoff_parts
-       -clock_power 1``, ``set_opt_config -area_per_power 1``)
+     - the layout tool's own clock power placement, which draws registers
+       together and prices power against area
      - 43.527 mW
      - 35.458 mW
      - clock wire 13,869 um in place of 15,624, but 513 clock buffers and
