@@ -52,3 +52,8 @@ EQ_TOP_JOB := tools/eqcheck_top.yaml
 check_stage_logs = python3 tools/check_log.py $(1)
 # a log excerpt with such messages, which the check must fail on
 STAGE_LOG_FAULT := tools/tests/unmatched_sdc.log
+
+# $(call lay_out_in,LEVEL,BUILD_DIR,SCRIPT,LOG_NAME[,VARIABLES]): a stage of a
+# level whose database stands in a folder of its own (the ECO of the top)
+lay_out_in = $(5) LEVEL=$(1) BUILD_DIR=$(2) laypnr -exit $(3) \
+	> $(2)/$(4).log 2>&1 $(call log_tail,$(2)/$(4).log)
