@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci test-model bench early-bank early-top check-floorplan signoff signoff-bank signoff-top views
 

@@ -387,7 +387,22 @@ Register map
      - 0
      - fills dropped, during the drain or for a bank with no miss
        outstanding
-   * - 0x208 to 0xFFF
+   * - 0x208
+     - FLUSH_FULL
+     - RC
+     - 0
+     - bins that became flush-ready by holding 32 entries
+   * - 0x209
+     - FLUSH_TIMEOUT
+     - RC
+     - 0
+     - bins that became flush-ready because their age reached TIMEOUT
+   * - 0x20A
+     - FLUSH_FORCED
+     - RC
+     - 0
+     - bins closed because a lane needed a bin and none was free
+   * - 0x20B to 0xFFF
      -
      -
      -
@@ -401,7 +416,7 @@ responses. STATUS shows the state in the cycle after the read is sampled.
 Because the port takes no other transfer while an INVALIDATE write waits
 for its ack, a read never finds bit 6 set.
 
-The four counters (access RC) are 32 bits wide and wrap. REQUESTS counts
+The seven counters (access RC) are 32 bits wide and wrap. REQUESTS counts
 transfers on both request lanes, RESPONSES the responses on both response
 lanes (so both can go up by 2 in one cycle), L2_REQUESTS the transfers on
 the L2 request port and FILLS_DROPPED the fills that are dropped. The edge
@@ -412,6 +427,33 @@ events at edges up to c - 2, an event at c - 1 may or may not be included,
 and later events are not. A write of any value clears the counter. A clear
 sampled at edge c removes every event before edge c and counts every event
 after it, and an event at edge c itself may or may not be counted.
+
+The three flush cause counters FLUSH_FULL, FLUSH_TIMEOUT and FLUSH_FORCED
+count bins as they become flush-ready (specification, section Binning).
+Each such bin counts once, in exactly one of them, so their sum is the
+number of bins flushed since the last clear of all three; a bin that
+becomes flush-ready counts even if a reset or an invalidate comes before it
+is flushed. The edge of the event is the edge at which the bin stops taking
+entries, and several bins can become flush-ready at one edge, up to 2 by
+FLUSH_FULL (one for each lane), up to 16 by FLUSH_TIMEOUT (when TIMEOUT is
+lowered) and 1 by FLUSH_FORCED. Where causes meet at one edge, the bin
+counts by the first of:
+
+1. full: the entries that joined the bin at that edge made 32, whether or
+   not its age had also reached TIMEOUT;
+2. timeout: its age had reached TIMEOUT before that edge, whether or not a
+   lane also needed a bin;
+3. forced: a lane needed a bin and none was free, and the bin was the
+   oldest open one.
+
+So a bin that fills up in the cycle in which it times out counts as full,
+and the forced close of a bin that has also timed out counts as a timeout.
+The rules for reads and clears are those of the other counters, with the
+edge of the event as above. A reset clears all three with the other
+counters (see Reset): after a reset they hold no bin that became
+flush-ready before E1, the bins that the reset clears are not counted, and
+the first bins that count are those opened after the top's reset is
+released at R2.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~

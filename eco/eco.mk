@@ -1,0 +1,107 @@
+# Release 1.2: the flush cause counters as a functional ECO on the routed top
+# of release 1.1. rtl/, tb/, tests/ and model/ stay as release 1.1 has them,
+# so that the frozen flow rebuilds its database; the patches in eco/patches
+# make the new RTL and bench in a copy.
+
+ECO_SRC := $(BUILD)/eco/src
+ECO_BUILD := $(BUILD)/txc_top_eco
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_TREES := rtl tb tests model
+ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' 2>/dev/null)
+ECO_RTL_FILES = $(ECO_SRC)/rtl/txc_pkg.sv $(filter-out $(ECO_SRC)/rtl/txc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-src synth-eco check-eco-base check-eco-base-bad
+
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_TREE_FILES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	touch $@
+
+# Resynthesis of the patched RTL, the reference of the patch and of the
+# equivalence of the ECO's netlist
+synth-eco: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/.patched $(wildcard constraints/txc_top.*.sdc) $(SYNTH_SCRIPT)
+	mkdir -p $(ECO_BUILD)
+	$(call synthesize,txc_top,$(ECO_BUILD),constraints/txc_top.func.sdc,txc_bank,$(ECO_RTL_FILES))
+
+# The start of the ECO must be release 1.1's routed top, byte for byte
+check-eco-base: $(TOP_BUILD)/final.odb
+	cd $(BUILD) && md5sum --check --strict $(abspath eco/release-1.1.md5)
+
+# A start with one cell moved must fail.
+check-eco-base-bad: $(TOP_BUILD)/final.odb
+	rm -rf $(BUILD)/eco/bad_base && mkdir -p $(BUILD)/eco/bad_base/txc_top
+	sed '0,/ PLACED ( /s// PLACED ( 1/' $(TOP_BUILD)/final.def > $(BUILD)/eco/bad_base/txc_top/final.def
+	! cmp -s $(TOP_BUILD)/final.def $(BUILD)/eco/bad_base/txc_top/final.def
+	cp $(TOP_BUILD)/synth.v $(TOP_BUILD)/final.v $(BUILD)/eco/bad_base/txc_top/
+	! (cd $(BUILD)/eco/bad_base && md5sum --check --strict --quiet $(abspath eco/release-1.1.md5))
+
+# Start of the ECO: release 1.1's routed top, checked byte for byte
+ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_BUILD)/txc_bank.lef
+
+$(ECO_BUILD)/start.odb: $(TOP_BUILD)/final.odb eco/release-1.1.md5
+	cd $(BUILD) && md5sum --check --strict $(abspath eco/release-1.1.md5)
+	mkdir -p $(ECO_BUILD)
+	cp $(TOP_BUILD)/final.odb $@
+	cp $(TOP_BUILD)/final.def $(ECO_BUILD)/start.def
+
+# The cones of the new registers and outputs, from the resynthesized netlist
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v flow/txc_top/eco_patch.py
+	python3 flow/txc_top/eco_patch.py --base $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+		--lef $(ECO_LEFS) --tcl $@ --report $(ECO_BUILD)/patch.rpt
+
+ECO_SETUP := $(TOP_SETUP)
+
+ECO_SCRIPTS := flow/txc_top/eco_route.tcl flow/txc_top/eco_patch.tcl flow/txc_top/eco_spares.tcl \
+	flow/txc_top/eco_clock.tcl flow/txc_top/eco_scan.tcl
+
+# Patch, repair of the new logic and routes, then fill and the final
+# database as in the frozen flow
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/patch.tcl $(ECO_SCRIPTS) $(ECO_SETUP)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/txc_top/eco_route.tcl,route)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/route.odb flow/txc_top/finish.tcl flow/txc_top/latency.tcl $(ECO_SETUP)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/txc_top/finish.tcl,final)
+
+# GDS of the ECO's top with the kit's cells and the bank's own layout
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/txc_top/stream_gds.py $(TOP_BLOCK_GDS)
+	klayout -zz -r flow/txc_top/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(ECO_BUILD)/final.def \
+		-rd top=txc_top -rd gds_file=$@ -rd lef_files='$(TOP_LEFS)' -rd block_files='$(TOP_BLOCK_GDS)' \
+		-rd empty_cells='fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram_256x128' \
+		> $(ECO_BUILD)/gds.log 2>&1 $(call log_tail,$(ECO_BUILD)/gds.log)
+
+.PHONY: gds-eco route-eco final-eco
+route-eco: $(ECO_BUILD)/route.odb
+final-eco: $(ECO_BUILD)/final.odb
+gds-eco: $(ECO_BUILD)/final.gds
+
+# Equivalence of the ECO's routed netlist with the patched RTL, the banks
+# as black boxes, as eq-top does for the frozen design
+ECO_EQ = $(realpath $(ECO_BUILD))/eq
+
+.PHONY: eq-eco
+eq-eco: $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_EQ) && mkdir -p $(ECO_EQ)/in
+	$(call reference,txc_top,$(ECO_EQ)/in/ref.v,scan_out,txc_bank,$(ECO_RTL_FILES)) \
+		> $(ECO_EQ)/ref.log 2>&1 $(call log_tail,$(ECO_EQ)/ref.log)
+	$(call strip_ports,$(ECO_BUILD)/final.v,$(ECO_EQ)/in/final.v,scan_out)
+	$(call equivalence_job,$(EQ_TOP_JOB),$(ECO_EQ)/job.yaml)
+	$(call prove,$(ECO_EQ),job.yaml) > $(ECO_EQ)/eq.log 2>&1 $(call log_tail,$(ECO_EQ)/eq.log)
+
+# The cells that the patch took off, as the frozen check's exceptions list them
+.PHONY: check-eco-removed check-eco-removed-bad
+check-eco-removed: $(ECO_BUILD)/final.odb
+	python3 eco/check_removed.py --toml signoff/txc_top_eco.toml --removed $(ECO_BUILD)/eco_removed.txt
+
+# A record with one more cell must fail.
+check-eco-removed-bad: $(ECO_BUILD)/final.odb
+	mkdir -p $(BUILD)/eco/bad
+	{ cat $(ECO_BUILD)/eco_removed.txt; echo _99999_; } > $(BUILD)/eco/bad/eco_removed.txt
+	! python3 eco/check_removed.py --toml signoff/txc_top_eco.toml --removed $(BUILD)/eco/bad/eco_removed.txt
