@@ -40,6 +40,14 @@ def bench_files():
     return [os.path.join(ROOT, name) for name in expand(design["bench"]["files"])]
 
 
+def case_plusargs():
+    """The design file's own +cases=, where its bench reads its cases elsewhere."""
+    with open(os.path.join(ROOT, DESIGN)) as handle:
+        design = json.load(handle)
+    words = " ".join(design["bench"].get("plusargs", [])).split()
+    return sorted({word for word in words if word.startswith("+cases=")})
+
+
 def tracing_rules(build):
     """Verilator rule that leaves the package's constants out of the recording.
 
@@ -193,7 +201,7 @@ def clock_toggles(path):
 
 
 def record(binary, test, until_ns, path, folder):
-    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}", f"+activity={path}", f"+activity_until_ns={until_ns:.3f}"]
+    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}", f"+activity={path}", f"+activity_until_ns={until_ns:.3f}"] + case_plusargs()
     lines, code, seconds = run([binary] + plusargs, os.path.join(folder, f"{os.path.basename(path)}.log"),
                                RUN_SECONDS)
     if code != 0 or not os.path.isfile(path):
@@ -203,7 +211,7 @@ def record(binary, test, until_ns, path, folder):
 
 def activity(binary, test, folder, pins):
     """Verdict, window and window SAIF of one test."""
-    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}"]
+    plusargs = [f"+test={test}", f"+period_ns={PERIOD_NS}"] + case_plusargs()
     lines, code, seconds = run([binary] + plusargs, os.path.join(folder, f"{test}.log"), RUN_SECONDS)
     verdict = judge(code, [line for line in lines if not line.startswith("- ")]) if not isinstance(code, str) else code
     if verdict != "pass":

@@ -16,7 +16,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "txc_tb"
 PERIOD_NS = 0.889
 RUN_SECONDS = 120
-DESIGN = "designs/txc_top.json"
+# TXC_DESIGN names another design file of the top, such as the ECO's
+DESIGN = os.environ.get("TXC_DESIGN", "designs/txc_top.json")
 BANK_DESIGN = "designs/txc_bank.json"
 BANK_SIGNOFF = "signoff/txc_bank.toml"
 
@@ -173,7 +174,10 @@ def main():
             names = [name[len(prefix):] for name in wanted
                      if (name.startswith(prefix) if prefix else ":" not in name)]
             if names:
-                chosen.append((top, bench_files, [f"+test={name}" for name in names], prefix))
+                # a design file whose bench reads its cases elsewhere names them in each run
+                cases = sorted({word for entry in runs for word in entry.split() if word.startswith("+cases=")}) \
+                    if top == TOP else []
+                chosen.append((top, bench_files, [" ".join([f"+test={name}"] + cases) for name in names], prefix))
         benches = chosen
     build = os.path.join(os.path.abspath(args.build), args.sim)
     os.makedirs(build, exist_ok=True)
@@ -190,7 +194,8 @@ def main():
                 handle.write("\n".join(os.path.join(ROOT, name) for name in bench_files) + "\n")
         for entry in bench_runs:
             plusargs = entry.split() + [f"+period_ns={PERIOD_NS}"]
-            name = prefix + ",".join(arg.lstrip("+") for arg in entry.split()).replace("test=", "")
+            name = prefix + ",".join(arg.lstrip("+") for arg in entry.split()
+                                     if not arg.startswith("+cases=")).replace("test=", "")
             if args.sim == "verilator":
                 command = [binary] + plusargs
             else:
