@@ -57,17 +57,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
-      "+test=sustained",
-      "+test=idle",
-      "+test=miss",
-      "+test=split",
-      "+test=timeout",
-      "+test=bins",
-      "+test=ctl",
-      "+test=reset",
-      "+test=rsp",
-      "+test=random"
+      "+test=smoke +cases=build/eco/src/tests/cases/",
+      "+test=sustained +cases=build/eco/src/tests/cases/",
+      "+test=idle +cases=build/eco/src/tests/cases/",
+      "+test=miss +cases=build/eco/src/tests/cases/",
+      "+test=split +cases=build/eco/src/tests/cases/",
+      "+test=timeout +cases=build/eco/src/tests/cases/",
+      "+test=bins +cases=build/eco/src/tests/cases/",
+      "+test=ctl +cases=build/eco/src/tests/cases/",
+      "+test=reset +cases=build/eco/src/tests/cases/",
+      "+test=rsp +cases=build/eco/src/tests/cases/",
+      "+test=random +cases=build/eco/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

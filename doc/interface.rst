@@ -391,7 +391,8 @@ Register map
      - FLUSH_FULL
      - RC
      - 0
-     - bins that became flush-ready by holding 32 entries
+     - bins that became flush-ready by holding 32 entries, counted as
+       they close
    * - 0x209
      - FLUSH_TIMEOUT
      - RC
@@ -429,15 +430,14 @@ sampled at edge c removes every event before edge c and counts every event
 after it, and an event at edge c itself may or may not be counted.
 
 The three flush cause counters FLUSH_FULL, FLUSH_TIMEOUT and FLUSH_FORCED
-count bins as they become flush-ready (specification, section Binning).
-Each such bin counts once, in exactly one of them, so their sum is the
-number of bins flushed since the last clear of all three; a bin that
-becomes flush-ready counts even if a reset or an invalidate comes before it
-is flushed. The edge of the event is the edge at which the bin stops taking
-entries, and several bins can become flush-ready at one edge, up to 2 by
-FLUSH_FULL (one for each lane), up to 16 by FLUSH_TIMEOUT (when TIMEOUT is
-lowered) and 1 by FLUSH_FORCED. Where causes meet at one edge, the bin
-counts by the first of:
+count bins as they close, that is, as they stop taking entries
+(specification, section Binning). A closed bin becomes flush-ready once its
+buffered writes are made, at most two edges later, and is flushed after
+that. Each closed bin counts once, in exactly one of the three, and the
+edge of the event is the edge at which the bin stops taking entries.
+Several bins can close at one edge: up to 2 full (one for each lane), up to
+16 by timeout (when TIMEOUT is lowered) and 1 forced. Where causes meet at
+one edge, the bin counts by the first of:
 
 1. full: the entries that joined the bin at that edge made 32, whether or
    not its age had also reached TIMEOUT;
@@ -449,11 +449,15 @@ counts by the first of:
 So a bin that fills up in the cycle in which it times out counts as full,
 and the forced close of a bin that has also timed out counts as a timeout.
 The rules for reads and clears are those of the other counters, with the
-edge of the event as above. A reset clears all three with the other
-counters (see Reset): after a reset they hold no bin that became
-flush-ready before E1, the bins that the reset clears are not counted, and
-the first bins that count are those opened after the top's reset is
-released at R2.
+edge of the event as above.
+
+The sum of the three is the number of bins closed since their last clears.
+It is the number of bins flushed since then when software clears them while
+STATUS bit 5 reads 0 (every bin free) and reads them once STATUS bit 5
+reads 0 again, because every closed bin is flushed before its bin is free.
+A reset clears all three with the other counters (see Reset). The bins that
+the reset frees are not counted, and the first bins that count are those
+opened after the top's reset is released at R2.
 
 Descriptor writes
 ~~~~~~~~~~~~~~~~~

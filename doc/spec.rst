@@ -290,31 +290,32 @@ already hold.
 Flush cause counters
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 counts the bins that become flush-ready by cause, for software
+Release 1.2 counts the bins that close, by cause, for software
 that tunes TIMEOUT. The register map and the rules of reading and clearing
 are in the interface specification (section Control port). ``txc_bin``
 keeps two flags for each bin on its own clock, ``was_open`` (the bin was
 open before the last edge) and ``timed_out`` (its age had reached TIMEOUT
-before that edge). A bin that was open and is now flush-ready closed at the
-last edge. It closed full if it now holds 32 entries, since only a bin that
+before that edge). A bin that was open and is now closed stopped taking
+entries at the last edge, and becomes flush-ready once its buffered writes
+are made. It closed full if it now holds 32 entries, since only a bin that
 fills reaches 32, else by timeout if ``timed_out`` is set, else because a
 lane needed a bin. ``txc_bin`` sends the counts of such bins as
 ``closed_full`` (0 to 2), ``closed_timeout`` (0 to 16) and ``closed_forced``
-(0 or 1) to ``txc_ctl``, which registers them in ``cause_event`` and adds
-them to its three counters. These are built as the other four, with a low
+(0 or 1) to ``txc_ctl``, which registers them (``full_event``, ``timeout_event`` and
+``forced_event``) and adds them to its three counters. These are built as the other four, with a low
 half, a carry register and a high half, and have a read register of their
 own (``cause_rdata_q``), which is 0 unless one of them was read and is ORed
 into ``ctl_rdata``. A bin is thus counted at the second edge after it
 closes, which meets the two-cycle rule of the counters.
 
 The flags sit behind the bins gate, whose enable holds whenever a bin is
-open or flush-ready. A bin that closes was open in the cycle before, so the
+open or closed. A bin that closes was open in the cycle before, so the
 gate passes the next edge, and ``was_open`` falls then, so each bin counts
-once. The counters, ``cause_event`` and ``cause_rdata_q`` are in ``txc_ctl``
+once. The counters, their event registers and ``cause_rdata_q`` are in ``txc_ctl``
 on the free clock, like the other counters. STATUS bit 5 (bins or flush
-busy) is low only when every bin is free, so once software has seen it low
-for a read, the sum of the three counters is the number of bins flushed
-since they were cleared.
+busy) is low only when every bin is free. The interface specification
+gives how software uses it to read the sum of the counters as the bins
+flushed.
 
 Bank
 ----

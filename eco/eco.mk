@@ -105,3 +105,65 @@ check-eco-removed-bad: $(ECO_BUILD)/final.odb
 	mkdir -p $(BUILD)/eco/bad
 	{ cat $(ECO_BUILD)/eco_removed.txt; echo _99999_; } > $(BUILD)/eco/bad/eco_removed.txt
 	! python3 eco/check_removed.py --toml signoff/txc_top_eco.toml --removed $(BUILD)/eco/bad/eco_removed.txt
+
+# Own checks of the ECO's top, by the frozen design's check scripts on the
+# patched RTL and bench (TXC_DESIGN) and on the ECO's layout. The layouts
+# folder holds both levels as the scripts expect them.
+ECO_LAYOUTS := $(BUILD)/eco/layouts
+ECO_CHECKS := $(BUILD)/checks/eco
+ECO_RUNS := --top-run $(BUILD)/signoff/txc_top_eco --bank-run $(BUILD)/signoff/txc_bank
+ECO_DESIGN := TXC_DESIGN=designs/txc_top_eco.json
+
+.PHONY: eco-layouts check-eco-latency check-eco-reset-x check-eco-scan-shift check-eco-slvt
+.PHONY: check-eco-floorplan-targets check-eco-clock-tree check-eco-flat-timing check-eco-idle-ratio
+.PHONY: eq-eco-bad
+
+eco-layouts:
+	mkdir -p $(ECO_LAYOUTS)
+	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_LAYOUTS)/txc_top
+	ln -sfn $(abspath $(BANK_BUILD)) $(ECO_LAYOUTS)/txc_bank
+
+check-eco-latency: $(ECO_SRC)/.patched
+	$(ECO_DESIGN) $(PYTHON) scripts/check_latency.py --build $(ECO_CHECKS)/latency $(if $(SIM),--sim $(SIM))
+
+check-eco-reset-x: $(ECO_SRC)/.patched
+	$(ECO_DESIGN) $(PYTHON) scripts/check_reset_x.py --build $(ECO_CHECKS)/reset_x $(if $(SIM),--sim $(SIM))
+
+check-eco-scan-shift: $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/check_scan_shift.py --bank-netlist $(BANK_BUILD)/final.v \
+		--top-netlist $(ECO_BUILD)/final.v --build $(ECO_CHECKS)/scan_shift $(if $(SIM),--sim $(SIM))
+
+check-eco-slvt: $(ECO_BUILD)/final.odb
+	$(PYTHON) scripts/check_slvt.py --bank $(BANK_BUILD)/final.v --top $(ECO_BUILD)/final.v
+
+check-eco-floorplan-targets: $(ECO_BUILD)/final.odb
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --level txc_bank --def $(BANK_BUILD)/final.def \
+		--checks utilization,routing_layers || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level txc_top --def $(ECO_BUILD)/final.def \
+		--checks bank_channels,routing_layers || status=1; \
+	exit $$status
+
+check-eco-clock-tree: $(ECO_BUILD)/final.odb eco-layouts
+	$(PYTHON) scripts/check_clock_tree.py --layouts $(ECO_LAYOUTS) $(ECO_RUNS) --build $(ECO_CHECKS)/clock_tree
+
+check-eco-flat-timing: $(ECO_BUILD)/final.odb eco-layouts
+	$(PYTHON) scripts/check_flat_timing.py --layouts $(ECO_LAYOUTS) $(ECO_RUNS) --build $(ECO_CHECKS)/flat_timing
+
+check-eco-idle-ratio: $(ECO_BUILD)/final.odb eco-layouts
+	$(ECO_DESIGN) $(PYTHON) scripts/check_idle_ratio.py --layouts $(ECO_LAYOUTS) $(ECO_RUNS) \
+		--build $(ECO_CHECKS)/idle_ratio --jobs $(THREADS)
+
+# Release 1.1's routed netlist, without the patch, must fail against the
+# patched RTL.
+eq-eco-bad: $(ECO_BUILD)/final.odb
+	rm -rf $(ECO_EQ)_bad && mkdir -p $(ECO_EQ)_bad/in
+	cp $(ECO_EQ)/in/ref.v* $(ECO_EQ)_bad/in/
+	$(call strip_ports,$(TOP_BUILD)/final.v,$(ECO_EQ)_bad/in/final.v,scan_out)
+	$(call equivalence_job,$(EQ_TOP_JOB),$(ECO_EQ)_bad/job.yaml)
+	! ($(call prove,$(ECO_EQ)_bad,job.yaml) > $(ECO_EQ)_bad/eq.log 2>&1)
+	grep -q 'Verdict: NOT EQUIVALENT' $(ECO_EQ)_bad/eq.log
+
+# Everything that release 1.2's sign-off runs beside the sign-off command
+ECO_OWN_CHECKS := check-eco-base eq-eco check-eco-latency check-eco-reset-x check-eco-scan-shift \
+	check-eco-slvt check-eco-floorplan-targets check-eco-clock-tree check-eco-flat-timing check-eco-idle-ratio

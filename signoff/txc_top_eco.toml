@@ -9,20 +9,20 @@ def = "build/txc_top_eco/final.def"
 gds = "build/txc_top_eco/final.gds"
 
 # The start is release 1.1's routed top, which the ECO's first stage checks
-# byte for byte. The list of cells taken off must equal the ECO's own
-# record of them (make check-eco-removed).
+# byte for byte. The cells taken off are those of the ECO's record,
+# build/txc_top_eco/eco_removed.txt.
 [frozen]
 start = "build/txc_top_eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "u_bin.was_open*", "u_bin.timed_out*", "u_ctl.cause_*", "eco_clock_*", "spare_*_DFFHQNx1_*",
+    "u_bin.was_open*", "u_bin.timed_out*", "u_ctl.cause_*", "eco_clock_*", "spare_*_SDFHx1_*",
     "_31647_", "_31648_", "_31649_", "_31650_", "_31651_", "_31652_", "_31653_", "_31654_",
     "_31655_", "_31656_", "_31657_", "_31658_", "_31659_", "_31660_", "_31661_", "_31662_",
     "_31663_", "_31664_", "_31665_", "_31666_", "_31667_", "_31668_", "_31669_", "_31670_",
     "_31671_", "_31672_", "_31673_", "_31674_", "_31675_", "_31676_", "_31677_", "_31678_",
     "rebuffer6290", "rebuffer6291",
 ]
-reason = "functional ECO: the new registers of the flush cause counters are new clock sinks, on leaves of the tree and on copies of four leaf drivers (eco_clock_*); the spare flip-flops have their clock pins tied low; the listed cells are the inverters and buffers that drove ctl_rdata before, taken off by the patch (build/txc_top_eco/eco_removed.txt)"
+reason = "functional ECO: the new registers of the flush cause counters are new clock sinks, on leaves of the tree and on copies of four leaf drivers (eco_clock_*); the spare flip-flops are new sinks on leaves of the free clock; the listed cells are the inverters and buffers that drove ctl_rdata before, taken off by the patch (build/txc_top_eco/eco_removed.txt)"
 
 [[mode]]
 name = "func"
@@ -150,6 +150,25 @@ sources.VSS = [
     ["M9", 180.08, 209.64], ["M9", 180.08, 213.14], ["M9", 180.08, 216.64], ["M9", 180.08, 220.14], ["M9", 180.08, 223.64],
     ["M9", 230.08, 209.64], ["M9", 230.08, 213.14], ["M9", 230.08, 216.64], ["M9", 230.08, 220.14], ["M9", 230.08, 223.64],
 ]
+
+# The ECO's own targets. No cell of the start moves or changes size, and
+# setup at SS and hold at FF stay within 5 ps of release 1.1's sign-off
+# (+47.4 ps and +10.6 ps, run top-28).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0424
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0056
 
 # Scan ports in functional mode: held by case analysis, timed against the request budget
 [[timing.port]]

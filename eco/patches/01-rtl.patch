@@ -1,8 +1,7 @@
-diff --git a/rtl/txc_bin.sv b/rtl/txc_bin.sv
-index c0d1870..8740782 100644
+diff -ruN a/rtl/txc_bin.sv b/rtl/txc_bin.sv
 --- a/rtl/txc_bin.sv
 +++ b/rtl/txc_bin.sv
-@@ -41,6 +41,11 @@ module txc_bin
+@@ -41,6 +41,11 @@
    output logic [1:0][LINE_W-1:0]  send_line,
    output logic                    closed_any,
  
@@ -14,7 +13,7 @@ index c0d1870..8740782 100644
    output logic                    bin_busy
  );
  
-@@ -468,6 +473,48 @@ module txc_bin
+@@ -468,6 +473,48 @@
  
    assign bin_busy = |(~is_free) | |wr_valid | |wbuf_valid;
  
@@ -63,7 +62,7 @@ index c0d1870..8740782 100644
    // checks
    always_ff @(posedge clk) begin
      if (rst_n) begin
-@@ -478,7 +525,9 @@ module txc_bin
+@@ -478,7 +525,9 @@
          assert (!take_now[b] || (is_closed[b] && !pending[b]));
          assert (!freed[b] || is_flushing[b]);
          assert (count[b] <= 6'd32);
@@ -73,8 +72,7 @@ index c0d1870..8740782 100644
        assert (NUM_BINS >= 2 && NUM_BINS <= 16);
      end
    end
-diff --git a/rtl/txc_ctl.sv b/rtl/txc_ctl.sv
-index eb90cff..95bf049 100644
+diff -ruN a/rtl/txc_ctl.sv b/rtl/txc_ctl.sv
 --- a/rtl/txc_ctl.sv
 +++ b/rtl/txc_ctl.sv
 @@ -3,6 +3,7 @@
@@ -85,7 +83,7 @@ index eb90cff..95bf049 100644
  module txc_ctl
    import txc_pkg::*;
  (
-@@ -37,7 +38,12 @@ module txc_ctl
+@@ -37,7 +38,12 @@
    input  logic               fill_drop_count,
    input  logic               l2_draining,
    input  logic               bin_busy,
@@ -99,7 +97,7 @@ index eb90cff..95bf049 100644
  );
  
    localparam logic [31:0] ID_VALUE = 32'h5458_4301;
-@@ -52,6 +58,9 @@ module txc_ctl
+@@ -52,6 +58,9 @@
    localparam logic [11:0] ADDR_RESPONSES = 12'h205;
    localparam logic [11:0] ADDR_L2_REQUESTS = 12'h206;
    localparam logic [11:0] ADDR_FILLS_DROPPED = 12'h207;
@@ -109,10 +107,13 @@ index eb90cff..95bf049 100644
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -85,6 +94,14 @@ module txc_ctl
+@@ -85,6 +94,17 @@
    logic [3:0]  done_seen;
    logic [3:0]  done_now;
    logic [1:0]  inval_tail;
++  logic [1:0]       full_event;
++  logic [4:0]       timeout_event;
++  logic             forced_event;
 +  logic [2:0][4:0]  cause_event;
 +  logic [2:0][15:0] cause_low;
 +  logic [2:0][15:0] cause_high;
@@ -124,7 +125,7 @@ index eb90cff..95bf049 100644
  
    // port capture
    // The request is not sampled in the ack cycle, where the master still holds
-@@ -178,7 +195,9 @@ module txc_ctl
+@@ -178,7 +198,9 @@
    end
  
    assign ctl_ack = ack_q & rst_n;
@@ -135,22 +136,28 @@ index eb90cff..95bf049 100644
  
    // descriptor writes
    assign staging_load = is_write & is_desc & ~addr_q[0];
-@@ -251,6 +270,49 @@ module txc_ctl
+@@ -251,6 +273,55 @@
      end
    end
  
 +  // flush cause counters
 +  // Built as the counters above. The bin unit reports the bins that closed at
-+  // its last edge, which is registered here first.
++  // its last edge, which are registered here first.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      cause_event <= '0;
++      full_event <= '0;
++      timeout_event <= '0;
++      forced_event <= 1'b0;
 +    end else begin
-+      cause_event[0] <= {3'd0, closed_full};
-+      cause_event[1] <= closed_timeout;
-+      cause_event[2] <= {4'd0, closed_forced};
++      full_event <= closed_full;
++      timeout_event <= closed_timeout;
++      forced_event <= closed_forced;
 +    end
 +  end
++
++  assign cause_event[0] = {3'd0, full_event};
++  assign cause_event[1] = timeout_event;
++  assign cause_event[2] = {4'd0, forced_event};
 +
 +  for (genvar i = 0; i < 3; i++) begin : g_cause
 +    logic [16:0] low_sum;
@@ -185,11 +192,10 @@ index eb90cff..95bf049 100644
    // invalidate
    // The idle condition must hold in two cycles running, to cover an entry that
    // has just moved from a route register into a bank port register.
-diff --git a/rtl/txc_top.sv b/rtl/txc_top.sv
-index 2aa21a5..f714b8a 100644
+diff -ruN a/rtl/txc_top.sv b/rtl/txc_top.sv
 --- a/rtl/txc_top.sv
 +++ b/rtl/txc_top.sv
-@@ -262,6 +262,9 @@ module txc_top
+@@ -262,6 +262,9 @@
    logic [3:0][4:0]          cand_last;
    logic [3:0][3:0]          cand_older;
    logic                     closed_any;
@@ -199,7 +205,7 @@ index 2aa21a5..f714b8a 100644
    logic [1:0]               take_valid;
    logic [1:0][1:0]          take_bank;
    logic [1:0]               free_valid;
-@@ -301,6 +304,9 @@ module txc_top
+@@ -301,6 +304,9 @@
      .send_bin       (send_bin),
      .send_line      (send_line),
      .closed_any     (closed_any),
@@ -209,7 +215,7 @@ index 2aa21a5..f714b8a 100644
      .bin_busy       (bin_busy)
    );
  
-@@ -622,7 +628,10 @@ module txc_top
+@@ -622,7 +628,10 @@
      .fill_drop_count (fill_drop_count),
      .l2_draining     (l2_draining),
      .bin_busy        (bin_busy),

@@ -134,6 +134,11 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def database_name(name):
+    """An escaped Verilog name as the database holds it, brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="netlist that the routed database was built from")
@@ -191,12 +196,12 @@ def main():
         if net in new.driver:
             cell, pin = new.driver[net]
             if cell in copy or cell in new_flops:
-                return ["new", "eco_net_" + net.strip("_")]
+                return ["new", "eco_net_" + re.sub(r"[\[\]]", "_", net).strip("_")]
             base_register = base_registers.get(base_name(cell))
             if base_register:
-                return ["pin", base_register, pin]
+                return ["pin", database_name(base_register), pin]
             if cell in base.cells and base.cells[cell][0] == new.cells[cell][0] and SEQUENTIAL.match(new.cells[cell][0]):
-                return ["pin", cell, pin]
+                return ["pin", database_name(cell), pin]
             sys.exit(f"eco patch: leaf {cell}/{pin} has no twin in the base netlist")
         if new.ports.get(net) == "input":
             return ["port", net]
@@ -206,7 +211,7 @@ def main():
              f"# base {args.base}", f"# new {args.new}", "set eco_cells {"]
     for name in sorted(copy) + sorted(new_flops):
         master, connections = new.cells[name]
-        cell_name = name if name in new_flops else "eco_" + name.strip("_")
+        cell_name = database_name(name) if name in new_flops else "eco_" + name.strip("_")
         pins = []
         for pin, net in sorted(connections.items()):
             if name in new_flops and pin == "CLK":
@@ -226,7 +231,7 @@ def main():
         peers = [load for load, pin in new.loads[clock] if pin == "CLK" and base_name(load) in base_registers]
         if not peers:
             sys.exit(f"eco patch: no register of the base shares the clock of {flop}")
-        lines.append(f"    {{{tcl_word(flop)} {tcl_word(base_registers[base_name(sorted(peers)[0])])}}}")
+        lines.append(f"    {{{tcl_word(database_name(flop))} {tcl_word(database_name(base_registers[base_name(sorted(peers)[0])]))}}}")
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
 

@@ -249,6 +249,14 @@ source flow/txc_top/eco_clock.tcl
 # Scan
 source flow/txc_top/eco_scan.tcl
 
+# Spares are held from here on, so that no repair takes them out
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # The scan enable buffers
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} { $inst setPlacementStatus LOCKED }

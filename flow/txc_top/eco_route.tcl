@@ -18,21 +18,29 @@ save_stage eco_patch
 # Repair
 # Every cell of the start is held, so repair only sizes the new cells and
 # buffers nets. Hold is repaired as in the frozen flow, at 8 ps with the
-# delay cells free.
+# delay cells free. Setup aims at 50 ps on the new paths, which starts them
+# above the start's own worst path (+40.8 ps on the extracted wires of the
+# start, and +47.4 ps at sign-off).
+set eco_setup_margin 50
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# Repair legalizes as it goes, so the start cells are locked here already
+# Repair legalizes as it goes, so the start cells are locked here already.
+# The buffers that feed the new logic from start nets are held too, since
+# repair would take them out and load the start nets again.
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 1
         $inst setPlacementStatus LOCKED
     }
 }
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_(tap|scan_feed)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8
@@ -48,6 +56,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
+    if {[regexp {^eco_(tap|scan_feed)_} [$inst getName]]} { $inst setDoNotTouch 0 }
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 check_placement
@@ -98,8 +107,14 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_(tap|scan_feed)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 set before_round [llength [$block getInsts]]
-repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells
@@ -111,6 +126,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst [$block getInsts] {
+    if {[regexp {^eco_(tap|scan_feed)_} [$inst getName]]} { $inst setDoNotTouch 0 }
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 check_placement

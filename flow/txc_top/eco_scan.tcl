@@ -120,6 +120,11 @@ foreach chain [lsort -integer [dict keys $shares]] {
     foreach inst $run {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
+        # a spare flop drives nothing but the chain
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block eco_scan_link_$inserted]
+            [$inst findITerm QN] connect $previous
+        }
         dict lappend enable_groups $enable $inst
         incr inserted
     }
