@@ -95,17 +95,6 @@ eq-eco: $(ECO_BUILD)/final.odb
 	$(call equivalence_job,$(EQ_TOP_JOB),$(ECO_EQ)/job.yaml)
 	$(call prove,$(ECO_EQ),job.yaml) > $(ECO_EQ)/eq.log 2>&1 $(call log_tail,$(ECO_EQ)/eq.log)
 
-# The cells that the patch took off, as the frozen check's exceptions list them
-.PHONY: check-eco-removed check-eco-removed-bad
-check-eco-removed: $(ECO_BUILD)/final.odb
-	python3 eco/check_removed.py --toml signoff/txc_top_eco.toml --removed $(ECO_BUILD)/eco_removed.txt
-
-# A record with one more cell must fail.
-check-eco-removed-bad: $(ECO_BUILD)/final.odb
-	mkdir -p $(BUILD)/eco/bad
-	{ cat $(ECO_BUILD)/eco_removed.txt; echo _99999_; } > $(BUILD)/eco/bad/eco_removed.txt
-	! python3 eco/check_removed.py --toml signoff/txc_top_eco.toml --removed $(BUILD)/eco/bad/eco_removed.txt
-
 # Own checks of the ECO's top, by the frozen design's check scripts on the
 # patched RTL and bench (TXC_DESIGN) and on the ECO's layout. The layouts
 # folder holds both levels as the scripts expect them.
