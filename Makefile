@@ -19,9 +19,12 @@ help:
 	@echo "make model         the Murphi models (outside CI)"
 	@echo "make place-bank    synthesis, floorplan and placement of txc_bank"
 	@echo "make place-top     the same for txc_top"
-	@echo "make signoff       every level from RTL to GDS, then sign-off and the own checks"
-	@echo "make views         the hand-off views of both levels"
-	@echo "make views-check   every view read back in fresh sessions"
+	@echo "make signoff       release 1.2: both levels to GDS, the ECO of the top, sign-off and the own checks"
+	@echo "make signoff-1.1   release 1.1: both levels to GDS, sign-off and the own checks"
+	@echo "make views-eco     the hand-off views of both levels of release 1.2"
+	@echo "make views-check-eco  every view of release 1.2 read back in fresh sessions"
+	@echo "make views         the hand-off views of both levels of release 1.1"
+	@echo "make views-check   every view of release 1.1 read back in fresh sessions"
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -35,6 +38,9 @@ bench:
 # sign-off runs of CI; each --only run gets its own folder
 ci-signoff-top:
 	signoff run signoff/txc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
+
+ci-signoff-eco: eco-src
+	signoff run signoff/txc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
 
 ci-signoff-bank:
 	signoff run signoff/txc_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
@@ -71,7 +77,15 @@ integration-tables:
 OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
 	check-clock-tree check-flat-timing check-idle-ratio
 
-signoff: gds-bank abstract-bank gds-top
+# Release 1.2: the bank, then the top of the ECO on the routed top of
+# release 1.1, with the ECO's own checks. signoff-1.1 signs off the frozen
+# top as release 1.1 did.
+signoff: gds-bank abstract-bank gds-eco
+	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
+	signoff run signoff/txc_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_eco
+	$(MAKE) -k $(ECO_OWN_CHECKS)
+
+signoff-1.1: gds-bank abstract-bank gds-top
 	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
 	signoff run signoff/txc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top
 	$(MAKE) -k $(OWN_CHECKS)

@@ -14,7 +14,8 @@ set outside [at_mean_arrival clk]
 # (flow/tree_view.py): on the routed top of run top-17 the banks' registers
 # came 1 to 4 ps after the top's mean at SS and FF, so that the flat mean is
 # no earlier than the top's. The inputs' minimum delay is therefore the
-# constraints' own 0 here too; the hold repair's own 5 ps margin stays.
+# constraints' own 0 here too, and the hold repair aims at its own margin
+# of 8 ps (flow/txc_top/eco.tcl).
 set timed_inputs [get_ports {req0_valid req0_data[*] req1_valid req1_data[*]
     l2_req_ready l2_fill_valid l2_fill_id[*] l2_fill_data[*]
     ctl_req ctl_we ctl_addr[*] ctl_wdata[*] scan_en scan_in[*]}]

@@ -8,7 +8,10 @@ shown with a failing case. Rows R1 to R13 come from the first plan. The
 changed plan was reviewed the same way, which gave rows S1 to S6. A review
 of the first full pass against the requirements gave rows C1 to C7, and the
 south fill stage that C1 brought was reviewed on its own, which gave rows F1
-to F3. Pin counts
+to F3. The flush cause counters of release 1.2 and the plan of their ECO
+were reviewed against the requirements, the specification and the plan by
+working cases through the RTL patch and the ECO scripts, some of them in
+simulation, which gave rows E1 to E8. Pin counts
 on the bank and die edges, the enable slack of the first-level clock gates,
 idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
 were checked too and showed no fault.
@@ -291,6 +294,90 @@ were checked too and showed no fault.
      - The model lets a taken fill reach its bank one tick later, with a
        reset clearing it on the way.
      - make model (the miss and fill model passes, 14,408 states)
+
+   * - E1
+     - The interface said that the counters count bins as they become
+       flush-ready and that the event is the edge at which a bin stops
+       taking entries. Two bins that fill at one edge, one of whose last
+       entries is still in a write buffer, become flush-ready one edge
+       apart, so a read two edges after the close gives 2 by the second
+       reading and 1 by the first.
+     - medium
+     - The counters count a bin as it closes, which is what the RTL does.
+       The interface and the specification now say so, and that the bin
+       becomes flush-ready once its buffered writes are made.
+     - the interface specification, section Control port. No test reads
+       at the second edge after a close: the bench reads the counters with
+       about 100 cycles of margin from any close, which tb/README.rst lists
+       as a weakness.
+   * - E2
+     - The interface said that the three counters add up to the bins flushed
+       since their last clear. A bin that closes, then three clears, then
+       the bin's flush gives a sum of 0 with one bin flushed since.
+     - medium
+     - The interface now says that the sum counts bins closed since the
+       clears, and equals the bins flushed when the clears and the read are
+       made while STATUS bit 5 reads 0. The sentence that counted a bin
+       across a reset is gone.
+     - testbench ctl phase 5 (clear with a bin open), the final clear and
+       reset of every run
+   * - E3
+     - Each cause's event register was 5 bits wide, so FLUSH_FULL's three
+       and FLUSH_FORCED's four upper bits were flip-flops that always held
+       0, seven scan flops and six tie cells in the layout.
+     - low
+     - The event registers are 2, 5 and 1 bits wide.
+     - the ECO's patch report (171 new registers); eco/mutate_counters.py
+   * - E4
+     - The plan named a bench patch that did not exist, and the reference
+       model ended at FILLS_DROPPED, so mutants of the new flags and the
+       cause order would have survived every run.
+     - high
+     - The reference model counts the causes, and the bench checks the
+       counters after every phase, against exact figures where the phase
+       fixes the cause and against the model's bounds elsewhere
+       (``eco/patches/02-bench.patch``).
+     - the ECO's sign-off bench, coverage and mutants checks;
+       eco/mutate_counters.py (616 of 750 mutants killed, the 134 others
+       listed with their reason)
+   * - E5
+     - The ECO's clock rule in the plan differed from its script, and the
+       top's own skew rose from 18.3 to 29.2 ps, over the plan's 25 ps.
+     - medium
+     - The plan now gives the script's rule (nearest leaf, a copy of the
+       leaf's driver for a leaf that would take more than 16). Copies of
+       six or fewer registers each loaded the parent nets and gave 31.5 to
+       49 ps, so the rule stands and the skew is listed as margin given
+       away.
+     - the ECO's clock tree check and the release 1.2 record
+   * - E6
+     - The spare flip-flops had their clock and data tied low. The timer
+       reports an unclocked register pin for each, and they were on no
+       chain, against the specification's scan rule.
+     - medium
+     - The spare flip-flop is a scan flop with its data tied, on a leaf of
+       the free clock and on a chain, like the new registers.
+     - the ECO's sign-off constrained and clocks checks; scan shift check
+   * - E7
+     - The ECO's sign-off configuration had no targets of its own, which
+       the requirements ask of an ECO.
+     - medium
+     - It has goals: no start cell moved or resized, and setup at SS and
+       hold at FF within 5 ps of release 1.1's sign-off.
+     - the ECO's sign-off goals check
+   * - E8
+     - The plan disagreed with the scripts on the scan runs, the repair
+       rounds and the buffers that feed the new logic from start nets, and
+       repair took 240 of those buffers out again. The ECO had its own
+       comparison of removed cells with the frozen exceptions, a copy of
+       the frozen check. The specification still gave the chain lengths of
+       release 1.1.
+     - low
+     - The plan follows the scripts. Repair now holds the feed buffers. The
+       own comparison is gone. The specification gives the chains of the
+       release 1.2 layout.
+     - the ECO's route log (feed buffers kept); the specification, section
+       Scan
 
 A row counts as closed only when the test or run in its last column has
 passed. The results are kept in runs/.

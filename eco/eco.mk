@@ -51,6 +51,7 @@ $(ECO_BUILD)/start.odb: $(TOP_BUILD)/final.odb eco/release-1.1.md5
 	mkdir -p $(ECO_BUILD)
 	cp $(TOP_BUILD)/final.odb $@
 	cp $(TOP_BUILD)/final.def $(ECO_BUILD)/start.def
+	cp $(TOP_BUILD)/fakeregfile_128x64.lef $(ECO_BUILD)/
 
 # The cones of the new registers and outputs, from the resynthesized netlist
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v flow/txc_top/eco_patch.py
@@ -156,3 +157,38 @@ eq-eco-bad: $(ECO_BUILD)/final.odb
 # Everything that release 1.2's sign-off runs beside the sign-off command
 ECO_OWN_CHECKS := check-eco-base eq-eco check-eco-latency check-eco-reset-x check-eco-scan-shift \
 	check-eco-slvt check-eco-floorplan-targets check-eco-clock-tree check-eco-flat-timing check-eco-idle-ratio
+
+# Hand-off views of the ECO's top, as flow/flow.mk makes them for the
+# frozen top: LEF and Liberty in a session a corner, parasitics at each
+# corner, and the standalone constraints of each mode
+.PHONY: abstract-eco spef-eco sdc-eco views-eco views-check-eco
+ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/txc_top.$(corner).lib)
+ECO_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/txc_top.$(corner).spef)
+ECO_WRITTEN_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/sdc/$(mode).$(corner).sdc))
+ECO_SDC := $(foreach mode,$(VIEW_MODES),$(ECO_BUILD)/txc_top.$(mode).sdc)
+.SECONDARY: $(ECO_WRITTEN_SDC)
+
+abstract-eco: $(ECO_BUILD)/txc_top.lef
+spef-eco: $(ECO_SPEF)
+sdc-eco: $(ECO_SDC)
+
+$(ECO_BUILD)/txc_top.lef: $(ECO_BUILD)/final.odb flow/abstract.tcl $(ECO_SETUP)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=final)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=final)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=final)
+
+$(ECO_VIEWS): $(ECO_BUILD)/txc_top.lef
+
+$(ECO_BUILD)/txc_top.%.spef: $(ECO_BUILD)/final.odb flow/spef.tcl $(ECO_SETUP)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/spef.tcl,spef_$*,CORNER=$*)
+
+$(ECO_BUILD)/sdc/%.sdc: $(ECO_BUILD)/final.odb $(ECO_SPEF) $(BANK_VIEWS) flow/sdc.tcl $(wildcard constraints/txc_top.*.sdc) $(ECO_SETUP)
+	$(call lay_out_in,txc_top,$(ECO_BUILD),flow/sdc.tcl,sdc_$(subst .,_,$*),MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)))
+
+$(ECO_BUILD)/txc_top.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/sdc/%.$(corner).sdc) scripts/resolve_sdc.py
+	$(call resolve_sdc,$(ECO_BUILD),txc_top,$*)
+
+views-eco: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-eco abstract-eco spef-eco sdc-eco
+
+views-check-eco: eco-layouts
+	$(PYTHON) scripts/check_views.py --layouts $(ECO_LAYOUTS) --build $(ECO_CHECKS)/views

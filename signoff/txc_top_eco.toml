@@ -15,7 +15,8 @@ gds = "build/txc_top_eco/final.gds"
 start = "build/txc_top_eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "u_bin.was_open*", "u_bin.timed_out*", "u_ctl.cause_*", "eco_clock_*", "spare_*_SDFHx1_*",
+    "u_bin.was_open*", "u_bin.timed_out*", "u_ctl.cause_*", "u_ctl.full_event*", "u_ctl.timeout_event*",
+    "u_ctl.forced_event*", "eco_clock_*", "spare_*_SDFHx1_*",
     "_31647_", "_31648_", "_31649_", "_31650_", "_31651_", "_31652_", "_31653_", "_31654_",
     "_31655_", "_31656_", "_31657_", "_31658_", "_31659_", "_31660_", "_31661_", "_31662_",
     "_31663_", "_31664_", "_31665_", "_31666_", "_31667_", "_31668_", "_31669_", "_31670_",
@@ -90,7 +91,7 @@ reason = "scan flops and chains are added after synthesis; functional mode holds
 # straps, with 16 um pads. Each pad feeds its rail at five points on the
 # strap below it.
 [power]
-workload = "test=sustained"
+workload = "+test=sustained +cases=build/eco/src/tests/cases/"
 sources.VDD = [
     ["M9", 8.28, 9.64], ["M9", 8.28, 13.14], ["M9", 8.28, 16.64], ["M9", 8.28, 20.14], ["M9", 8.28, 23.64],
     ["M9", 58.28, 9.64], ["M9", 58.28, 13.14], ["M9", 58.28, 16.64], ["M9", 58.28, 20.14], ["M9", 58.28, 23.64],
