@@ -638,6 +638,11 @@ are chosen so that every chain is about 971 flip-flops long, which also
 halves the shift time of a pattern. The functional paths do not change,
 because the added connections reach only scan inputs.
 
+Release 1.2 adds 192 scan flip-flops to the top, the 171 registers of the
+flush cause counters and the 21 spare flip-flops. The ECO puts them on the
+standing chains in runs of 9 or 10, one run to a chain, so that every
+chain is 979 or 980 flip-flops long.
+
 Floorplan
 ---------
 
@@ -699,6 +704,18 @@ east edge (the spine edge), in one order from north to south. In the spine
 one column of SRAMs stands against its west side with pins east: the two
 descriptor replicas at the south, beside the request lanes, and the four
 bin store register files above them.
+
+Release 1.2 adds spare cells for later metal-only fixes, 399 in all, about
+1% of the top's logic cells. They stand in 21 clusters over the spine's
+standard cells east of its SRAM column, centred at x = 136, 152 and 168 um
+and y = 17, 50, 83, 116, 149, 182 and 215 um. Each cluster has a tie cell
+and 18 spares: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, one
+AND2x2, two AOI21x1, two OAI21x1, two AO22x1 (the kit has no two-input
+multiplexer, so AO22 with an inverter on the select stands for one) and one
+SDFHx1. Every input but the flip-flop's clock and scan pins is tied to the
+cluster's tie cell, and the cells are held by dont_touch. The spare
+flip-flop is clocked from a leaf of the free clock and sits on a scan
+chain, so it is timed and shifted like every other flop.
 
 Request and response ports are on the south edge within the spine, lane 0
 in the west half and lane 1 in the east half. The L2 port is on the north
