@@ -192,3 +192,10 @@ views-eco: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-eco abstract-
 
 views-check-eco: eco-layouts
 	$(PYTHON) scripts/check_views.py --layouts $(ECO_LAYOUTS) --build $(ECO_CHECKS)/views
+
+# Picture of the cells that the ECO added (yellow), its repair (red) and
+# the spares (cyan) over the start's cells
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/final.odb eco/eco_picture.py
+	python3 eco/eco_picture.py $(ECO_BUILD)/start.def $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_cells.png \
+		--lef $(ECO_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
