@@ -641,7 +641,7 @@ because the added connections reach only scan inputs.
 Release 1.2 adds 192 scan flip-flops to the top, the 171 registers of the
 flush cause counters and the 21 spare flip-flops. The ECO puts them on the
 standing chains in runs of 9 or 10, one run to a chain, so that every
-chain is 979 or 980 flip-flops long.
+chain is 979 to 981 flip-flops long, as the scan shift check counts them.
 
 Floorplan
 ---------

@@ -199,3 +199,10 @@ views-check-eco: eco-layouts
 picture-eco: $(ECO_BUILD)/final.odb eco/eco_picture.py
 	python3 eco/eco_picture.py $(ECO_BUILD)/start.def $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_cells.png \
 		--lef $(ECO_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# The generated tables of the integration notes, from release 1.2's views
+# and checks
+.PHONY: integration-tables-eco
+integration-tables-eco: eco-layouts
+	$(PYTHON) scripts/integration_tables.py --layouts $(ECO_LAYOUTS) --checks $(ECO_CHECKS) \
+		--top-run $(BUILD)/signoff/txc_top_eco --bank-run $(BUILD)/signoff/txc_bank

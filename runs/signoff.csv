@@ -34,3 +34,21 @@ txc_top,setup_slack_ns,0.047437
 txc_top,synth_cells,30883
 txc_top,timed_endpoints,38700
 txc_top,wire_length_um,473929
+txc_top_eco,bench_cycles,6166
+txc_top_eco,bench_idle_end_ns,1149.03
+txc_top_eco,bench_idle_start_ns,793.432
+txc_top_eco,bench_sustained_lane_req_per_kcycle,2000
+txc_top_eco,bench_sustained_rsp_per_kcycle,2000
+txc_top_eco,cell_area_um2,6149.79
+txc_top_eco,core_area_um2,66010.8
+txc_top_eco,die_area_um2,67130.1
+txc_top_eco,excepted_endpoints,8
+txc_top_eco,exceptions,6
+txc_top_eco,hold_slack_ns,0.010442
+txc_top_eco,max_delays_ns,0.889
+txc_top_eco,period_ns,0.889
+txc_top_eco,power_mw,241.855
+txc_top_eco,setup_slack_ns,0.059367
+txc_top_eco,synth_cells,31838
+txc_top_eco,timed_endpoints,39426
+txc_top_eco,wire_length_um,490240
