@@ -10,9 +10,13 @@ specification.
 Tables whose title ends in "generated" are written by
 ``scripts/integration_tables.py`` from the final layouts, the hand-off
 views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
-``make integration-tables`` writes them again, and it refuses a log or view
-that is older than the layout it describes. The figures in them come from
-the layouts of release 1.1 (commit 4cff09c) and its sign-off run.
+``make integration-tables-eco`` writes them again from release 1.2's views
+(``make integration-tables`` from release 1.1's), and it refuses a log or
+view that is older than the layout it describes. The figures in them come
+from the layouts of release 1.2 (commit c8916e0) and its sign-off run. The
+top of release 1.2 is release 1.1's with the ECO of the flush cause
+counters, so its ports, pins, outline and supplies are those of release
+1.1.
 
 What the core must provide
 --------------------------
@@ -59,56 +63,56 @@ it (see Constraints), and the budget in scan shift.
      - north
      - M5 and M7
      - 445
-     - 778.0
-     - 199.4
+     - 780.6
+     - 201.1
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
      - 445
-     - 778.0
-     - 199.4
+     - 780.6
+     - 201.1
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
      - 445
-     - 778.0
-     - 199.4
+     - 780.6
+     - 201.1
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 112.0
-     - -199.4
+     - 109.4
+     - -201.1
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
      - 445
-     - 112.0
-     - -199.4
+     - 109.4
+     - -201.1
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
      - 445
-     - 778.0
-     - 199.4
+     - 780.6
+     - 201.1
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
      - 445
-     - 112.0
-     - -199.4
+     - 109.4
+     - -201.1
      - 4000
    * - ``clk``
      - in
@@ -123,48 +127,48 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 400
-     - 67.0
-     - -199.4
+     - 64.4
+     - -201.1
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 733.0
-     - 199.4
+     - 735.6
+     - 201.1
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
      - 400
-     - 67.0
-     - -199.4
+     - 64.4
+     - -201.1
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
      - 400
-     - 733.0
-     - 199.4
+     - 735.6
+     - 201.1
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
      - 400
-     - 733.0
-     - 199.4
+     - 735.6
+     - 201.1
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
      - 400
-     - 733.0
-     - 199.4
+     - 735.6
+     - 201.1
      - 4000
    * - ``rst_n``
      - in
@@ -179,104 +183,104 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
      - 355
-     - 688.0
-     - 199.4
+     - 690.6
+     - 201.1
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
      - 355
-     - 22.0
-     - -199.4
+     - 19.4
+     - -201.1
      - 4000
 
 .. end generated top-ports
@@ -433,9 +437,9 @@ corner needs the mean of its own, as in this table.
      - 127.4
      - 101.2
    * - ``txc_top``
-     - 333.0
-     - 247.5
-     - 199.4
+     - 335.6
+     - 249.5
+     - 201.1
 
 .. end generated mean-arrival
 
@@ -505,9 +509,9 @@ command's extraction instead, which gives less net capacitance.
      - 29.12
      - +6.2%
    * - ``txc_top``
-     - 40423
-     - 90.63
-     - 83.72
+     - 42154
+     - 95.16
+     - 87.83
      - +8.3%
 
 .. end generated spef
@@ -681,58 +685,58 @@ ports rather than to a register, so they are not judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 339.0
-     - 337.0
-     - 336.8
-     - 333.1
+     - 341.0
+     - 339.3
+     - 338.9
+     - 335.3
    * - ``fill_data``
      - in
-     - 414.2 / 260.7
-     - 463.2 / 262.0
-     - 445.3 / 259.2
-     - 467.5 / 262.2
+     - 415.6 / 260.6
+     - 471.1 / 262.0
+     - 445.4 / 259.1
+     - 476.9 / 262.1
    * - ``fill_valid``
      - in
-     - 474.1 / 275.9
-     - 322.2 / 287.8
-     - 427.5 / 276.9
-     - 393.0 / 288.2
+     - 468.0 / 275.9
+     - 335.0 / 288.4
+     - 418.3 / 276.7
+     - 395.8 / 288.2
    * - ``flush_entry``
      - in
-     - 204.3 / 216.6
-     - 411.5 / 235.0
-     - 189.1 / 208.1
-     - 318.4 / 231.8
+     - 206.7 / 216.7
+     - 413.3 / 235.0
+     - 189.7 / 208.0
+     - 320.6 / 233.0
    * - ``flush_line``
      - in
-     - 224.5 / 208.2
-     - 413.1 / 211.3
-     - 188.0 / 191.2
-     - 356.3 / 219.5
+     - 227.6 / 208.2
+     - 415.0 / 213.2
+     - 188.6 / 191.1
+     - 358.5 / 217.2
    * - ``flush_valid``
      - in
-     - 201.1 / 261.2
-     - 281.2 / 268.8
-     - 217.7 / 258.0
-     - 287.1 / 272.2
+     - 209.2 / 261.3
+     - 287.8 / 268.7
+     - 227.6 / 257.9
+     - 293.2 / 272.7
    * - ``inval_req``
      - in
-     - 279.8 / 179.2
-     - 303.1 / 185.9
-     - 281.9 / 179.0
-     - 305.8 / 185.6
+     - 280.4 / 179.0
+     - 303.7 / 185.9
+     - 282.6 / 178.9
+     - 306.4 / 185.6
    * - ``rsp_credit``
      - in
-     - 202.3 / 168.2
-     - 263.2 / 182.4
-     - 204.7 / 152.9
-     - 214.5 / 170.8
+     - 210.1 / 168.1
+     - 283.2 / 182.3
+     - 205.8 / 152.9
+     - 227.8 / 170.7
    * - ``rst_n``
      - in
-     - 196.4 / 177.3
-     - 425.6 / 179.0
-     - 146.0 / 168.8
-     - 152.9 / 160.6
+     - 206.3 / 178.0
+     - 421.8 / 178.8
+     - 157.5 / 168.7
+     - 169.8 / 160.5
    * - ``scan_en``
      - in
      - not judged
@@ -747,46 +751,46 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 329.0 / 219.6
-     - 373.5 / 204.3
-     - 327.2 / 224.6
-     - 375.6 / 188.5
+     - 329.4 / 220.4
+     - 375.6 / 204.4
+     - 326.8 / 224.5
+     - 378.4 / 189.2
    * - ``flush_credit``
      - out
-     - 109.0 / 228.3
-     - 240.7 / 233.3
-     - 82.0 / 221.7
-     - 262.5 / 246.9
+     - 105.0 / 229.8
+     - 248.2 / 233.4
+     - 74.5 / 221.9
+     - 262.2 / 247.1
    * - ``inval_done``
      - out
-     - 338.0 / 203.4
-     - 372.7 / 184.0
-     - 285.8 / 197.3
-     - 362.6 / 187.4
+     - 342.4 / 206.3
+     - 371.9 / 184.1
+     - 284.7 / 197.4
+     - 361.9 / 187.6
    * - ``miss_line``
      - out
-     - 247.9 / 277.5
-     - 385.3 / 310.6
-     - 150.4 / 276.2
-     - 374.3 / 319.7
+     - 247.8 / 277.6
+     - 389.6 / 310.9
+     - 150.3 / 276.3
+     - 374.4 / 319.7
    * - ``miss_valid``
      - out
-     - 122.5 / 205.6
-     - 288.2 / 207.2
-     - 91.1 / 191.4
-     - 185.8 / 196.7
+     - 120.0 / 205.7
+     - 286.1 / 207.4
+     - 89.0 / 191.5
+     - 184.1 / 197.2
    * - ``rsp_data``
      - out
-     - 238.9 / 277.9
-     - 87.1 / 269.9
-     - 103.2 / 259.0
-     - 94.7 / 259.6
+     - 242.5 / 278.2
+     - 86.8 / 270.0
+     - 102.9 / 259.1
+     - 94.5 / 259.8
    * - ``rsp_valid``
      - out
-     - 137.8 / 230.7
-     - 94.7 / 204.0
-     - 152.6 / 212.9
-     - 92.7 / 191.6
+     - 137.5 / 230.9
+     - 94.5 / 204.1
+     - 152.3 / 213.0
+     - 92.5 / 191.8
    * - ``scan_out``
      - out
      - not judged
@@ -807,16 +811,16 @@ ports rather than to a register, so they are not judged.
      - 28.9
    * - func
      - FF
-     - 267.0
-     - 10.6
+     - 263.6
+     - 10.4
    * - shift
      - SS
-     - 741.2
+     - 740.0
      - 28.9
    * - shift
      - FF
-     - 811.5
-     - 10.6
+     - 811.9
+     - 10.4
 
 .. end generated flat-budgets
 
@@ -844,40 +848,40 @@ from its ``clk`` pin.
      - skew (ps)
      - bank mean less top mean (ps)
    * - top registers
-     - 8146
-     - 336.2
-     - 346.4
-     - 18.3
+     - 8338
+     - 339.1
+     - 357.1
+     - 26.7
      - 
-   * - ``u_bank0`` from its clk pin (179.0)
+   * - ``u_bank0`` from its clk pin (181.0)
      - 2834
      - 160.0
      - 167.2
      - 15.5
-     - +2.8
-   * - ``u_bank1`` from its clk pin (176.4)
+     - +1.9
+   * - ``u_bank1`` from its clk pin (178.7)
      - 2834
      - 160.6
      - 167.8
      - 15.5
-     - +0.8
-   * - ``u_bank2`` from its clk pin (177.9)
+     - +0.2
+   * - ``u_bank2`` from its clk pin (180.0)
      - 2834
      - 158.9
      - 166.1
      - 15.5
-     - +0.6
-   * - ``u_bank3`` from its clk pin (174.1)
+     - -0.2
+   * - ``u_bank3`` from its clk pin (176.3)
      - 2834
      - 159.0
      - 166.2
      - 15.5
-     - -3.1
+     - -3.8
    * - both levels, late arrivals
-     - 19482
+     - 19674
      - 
-     - 374.3
-     - 23.5
+     - 384.3
+     - 31.2
      - 
 
 .. end generated clock
@@ -908,122 +912,122 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - u_bank0 chain 0, then txc_top
-     - 970
+     - 980
      - no
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - u_bank0 chain 1, then txc_top
-     - 971
+     - 981
      - yes
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - u_bank0 chain 2, then txc_top
-     - 970
+     - 980
      - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - u_bank0 chain 3, then txc_top
-     - 971
+     - 981
      - yes
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - u_bank1 chain 0, then txc_top
-     - 970
+     - 980
      - no
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - u_bank1 chain 1, then txc_top
-     - 971
+     - 981
      - yes
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - u_bank1 chain 2, then txc_top
-     - 970
+     - 980
      - no
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - u_bank1 chain 3, then txc_top
-     - 971
+     - 981
      - yes
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - u_bank2 chain 0, then txc_top
-     - 970
+     - 980
      - no
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - u_bank2 chain 1, then txc_top
-     - 971
+     - 981
      - yes
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - u_bank2 chain 2, then txc_top
-     - 970
+     - 980
      - no
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - u_bank2 chain 3, then txc_top
-     - 971
+     - 981
      - yes
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - u_bank3 chain 0, then txc_top
-     - 970
-     - no
+     - 979
+     - yes
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - u_bank3 chain 1, then txc_top
-     - 971
-     - yes
+     - 980
+     - no
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - u_bank3 chain 2, then txc_top
-     - 970
-     - no
+     - 979
+     - yes
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - u_bank3 chain 3, then txc_top
-     - 971
-     - yes
+     - 980
+     - no
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - txc_top
-     - 970
-     - no
+     - 979
+     - yes
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - txc_top
-     - 970
-     - no
+     - 979
+     - yes
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
      - txc_top
-     - 970
-     - no
+     - 979
+     - yes
    * - 19
      - ``scan_in[19]``
      - ``scan_out[19]``
      - txc_top
-     - 970
-     - no
+     - 979
+     - yes
 
 .. end generated scan
 

@@ -110,7 +110,7 @@ aimed at 10 ps they ended at +25.7 ps (``u_ctl.full_event``, fed from the
 bin unit); aimed at 50 ps, repair also buffered start nets on the lanes'
 level path, and the worst setup rose to +50.3 ps.
 
-Two faults showed only at sign-off in the run after run 14. The new
+Two faults showed only at sign-off after run 14. The new
 registers were created under their plain names, while the database holds
 escaped Verilog names (``u_ctl.cause_low\[0\]...``), so the sign-off
 command's parasitics did not fit its netlist on 423 nets; the patch now
@@ -119,3 +119,23 @@ frozen check's netlist reader, so new nets are named ``eco_net_*``.
 
 Not done: the copies' latency was not tuned beyond these runs, and no run
 moved the start's clock cells, which the frozen check holds.
+
+Sign-off of run 19
+------------------
+
+The sign-off command passed the layout of run 19 (run eco-20, with
+``--record``)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF PASS txc_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +59.4 ps at SS and hold +10.4 ps at FF, and the frozen check's
+figures: 2,101 cells added, 34 removed, none resized or moved, 3,688 nets
+rerouted. Flat timing gave the top side of ``u_bank3``'s ``fill_data``
+476.9 ps against 467.5 ps in release 1.1, and that of ``u_bank1`` 471.1
+against 463.2 ps. On the worst path the net from the south fill stage's
+inverter to its slew buffer carries 18.4 fF against 16.9 fF (its route was
+redone), which costs 6.5 ps, and the launching clock arrives 2.3 ps later,
+since the tree's trunk now carries the new registers' leaves.

@@ -36,3 +36,11 @@ top-26,2026-12-23,txc_top,final,37.6,0.0,10.6,0,,5939,clock power placement: TT 
 top-27,2026-12-23,txc_top,signoff,62.6,0.0,2.6,0,0,5922,clean checkout of fdd3016: every check passes but record; hold at FF +2.6 ps at ctl_wdata[2]
 top-28,2026-12-23,txc_top,signoff,47.4,0.0,10.6,0,,5913,hold repair aimed at 8 ps (slack and electrical): 6268 added buffers
 rel-1.1,2026-12-23,both,signoff,47.4,0.0,10.6,0,0,5913,make signoff from a clean checkout of 4cff09c: SIGNOFF PASS at both levels and every own check passes; then --release PASS at both levels; top layout identical to top-28
+eco-01,2026-12-23,txc_top,eco final,34.6,0.0,10.9,,0,,first patch of the flush cause counters on top-28: new registers on their nearest leaves; scan enable slew misses on start nets (record eco-01)
+eco-04,2026-12-23,txc_top,eco final,27.5,0.0,8.9,,0,,leaves with many new registers hand them to copies of the leaf driver; top skew 33.3 ps
+eco-09,2026-12-23,txc_top,eco final,-73.3,,7.3,,46,,feed buffers from start nets and scan runs with all registers on leaves; cells at the mean of their pins
+eco-11,2026-12-23,txc_top,eco final,40.6,0.0,9.7,,0,,global placement of the new cells alone with the start and feed buffers locked
+eco-14,2026-12-23,txc_top,eco final,40.8,0.0,12.1,,0,,a leaf keeps 12 of more than 16 new registers; second repair round on extracted wires; top skew 29.2 ps
+eco-17,2026-12-23,txc_top,eco final,50.3,0.0,12.1,,0,,feed buffers held through repair; new paths repaired to 50 ps
+eco-19,2026-12-23,txc_top,eco final,51.8,0.0,10.6,,0,,spare flip-flops on leaves and chains; slew repair in the second round
+eco-20,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_eco with --record: frozen check 2101 added 34 removed 0 moved 0 resized; goals met
