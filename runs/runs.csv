@@ -44,3 +44,4 @@ eco-14,2026-12-23,txc_top,eco final,40.8,0.0,12.1,,0,,a leaf keeps 12 of more th
 eco-17,2026-12-23,txc_top,eco final,50.3,0.0,12.1,,0,,feed buffers held through repair; new paths repaired to 50 ps
 eco-19,2026-12-23,txc_top,eco final,51.8,0.0,10.6,,0,,spare flip-flops on leaves and chains; slew repair in the second round
 eco-20,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_eco with --record: frozen check 2101 added 34 removed 0 moved 0 resized; goals met
+rel-1.2,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff from a clean checkout of c8916e0 (61 min): SIGNOFF PASS at txc_bank and txc_top_eco and every own check passes; then --release PASS at both levels; base top identical to top-28 and ECO top to eco-20
