@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include eco/r13.mk
 
 .PHONY: help ci test-model bench early-bank early-top check-floorplan signoff signoff-bank signoff-top views
 

@@ -348,8 +348,8 @@ Register map
    * - 0x200
      - ID
      - R
-     - 0x54584301
-     - fixed identifier
+     - 0x54584302
+     - fixed identifier, see below
    * - 0x201
      - TIMEOUT
      - RW
@@ -403,11 +403,21 @@ Register map
      - RC
      - 0
      - bins closed because a lane needed a bin and none was free
-   * - 0x20B to 0xFFF
+   * - 0x20B
+     - CLEAR_COUNTERS
+     - W
+     -
+     - a write of any value clears the seven counters at one edge, reads 0
+   * - 0x20C to 0xFFF
      -
      -
      -
      - read 0, writes ignored
+
+ID reads 0x54584302. Its upper three bytes are "TXC" in ASCII and its low byte
+is the revision of the register map, which software reads to learn which
+registers a part has. Revision 1 (0x54584301) had no CLEAR_COUNTERS, and
+revision 2 adds it.
 
 TIMEOUT applies to open bins as soon as it is written, so a bin whose age
 has already reached a new, lower value becomes flush-ready at once. With a
@@ -451,10 +461,25 @@ and the forced close of a bin that has also timed out counts as a timeout.
 The rules for reads and clears are those of the other counters, with the
 edge of the event as above.
 
+A write to CLEAR_COUNTERS clears REQUESTS, RESPONSES, L2_REQUESTS,
+FILLS_DROPPED, FLUSH_FULL, FLUSH_TIMEOUT and FLUSH_FORCED together, each by
+the rule of its own clear. A CLEAR_COUNTERS write sampled at edge c therefore
+removes from each of the seven every event before edge c and counts every
+event after it, so that all seven start at the same edge and a ratio of two of
+them counts the same window. An event at edge c itself may or may not be
+counted, and for each counter this is decided as for a write to that
+counter's own address sampled at c. Only one transfer is sampled at an edge,
+so a CLEAR_COUNTERS write never meets an own clear or a read at one edge. A
+read that follows it returns the events from edge c + 1 on, under the read
+rule above.
+
 The sum of the three is the number of bins closed since their last clears.
 It is the number of bins flushed since then when software clears them while
 STATUS bit 5 reads 0 (every bin free) and reads them once STATUS bit 5
 reads 0 again, because every closed bin is flushed before its bin is free.
+Both hold from one CLEAR_COUNTERS write as they hold from three own clears,
+with the clear's edge c taken for all three and each bin that closes at c
+counted once in the sum or not at all.
 A reset clears all three with the other counters (see Reset). The bins that
 the reset frees are not counted, and the first bins that count are those
 opened after the top's reset is released at R2.

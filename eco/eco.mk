@@ -5,7 +5,7 @@
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/txc_top_eco
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_PATCHES := eco/patches/01-rtl.patch eco/patches/02-bench.patch
 ECO_TREES := rtl tb tests model
 ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f -not -name '*.pyc' -not -path '*/__pycache__/*' 2>/dev/null)
 ECO_RTL_FILES = $(ECO_SRC)/rtl/txc_pkg.sv $(filter-out $(ECO_SRC)/rtl/txc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
