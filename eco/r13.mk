@@ -8,7 +8,7 @@ R13_PATCHES := $(wildcard eco/patches/01-rtl.patch eco/patches/02-bench.patch ec
 	eco/patches/04-bench.patch)
 R13_RTL_FILES = $(R13_SRC)/rtl/txc_pkg.sv $(filter-out $(R13_SRC)/rtl/txc_pkg.sv,$(sort $(wildcard $(R13_SRC)/rtl/*.sv)))
 
-.PHONY: r13-src synth-r13
+.PHONY: r13-src synth-r13 ci-signoff-r13
 
 r13-src: $(R13_SRC)/.patched
 
@@ -26,3 +26,6 @@ synth-r13: $(R13_BUILD)/synth.v
 $(R13_BUILD)/synth.v: $(R13_SRC)/.patched $(wildcard constraints/txc_top.*.sdc) $(SYNTH_SCRIPT)
 	mkdir -p $(R13_BUILD)
 	$(call synthesize,txc_top,$(R13_BUILD),constraints/txc_top.func.sdc,txc_bank,$(R13_RTL_FILES))
+
+ci-signoff-r13: r13-src
+	signoff run signoff/txc_top_r13.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-r13
