@@ -29,3 +29,91 @@ $(R13_BUILD)/synth.v: $(R13_SRC)/.patched $(wildcard constraints/txc_top.*.sdc) 
 
 ci-signoff-r13: r13-src
 	signoff run signoff/txc_top_r13.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-r13
+
+# The start of the patch must be release 1.2's routed top, byte for byte
+.PHONY: check-r13-base check-r13-base-bad
+check-r13-base: $(ECO_BUILD)/final.odb
+	cd $(BUILD) && md5sum --check --strict $(abspath eco/release-1.2.md5)
+
+# A start with one wire moved must fail.
+check-r13-base-bad: $(ECO_BUILD)/final.odb
+	rm -rf $(BUILD)/r13/bad_base && mkdir -p $(BUILD)/r13/bad_base/txc_top_eco
+	sed '0,/ ROUTED M2 ( /s// ROUTED M2 ( 1/' $(ECO_BUILD)/final.def > $(BUILD)/r13/bad_base/txc_top_eco/final.def
+	! cmp -s $(ECO_BUILD)/final.def $(BUILD)/r13/bad_base/txc_top_eco/final.def
+	cp $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.v $(BUILD)/r13/bad_base/txc_top_eco/
+	! (cd $(BUILD)/r13/bad_base && md5sum --check --strict --quiet $(abspath eco/release-1.2.md5))
+
+$(R13_BUILD)/start.odb: $(ECO_BUILD)/final.odb eco/release-1.2.md5
+	cd $(BUILD) && md5sum --check --strict $(abspath eco/release-1.2.md5)
+	mkdir -p $(R13_BUILD)
+	cp $(ECO_BUILD)/final.odb $@
+	cp $(ECO_BUILD)/final.def $(R13_BUILD)/start.def
+	cp $(ECO_BUILD)/final.v $(R13_BUILD)/start.v
+	cp $(TOP_BUILD)/fakeregfile_128x64.lef $(R13_BUILD)/
+
+# The patch on the spares, found by function in release 1.2's netlist
+R13_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+R13_LEFS = $(ECO_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(R13_BUILD)/patch.tcl: $(R13_BUILD)/start.odb flow/txc_top/spare_patch.py flow/txc_top/eco_patch.py
+	python3 flow/txc_top/spare_patch.py --netlist $(R13_BUILD)/start.v --def $(R13_BUILD)/start.def \
+		--lef $(R13_LEFS) --liberty $(R13_LIBERTY) --tcl $@ --report $(R13_BUILD)/patch.rpt > /dev/null
+
+R13_SETUP := $(TOP_SETUP)
+
+# Metal-only stages: the spares' connections, the routes of the touched nets
+# alone up to M4 in a scratch session, and the routes put back
+METAL_TOP_LAYER ?= M4
+
+$(R13_BUILD)/patch.odb: $(R13_BUILD)/patch.tcl flow/txc_top/metal_patch.tcl $(R13_SETUP)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/txc_top/metal_patch.tcl,patch)
+
+$(R13_BUILD)/patch_trimmed.def: $(R13_BUILD)/patch.odb flow/txc_top/trim_routes.py
+	python3 flow/txc_top/trim_routes.py $(R13_BUILD)/patch.def $(R13_BUILD)/patch_trims.txt $@ --lef $(R13_LEFS) \
+		> $(R13_BUILD)/trim.log
+
+$(R13_BUILD)/metal_route.def: $(R13_BUILD)/patch_trimmed.def flow/txc_top/metal_route.tcl
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/txc_top/metal_route.tcl,metal_route,METAL_TOP_LAYER=$(METAL_TOP_LAYER))
+
+$(R13_BUILD)/metal.def: $(R13_BUILD)/metal_route.def flow/txc_top/splice_routes.py
+	python3 flow/txc_top/splice_routes.py $(R13_BUILD)/patch_trimmed.def $(R13_BUILD)/metal_route.def \
+		$(R13_BUILD)/patch_nets.txt $@
+
+$(R13_BUILD)/final.odb: $(R13_BUILD)/metal.def flow/txc_top/metal_final.tcl flow/txc_top/latency.tcl $(R13_SETUP)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/txc_top/metal_final.tcl,final)
+
+$(R13_BUILD)/final.gds: $(R13_BUILD)/final.odb flow/txc_top/stream_gds.py $(TOP_BLOCK_GDS)
+	klayout -zz -r flow/txc_top/stream_gds.py -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(R13_BUILD)/final.def \
+		-rd top=txc_top -rd gds_file=$@ -rd lef_files='$(TOP_LEFS)' -rd block_files='$(TOP_BLOCK_GDS)' \
+		-rd empty_cells='fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram_256x128' \
+		> $(R13_BUILD)/gds.log 2>&1 $(call log_tail,$(R13_BUILD)/gds.log)
+
+.PHONY: patch-r13 final-r13 gds-r13
+patch-r13: $(R13_BUILD)/patch.odb
+final-r13: $(R13_BUILD)/final.odb
+gds-r13: $(R13_BUILD)/final.gds
+
+# Equivalence of the patched netlist with the patched RTL, the banks as
+# black boxes, as eq-eco does for release 1.2
+R13_EQ = $(realpath $(R13_BUILD))/eq
+
+.PHONY: eq-r13 eq-r13-bad
+eq-r13: $(R13_BUILD)/final.odb $(R13_SRC)/.patched
+	rm -rf $(R13_EQ) && mkdir -p $(R13_EQ)/in
+	$(call reference,txc_top,$(R13_EQ)/in/ref.v,scan_out,txc_bank,$(R13_RTL_FILES)) \
+		> $(R13_EQ)/ref.log 2>&1 $(call log_tail,$(R13_EQ)/ref.log)
+	$(call strip_ports,$(R13_BUILD)/final.v,$(R13_EQ)/in/final.v,scan_out)
+	$(call equivalence_job,$(EQ_TOP_JOB),$(R13_EQ)/job.yaml)
+	$(call prove,$(R13_EQ),job.yaml) > $(R13_EQ)/eq.log 2>&1 $(call log_tail,$(R13_EQ)/eq.log)
+
+# Release 1.2's routed netlist, without the patch, must fail against the
+# patched RTL.
+eq-r13-bad: $(R13_BUILD)/final.odb $(R13_SRC)/.patched
+	rm -rf $(R13_EQ)_bad && mkdir -p $(R13_EQ)_bad/in
+	$(call reference,txc_top,$(R13_EQ)_bad/in/ref.v,scan_out,txc_bank,$(R13_RTL_FILES)) \
+		> $(R13_EQ)_bad/ref.log 2>&1 $(call log_tail,$(R13_EQ)_bad/ref.log)
+	$(call strip_ports,$(ECO_BUILD)/final.v,$(R13_EQ)_bad/in/final.v,scan_out)
+	$(call equivalence_job,$(EQ_TOP_JOB),$(R13_EQ)_bad/job.yaml)
+	! ($(call prove,$(R13_EQ)_bad,job.yaml) > $(R13_EQ)_bad/eq.log 2>&1)
+	grep -q 'Verdict: NOT EQUIVALENT' $(R13_EQ)_bad/eq.log

@@ -9,6 +9,15 @@ synth = "build/txc_top_r13/synth.v"
 def = "build/txc_top_r13/final.def"
 gds = "build/txc_top_r13/final.gds"
 
+# The start is release 1.2's routed top, which the patch's first stage
+# checks byte for byte. No cell is added, removed, moved or resized, and the
+# wires and vias above M4 stay as they are.
+[frozen]
+start = "build/txc_top_r13/start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "metal-only patch on the spare cells of release 1.2: its routes stay on M1 to M4 and the vias between them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/txc_top.func.sdc"]
@@ -135,6 +144,33 @@ sources.VSS = [
     ["M9", 180.08, 209.64], ["M9", 180.08, 213.14], ["M9", 180.08, 216.64], ["M9", 180.08, 220.14], ["M9", 180.08, 223.64],
     ["M9", 230.08, 209.64], ["M9", 230.08, 213.14], ["M9", 230.08, 216.64], ["M9", 230.08, 220.14], ["M9", 230.08, 223.64],
 ]
+
+# The patch's own targets: no cell of the start changes, and setup at SS
+# and hold at FF stay within 5 ps of release 1.2's sign-off (+59.4 ps and
+# +10.4 ps, record of txc_top_eco).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0544
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0054
 
 # Scan ports in functional mode: held by case analysis, timed against the request budget
 [[timing.port]]
