@@ -20,8 +20,11 @@ help:
 	@echo "make model         the Murphi models (outside CI)"
 	@echo "make place-bank    synthesis, floorplan and placement of txc_bank"
 	@echo "make place-top     the same for txc_top"
-	@echo "make signoff       release 1.2: both levels to GDS, the ECO of the top, sign-off and the own checks"
+	@echo "make signoff       release 1.3: both levels to GDS, both ECOs of the top, sign-off and the own checks"
+	@echo "make signoff-1.2   release 1.2: both levels to GDS, the ECO of the top, sign-off and the own checks"
 	@echo "make signoff-1.1   release 1.1: both levels to GDS, sign-off and the own checks"
+	@echo "make views-r13     the hand-off views of both levels of release 1.3"
+	@echo "make views-check-r13  every view of release 1.3 read back in fresh sessions"
 	@echo "make views-eco     the hand-off views of both levels of release 1.2"
 	@echo "make views-check-eco  every view of release 1.2 read back in fresh sessions"
 	@echo "make views         the hand-off views of both levels of release 1.1"
@@ -78,10 +81,15 @@ integration-tables:
 OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
 	check-clock-tree check-flat-timing check-idle-ratio
 
-# Release 1.2: the bank, then the top of the ECO on the routed top of
-# release 1.1, with the ECO's own checks. signoff-1.1 signs off the frozen
-# top as release 1.1 did.
-signoff: gds-bank abstract-bank gds-eco
+# Release 1.3: the bank, then the metal-only patch on release 1.2's routed
+# top, with its own checks. signoff-1.2 and signoff-1.1 sign off the earlier
+# releases' tops as they did.
+signoff: gds-bank abstract-bank gds-r13
+	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
+	signoff run signoff/txc_top_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_r13
+	$(MAKE) -k $(R13_OWN_CHECKS)
+
+signoff-1.2: gds-bank abstract-bank gds-eco
 	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
 	signoff run signoff/txc_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_eco
 	$(MAKE) -k $(ECO_OWN_CHECKS)

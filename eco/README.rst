@@ -21,8 +21,6 @@ the RTL and to the testbench are patches here:
        ``txc_ctl`` counts them, ``txc_top`` wires them
    * - ``patches/02-bench.patch``
      - the reference model's counters and the testbench's cases of them
-   * - ``mutate_counters.py``
-     - the mutants of the counter lines against the patched bench
    * - ``release-1.1.md5``
      - checksums of release 1.1's top netlist and routed layout
    * - ``eco.mk``
@@ -138,6 +136,5 @@ and the project's own checks on the ECO's top (``ECO_OWN_CHECKS`` in
 routed netlist with the patched RTL, and the frozen design's latency,
 four-state reset, scan shift, SLVT, floorplan, clock tree, flat timing and
 idle ratio checks on the patched RTL and the ECO's layout.
-``eco/mutate_counters.py`` runs every mutant of the lines that
-``patches/01-rtl.patch`` adds against the patched bench, and fails on a
-survivor that it does not list with its reason.
+Since release 1.3 the mutants of the counter lines are left to the sign-off
+command's mutants check, and release 1.2's own mutant script is gone.

@@ -117,3 +117,93 @@ eq-r13-bad: $(R13_BUILD)/final.odb $(R13_SRC)/.patched
 	$(call equivalence_job,$(EQ_TOP_JOB),$(R13_EQ)_bad/job.yaml)
 	! ($(call prove,$(R13_EQ)_bad,job.yaml) > $(R13_EQ)_bad/eq.log 2>&1)
 	grep -q 'Verdict: NOT EQUIVALENT' $(R13_EQ)_bad/eq.log
+
+# Own checks of release 1.3's top, by the frozen design's check scripts on
+# the patched RTL and bench and on the patched layout
+R13_LAYOUTS := $(BUILD)/r13/layouts
+R13_CHECKS := $(BUILD)/checks/r13
+R13_RUNS := --top-run $(BUILD)/signoff/txc_top_r13 --bank-run $(BUILD)/signoff/txc_bank
+R13_DESIGN := TXC_DESIGN=designs/txc_top_r13.json
+
+.PHONY: r13-layouts check-r13-latency check-r13-reset-x check-r13-scan-shift check-r13-slvt
+.PHONY: check-r13-floorplan-targets check-r13-clock-tree check-r13-flat-timing check-r13-idle-ratio
+
+r13-layouts:
+	mkdir -p $(R13_LAYOUTS)
+	ln -sfn $(abspath $(R13_BUILD)) $(R13_LAYOUTS)/txc_top
+	ln -sfn $(abspath $(BANK_BUILD)) $(R13_LAYOUTS)/txc_bank
+
+check-r13-latency: $(R13_SRC)/.patched
+	$(R13_DESIGN) $(PYTHON) scripts/check_latency.py --build $(R13_CHECKS)/latency $(if $(SIM),--sim $(SIM))
+
+check-r13-reset-x: $(R13_SRC)/.patched
+	$(R13_DESIGN) $(PYTHON) scripts/check_reset_x.py --build $(R13_CHECKS)/reset_x $(if $(SIM),--sim $(SIM))
+
+check-r13-scan-shift: $(R13_BUILD)/final.odb
+	$(PYTHON) scripts/check_scan_shift.py --bank-netlist $(BANK_BUILD)/final.v \
+		--top-netlist $(R13_BUILD)/final.v --build $(R13_CHECKS)/scan_shift $(if $(SIM),--sim $(SIM))
+
+check-r13-slvt: $(R13_BUILD)/final.odb
+	$(PYTHON) scripts/check_slvt.py --bank $(BANK_BUILD)/final.v --top $(R13_BUILD)/final.v
+
+check-r13-floorplan-targets: $(R13_BUILD)/final.odb
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --level txc_bank --def $(BANK_BUILD)/final.def \
+		--checks utilization,routing_layers || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --level txc_top --def $(R13_BUILD)/final.def \
+		--checks bank_channels,routing_layers || status=1; \
+	exit $$status
+
+check-r13-clock-tree: $(R13_BUILD)/final.odb r13-layouts
+	$(PYTHON) scripts/check_clock_tree.py --layouts $(R13_LAYOUTS) $(R13_RUNS) --build $(R13_CHECKS)/clock_tree
+
+check-r13-flat-timing: $(R13_BUILD)/final.odb r13-layouts
+	$(PYTHON) scripts/check_flat_timing.py --layouts $(R13_LAYOUTS) $(R13_RUNS) --build $(R13_CHECKS)/flat_timing
+
+check-r13-idle-ratio: $(R13_BUILD)/final.odb r13-layouts
+	$(R13_DESIGN) $(PYTHON) scripts/check_idle_ratio.py --layouts $(R13_LAYOUTS) $(R13_RUNS) \
+		--build $(R13_CHECKS)/idle_ratio --jobs $(THREADS)
+
+# Everything that release 1.3's sign-off runs beside the sign-off command
+R13_OWN_CHECKS := check-r13-base eq-r13 check-r13-latency check-r13-reset-x check-r13-scan-shift \
+	check-r13-slvt check-r13-floorplan-targets check-r13-clock-tree check-r13-flat-timing check-r13-idle-ratio
+
+# Hand-off views of release 1.3's top, as for release 1.2
+.PHONY: abstract-r13 spef-r13 sdc-r13 views-r13 views-check-r13
+R13_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(R13_BUILD)/txc_top.$(corner).lib)
+R13_SPEF := $(foreach corner,$(VIEW_CORNERS),$(R13_BUILD)/txc_top.$(corner).spef)
+R13_WRITTEN_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(R13_BUILD)/sdc/$(mode).$(corner).sdc))
+R13_SDC := $(foreach mode,$(VIEW_MODES),$(R13_BUILD)/txc_top.$(mode).sdc)
+.SECONDARY: $(R13_WRITTEN_SDC)
+
+abstract-r13: $(R13_BUILD)/txc_top.lef
+spef-r13: $(R13_SPEF)
+sdc-r13: $(R13_SDC)
+
+$(R13_BUILD)/txc_top.lef: $(R13_BUILD)/final.odb flow/abstract.tcl $(R13_SETUP)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/abstract.tcl,abstract_SS,CORNER=SS ABSTRACT_FROM=final)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/abstract.tcl,abstract_TT,CORNER=TT ABSTRACT_FROM=final)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/abstract.tcl,abstract_FF,CORNER=FF ABSTRACT_FROM=final)
+
+$(R13_VIEWS): $(R13_BUILD)/txc_top.lef
+
+$(R13_BUILD)/txc_top.%.spef: $(R13_BUILD)/final.odb flow/spef.tcl $(R13_SETUP)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/spef.tcl,spef_$*,CORNER=$*)
+
+$(R13_BUILD)/sdc/%.sdc: $(R13_BUILD)/final.odb $(R13_SPEF) $(BANK_VIEWS) flow/sdc.tcl $(wildcard constraints/txc_top.*.sdc) $(R13_SETUP)
+	$(call lay_out_in,txc_top,$(R13_BUILD),flow/sdc.tcl,sdc_$(subst .,_,$*),MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)))
+
+$(R13_BUILD)/txc_top.%.sdc: $(foreach corner,$(VIEW_CORNERS),$(R13_BUILD)/sdc/%.$(corner).sdc) scripts/resolve_sdc.py
+	$(call resolve_sdc,$(R13_BUILD),txc_top,$*)
+
+views-r13: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-r13 abstract-r13 spef-r13 sdc-r13
+
+views-check-r13: r13-layouts
+	$(PYTHON) scripts/check_views.py --layouts $(R13_LAYOUTS) --build $(R13_CHECKS)/views
+
+# The generated tables of the integration notes, from release 1.3's views
+# and checks
+.PHONY: integration-tables-r13
+integration-tables-r13: r13-layouts
+	$(PYTHON) scripts/integration_tables.py --layouts $(R13_LAYOUTS) --checks $(R13_CHECKS) \
+		--top-run $(BUILD)/signoff/txc_top_r13 --bank-run $(BUILD)/signoff/txc_bank
