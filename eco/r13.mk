@@ -207,3 +207,13 @@ views-check-r13: r13-layouts
 integration-tables-r13: r13-layouts
 	$(PYTHON) scripts/integration_tables.py --layouts $(R13_LAYOUTS) --checks $(R13_CHECKS) \
 		--top-run $(BUILD)/signoff/txc_top_r13 --bank-run $(BUILD)/signoff/txc_bank
+
+# The patch script must refuse release 1.1's top, which has no flush cause
+# counters to clear.
+.PHONY: r13-patch-bad
+r13-patch-bad: $(TOP_BUILD)/final.odb
+	rm -rf $(BUILD)/r13/bad_patch && mkdir -p $(BUILD)/r13/bad_patch
+	! python3 flow/txc_top/spare_patch.py --netlist $(TOP_BUILD)/final.v --def $(TOP_BUILD)/final.def \
+		--lef $(R13_LEFS) --liberty $(R13_LIBERTY) --tcl $(BUILD)/r13/bad_patch/patch.tcl \
+		--report $(BUILD)/r13/bad_patch/patch.rpt > $(BUILD)/r13/bad_patch/patch.log 2>&1
+	grep -q 'gates merge reset and the clear of FLUSH_FULL' $(BUILD)/r13/bad_patch/patch.log
