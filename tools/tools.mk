@@ -40,6 +40,10 @@ reference = gatesyn ref --top $(1) -o $(2) --findings $(2).findings $(foreach li
 # $(call prove,FOLDER,JOB): run in the real folder, inputs one folder below it
 prove = cd $(1) && eqcheck --config $(2)
 
+# $(call disprove,FOLDER,JOB,LOG): passes only where the tool ends with its
+# verdict of a difference (exit 1), not with no answer (exit 2) or a crash
+disprove = cd $(1) && { eqcheck --config $(2) > $(3) 2>&1; test $$? -eq 1; }
+
 # $(call strip_ports,NETLIST,COPY,PORTS): a copy of a netlist without some outputs
 strip_ports = python3 tools/strip_ports.py $(1) $(2) $(3)
 
