@@ -151,8 +151,7 @@ eq-eco-bad: $(ECO_BUILD)/final.odb
 	cp $(ECO_EQ)/in/ref.v* $(ECO_EQ)_bad/in/
 	$(call strip_ports,$(TOP_BUILD)/final.v,$(ECO_EQ)_bad/in/final.v,scan_out)
 	$(call equivalence_job,$(EQ_TOP_JOB),$(ECO_EQ)_bad/job.yaml)
-	! ($(call prove,$(ECO_EQ)_bad,job.yaml) > $(ECO_EQ)_bad/eq.log 2>&1)
-	grep -q 'Verdict: NOT EQUIVALENT' $(ECO_EQ)_bad/eq.log
+	$(call disprove,$(ECO_EQ)_bad,job.yaml,eq.log)
 
 # Everything that release 1.2's sign-off runs beside the sign-off command
 ECO_OWN_CHECKS := check-eco-base eq-eco check-eco-latency check-eco-reset-x check-eco-scan-shift \

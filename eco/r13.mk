@@ -115,8 +115,7 @@ eq-r13-bad: $(R13_BUILD)/final.odb $(R13_SRC)/.patched
 		> $(R13_EQ)_bad/ref.log 2>&1 $(call log_tail,$(R13_EQ)_bad/ref.log)
 	$(call strip_ports,$(ECO_BUILD)/final.v,$(R13_EQ)_bad/in/final.v,scan_out)
 	$(call equivalence_job,$(EQ_TOP_JOB),$(R13_EQ)_bad/job.yaml)
-	! ($(call prove,$(R13_EQ)_bad,job.yaml) > $(R13_EQ)_bad/eq.log 2>&1)
-	grep -q 'Verdict: NOT EQUIVALENT' $(R13_EQ)_bad/eq.log
+	$(call disprove,$(R13_EQ)_bad,job.yaml,eq.log)
 
 # Own checks of release 1.3's top, by the frozen design's check scripts on
 # the patched RTL and bench and on the patched layout
