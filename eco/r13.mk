@@ -216,3 +216,10 @@ r13-patch-bad: $(TOP_BUILD)/final.odb
 		--lef $(R13_LEFS) --liberty $(R13_LIBERTY) --tcl $(BUILD)/r13/bad_patch/patch.tcl \
 		--report $(BUILD)/r13/bad_patch/patch.rpt > $(BUILD)/r13/bad_patch/patch.log 2>&1
 	grep -q 'gates merge reset and the clear of FLUSH_FULL' $(BUILD)/r13/bad_patch/patch.log
+
+# Picture of the spares that the patch took (yellow), the other spares
+# (cyan) and the patch's wires by layer, near the patch
+.PHONY: picture-r13
+picture-r13: $(R13_BUILD)/final.odb eco/metal_picture.py
+	python3 eco/metal_picture.py $(R13_BUILD)/final.def $(R13_BUILD)/patch_nets.txt $(R13_BUILD)/patch.tcl \
+		$(R13_BUILD)/metal_patch.png --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
