@@ -717,6 +717,60 @@ cluster's tie cell, and the cells are held by dont_touch. The spare
 flip-flop is clocked from a leaf of the free clock and sits on a scan
 chain, so it is timed and shifted like every other flop.
 
+Release 1.3 takes seven of them for CLEAR_COUNTERS and the ID, in the
+metal layers alone (the patch is described in Release 1.3 metal-only ECO,
+section The patch). The cluster at x = 136, y = 116 um gave one NOR2x1, one
+AOI21x1, one NAND2x1, both OAI21x1 and one AO22x1, where the AOI21 stands
+for a NOR2 and one OAI21 for a NAND2, and the cluster at x = 152,
+y = 116 um gave its AND2x2. The spares left are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - INVx2
+     - BUFx2
+     - NAND2x1
+     - NOR2x1
+     - AND2x2
+     - AOI21x1
+     - OAI21x1
+     - AO22x1
+     - SDFHx1
+   * - x = 136, y = 116 um
+     - 3
+     - 3
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+   * - x = 152, y = 116 um
+     - 3
+     - 3
+     - 2
+     - 2
+     - 0
+     - 2
+     - 2
+     - 2
+     - 1
+   * - each of the other 19
+     - 3
+     - 3
+     - 2
+     - 2
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+
+That is 371 spares and 21 tie cells, with the cluster at x = 136,
+y = 116 um, next to the control unit, now short of OAI21 cells.
+
 Request and response ports are on the south edge within the spine, lane 0
 in the west half and lane 1 in the east half. The L2 port is on the north
 edge within the spine. Control, scan, ``clk`` and ``rst_n`` enter on the
