@@ -416,8 +416,8 @@ Register map
 
 ID reads 0x54584302. Its upper three bytes are "TXC" in ASCII and its low byte
 is the revision of the register map, which software reads to learn which
-registers a part has. Revision 1 (0x54584301) had no CLEAR_COUNTERS, and
-revision 2 adds it.
+registers a part has. Releases 1.1 and 1.2 read revision 1 (0x54584301)
+and have no CLEAR_COUNTERS, which revision 2 (release 1.3) adds.
 
 TIMEOUT applies to open bins as soon as it is written, so a bin whose age
 has already reached a new, lower value becomes flush-ready at once. With a
