@@ -223,3 +223,8 @@ r13-patch-bad: $(TOP_BUILD)/final.odb
 picture-r13: $(R13_BUILD)/final.odb eco/metal_picture.py
 	python3 eco/metal_picture.py $(R13_BUILD)/final.def $(R13_BUILD)/patch_nets.txt $(R13_BUILD)/patch.tcl \
 		$(R13_BUILD)/metal_patch.png --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Wire length and vias by layer of the nets that the patch routed or trimmed
+.PHONY: metal-summary-r13
+metal-summary-r13: $(R13_BUILD)/final.odb eco/metal_summary.py
+	python3 eco/metal_summary.py $(R13_BUILD)/start.def $(R13_BUILD)/final.def | tee $(R13_BUILD)/metal_summary.txt
