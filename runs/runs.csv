@@ -45,3 +45,6 @@ eco-17,2026-12-23,txc_top,eco final,50.3,0.0,12.1,,0,,feed buffers held through 
 eco-19,2026-12-23,txc_top,eco final,51.8,0.0,10.6,,0,,spare flip-flops on leaves and chains; slew repair in the second round
 eco-20,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_eco with --record: frozen check 2101 added 34 removed 0 moved 0 resized; goals met
 rel-1.2,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff from a clean checkout of c8916e0 (61 min): SIGNOFF PASS at txc_bank and txc_top_eco and every own check passes; then --release PASS at both levels; base top identical to top-28 and ECO top to eco-20
+r13-01,2026-12-23,txc_top,metal final,51.2,0.0,10.6,,0,,metal-only patch on seven spares; every touched net routed again on M2-M4 with other nets held; seven nets lose their M5-M7 wires
+r13-02,2026-12-23,txc_top,metal route,,,,,6,,nets of equal function kept on M4 and below; nets that only lose pins trimmed; six violations at trimmed ends
+r13-03,2026-12-23,txc_top,metal final,51.5,0.0,10.6,,0,,only the net with wires above M4 trimmed; 23 nets changed on M1-M4 (+125.5 um); frozen with base layers and layers above M4 passes
