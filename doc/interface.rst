@@ -470,8 +470,7 @@ them counts the same window. An event at edge c itself may or may not be
 counted, and for each counter this is decided as for a write to that
 counter's own address sampled at c. Only one transfer is sampled at an edge,
 so a CLEAR_COUNTERS write never meets an own clear or a read at one edge. A
-read that follows it returns the events from edge c + 1 on, under the read
-rule above.
+read that follows it counts from that clear, under the read rule above.
 
 The sum of the three is the number of bins closed since their last clears.
 It is the number of bins flushed since then when software clears them while

@@ -57,9 +57,11 @@ the read register takes its old data ORed with the ID read
 function. It takes the address, write, state and reset registers of the
 control unit as variables, simulates every net around them over all 2^16 of
 their values with the other registers and ports at random, and picks the
-nets that compute each input above, the seven clear gates (the gates whose
+nets that compute each input above (of equal nets, one whose wires stay
+on M4 and below and whose driver is nearest the gate's other pins), the
+seven clear gates (the gates whose
 output is the reset or a write to the counter's address, with a pin on a
-reset net) and the tie pin of bit 0. Each gate then takes the nearest spare
+reset net) and the tie pin of bit 0, which goes to the nearest spare tie cell. Each gate then takes the nearest spare
 of a type that serves, where an AOI21, OAI21 or AO22 with inputs paired
 stands for a NOR2, NAND2 or OR2. The script checks the patched functions by
 the same simulation before it writes the edits, and its report
@@ -73,7 +75,15 @@ and below. Every net that gains a pin is routed again whole, and so is a
 net that loses pins and has no wire above M4. A net that only loses pins
 and has wires above M4 (the reset net of the flush cause counters) keeps its
 routes, and ``flow/txc_top/trim_routes.py`` takes off only the wires from
-each lost pin to the first branch point, up to M4.
+each lost pin toward the first branch point, up to M4. Where the way to the
+branch point climbs above M4, the wires above stay, with the M4 wire that
+meets their via. On that net three such dead ends stay, each an M4 stub, a
+via to M5, M5, a via to M6 and an M6 wire (3.2 um of M6, 0.3 um of M5 and
+0.3 um of M4 in all, and six vias), joined to the net at its M6 and M7
+trunk. They serve no pin and load the reset net a little, and the router's
+wiring check lists them as 15 dead-end faults. We keep them, since taking
+them off would change M5 and M6, and the sign-off command's routing check
+judges opens and shorts, which they are not.
 
 The router moves other nets' wires where it needs room, so the routes are
 made in a scratch session (``flow/txc_top/metal_route.tcl``). Every other net

@@ -1,14 +1,14 @@
-R13 01 to 03: the metal-only patch on the spares
+R13 01 to 04: the metal-only patch on the spares
 ================================================
 
 Release 1.3 makes CLEAR_COUNTERS and the new ID on the spare cells of
 release 1.2's routed top (run eco-20), in the metal layers alone (Release
-1.3 metal-only ECO). The three runs below took the same start and the same
-seven spares, from ``make final-r13``. Their figures are those of the final
-stage's timing on extracted wires (``build/txc_top_r13/final.log``), where
-the start reads +51.5 ps setup at SS and +10.6 ps hold at FF. The patch
-itself, its nets and its spares are the same in all three (six spares of
-the cluster at x = 136, y = 116 um and the AND2 of the cluster east of it).
+1.3 metal-only ECO). The runs below took the same start, from ``make
+final-r13``. Their figures are those of the final stage's timing on
+extracted wires (``build/txc_top_r13/final.log``), where release 1.2's own
+final stage read +51.8 ps setup at SS and +10.6 ps hold at FF. The patch's
+gates are the same in all four. Runs 02 to 04 take six spares of the
+cluster at x = 136, y = 116 um and the AND2 of the cluster east of it.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +41,13 @@ the cluster at x = 136, y = 116 um and the AND2 of the cluster east of it).
      - +51.5
      - +10.6
      - M1 to M4
+   * - 04
+     - as 03, with the nearest copy of the reset among equal nets and the
+       ID's tie on a spare tie cell
+     - 0
+     - +51.6
+     - +10.6
+     - M1 to M4
 
 Run 01 routed 20 nets on M2 to M4 with no violation, but seven of them had
 wires on M5 to M7 in the start, which the new routes took away: the
@@ -66,24 +73,50 @@ the flush cause counters) and keeps, on it, the wire that meets a kept via
 to M5. Nets that stay on M4 and below are routed again whole, and the
 router closes them.
 
-Run 03 (``make metal-summary-r13``, ``make picture-r13``)::
+Run 03 routed 22 nets with no violation, and the frozen check passed with
+the base layers and every layer above M4 kept. The design review of the
+patch then found that the new clear's OAI21 took the reset from the output
+of the reset tree's first inverter (``_11705_``), the first of six equal
+nets in name order, which cost an existing reset path 8.4 ps (+74.6 to
++66.2 ps). The ID's bit 0 was tied to the tie cell of a constant register,
+which a later change could take away. Run 04 takes, of the equal nets that
+stay on M4, the one whose driver is nearest the gate's other pins (a leaf
+copy of the reset, ``net10668``), and ties bit 0 to the nearest spare tie
+cell (cluster x = 152, y = 116 um).
 
-    23 nets with other routes
+Run 04 (``make metal-summary-r13``, ``make picture-r13``)::
+
+    22 nets with other routes
     layer       before     after     added
-    M2            30.4      11.5     -18.9  um
-    M3            34.8      89.4     +54.7  um
-    M4            36.8     126.6     +89.7  um
+    M2            29.9      12.0     -17.9  um
+    M3            35.4      94.5     +59.1  um
+    M4            38.5     117.6     +79.1  um
     M5             6.6       6.6      +0.0  um
     M6            16.1      16.1      +0.0  um
     M7            68.7      68.7      +0.0  um
-    wire         193.3     318.9    +125.5  um
+    wire         195.2     315.4    +120.2  um
 
-The detailed router left no violation and the antenna check none, the
-final database's DRC check reads 0, and the new paths' worst slack is
-+66.4 ps setup at SS and +47.2 ps hold at FF on extracted wires. The sign-off
-command's frozen check passes with the base layers kept and every layer
-above M4 unchanged (0 cells added, removed, moved or resized, 23 nets
-rerouted), and its equivalence check with the resynthesized patched RTL
-passes (run r13-logic). No hold buffer was needed.
+The detailed router left no violation and the antenna check none, and the
+final database's DRC check reads 0. Through the nets that the patch made,
+the worst slack is +84.9 ps setup at SS and +79.0 ps hold at FF on extracted
+wires, and through every net that it routed again or trimmed +84.9 ps and
++43.9 ps. No hold buffer was needed. The sign-off command's frozen check
+passes with the base layers kept and every layer above M4 unchanged (0 cells
+added, removed, moved or resized, 22 nets rerouted), and its equivalence
+check with the resynthesized patched RTL passes.
+
+The worst path of the top, ``u_ctl.timeout[2]`` to ``u_bin.state[11]``,
+reads 0.2 ps less than in release 1.2 (+51.6 against +51.8 ps). No cell or
+wire on it changed, and its launch clock's arrival grew by 0.3 ps at leaves
+``clkbuf_leaf_13`` and ``clkbuf_leaf_29``. The new M3 and M4 wires run near
+those leaves' wires, which would add coupling to them, but this was not
+traced further.
+
+The trim leaves three dead ends on the reset net of the flush cause
+counters (``eco_net_13607``), each an M4 stub, a via to M5, M5, a via to M6
+and an M6 wire, 3.2 um of M6, 0.3 um of M5 and 0.3 um of M4 in all with six
+vias. The router's wiring check in the final stage lists them as 15 faults
+(DRT-9953), which its DRC count does not include. They stay, since their
+removal would change M5 and M6.
 
 .. image:: txc_top_r13_patch.png

@@ -164,6 +164,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# the 22 nets of the patch's report: 21 routed again and one trimmed
+[[goal]]
+figure = "nets_rerouted"
+max = 22
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.0544

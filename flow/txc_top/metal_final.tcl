@@ -27,10 +27,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# The patch's new paths
+# The patch's new paths, through the nets that it made, and every path
+# through a net that it routed again or trimmed
+set new_nets [get_nets patch_*]
+report_checks -path_delay max -through $new_nets -group_path_count 5 -digits 1 > $build_dir/final.patch_setup.rpt
+report_checks -path_delay min -through $new_nets -group_path_count 5 -digits 1 > $build_dir/final.patch_hold.rpt
 set patch_nets [get_nets [split [string trim [read [open $build_dir/patch_nets.txt]]] "\n"]]
-report_checks -path_delay max -through $patch_nets -group_path_count 5 -digits 1 > $build_dir/final.patch_setup.rpt
-report_checks -path_delay min -through $patch_nets -group_path_count 5 -digits 1 > $build_dir/final.patch_hold.rpt
+report_checks -path_delay max -through $patch_nets -group_path_count 5 -digits 1 > $build_dir/final.touched_setup.rpt
+report_checks -path_delay min -through $patch_nets -group_path_count 5 -digits 1 > $build_dir/final.touched_hold.rpt
 
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final.limits.rpt

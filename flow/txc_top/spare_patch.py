@@ -284,8 +284,8 @@ def main():
     for label, matches in found.items():
         say(f"{label}: {', '.join(matches[:6])}{' ...' if len(matches) > 6 else ''}")
     say()
-    say(f"The first of each line is taken. Nets that gain a pin are routed again whole, so one whose wires")
-    say(f"stay on M{args.top_layer} and below is taken first.")
+    say(f"Nets that gain a pin are routed again whole, so of each line a net whose wires stay on")
+    say(f"M{args.top_layer} and below is taken, the one whose driver is nearest the gate's other pins.")
     say()
 
     # Cells whose pins change
@@ -397,15 +397,27 @@ def main():
     say()
     edits = []
     for name, kind, inputs in gates:
-        input_nets = [net_of.get(item, item) for item in inputs]
-        points = []
+        # Of the nets that compute an input and stay on the patch's layers,
+        # the one whose driver is nearest the gate's other pins is taken.
+        anchors = [places[chosen[item]] for item in inputs if item in chosen]
+        anchors += [places[cell] for cell, _pin in loads.get(name, [])]
+        input_nets = []
+        for item in inputs:
+            if item in chosen or item not in found:
+                input_nets.append(net_of.get(item, item))
+                continue
+            options = [net for net in found[item] if top_layers.get(net, 0) <= args.top_layer] or found[item][:1]
+            if anchors:
+                ax = sum(point[0] for point in anchors) / len(anchors)
+                ay = sum(point[1] for point in anchors) / len(anchors)
+                options.sort(key=lambda net: abs(places[netlist.driver[net][0]][0] - ax)
+                             + abs(places[netlist.driver[net][0]][1] - ay) if net in netlist.driver else 1e9)
+            net_of[item] = options[0]
+            input_nets.append(options[0])
+        points = list(anchors)
         for item, net in zip(inputs, input_nets):
-            if item in chosen:
-                points.append(places[chosen[item]])
-            else:
-                points.extend(place_of_net(net)[:1] if net in netlist.driver else [])
-        for cell, _pin in loads.get(name, []):
-            points.append(places[cell])
+            if item not in chosen and net in netlist.driver:
+                points.append(place_of_net(net)[0])
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         best = None
@@ -457,13 +469,16 @@ def main():
     say()
     tie_cell, tie_pin_name, tie_old = tie_pin
     tie_place = places[tie_cell]
+    # the spares' own tie cells, so that the tie does not hang on a cell that
+    # a later change may take away
     ties = sorted((abs(places[cell][0] - tie_place[0]) + abs(places[cell][1] - tie_place[1]), connections["L"])
-                  for cell, (master, connections) in netlist.cells.items() if master.startswith("TIELO"))
+                  for cell, (master, connections) in netlist.cells.items()
+                  if master.startswith("TIELO") and cell.startswith("spare_"))
     tie_net = ties[0][1]
     for counter, address, cell, master, pin, net, _out in clear_pins:
         say(f"{counter} (0x{address:03X}): {cell} ({master}) pin {pin} from {net} to {net_of['clear_or_reset']}")
     say(f"ID bit 0: {tie_cell} ({netlist.cells[tie_cell][0]}) pin {tie_pin_name} from {tie_old} to {tie_net} "
-        f"(the nearest tie-low cell, {ties[0][0]:.1f} um)")
+        f"(the nearest spare tie cell, {ties[0][0]:.1f} um)")
     say(f"ID bit 1: {bit1_name} pin D from {bit1_data} to {net_of['id_bit1']}")
     say()
 
