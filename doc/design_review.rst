@@ -11,7 +11,12 @@ south fill stage that C1 brought was reviewed on its own, which gave rows F1
 to F3. The flush cause counters of release 1.2 and the plan of their ECO
 were reviewed against the requirements, the specification and the plan by
 working cases through the RTL patch and the ECO scripts, some of them in
-simulation, which gave rows E1 to E8. Pin counts
+simulation, which gave rows E1 to E8. Release 1.3's CLEAR_COUNTERS and its
+metal-only patch on the spare cells were reviewed against the
+requirements, the specification and the patch's plan by working the RTL
+patch, the spares taken, the nets cut and trimmed, the new paths and the
+frozen layers through the scripts and their outputs, which gave rows G1 to
+G7. Pin counts
 on the bank and die edges, the enable slack of the first-level clock gates,
 idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
 were checked too and showed no fault.
@@ -327,7 +332,9 @@ were checked too and showed no fault.
        0, seven scan flops and six tie cells in the layout.
      - low
      - The event registers are 2, 5 and 1 bits wide.
-     - the ECO's patch report (171 new registers); eco/mutate_counters.py
+     - the ECO's patch report (171 new registers); the counter mutants of
+       release 1.2's own script, which release 1.3 leaves to the sign-off
+       command's mutants check
    * - E4
      - The plan named a bench patch that did not exist, and the reference
        model ended at FILLS_DROPPED, so mutants of the new flags and the
@@ -337,9 +344,10 @@ were checked too and showed no fault.
        counters after every phase, against exact figures where the phase
        fixes the cause and against the model's bounds elsewhere
        (``eco/patches/02-bench.patch``).
-     - the ECO's sign-off bench, coverage and mutants checks;
-       eco/mutate_counters.py (616 of 750 mutants killed, the 134 others
-       listed with their reason)
+     - the ECO's sign-off bench, coverage and mutants checks; in release
+       1.2 its own counter mutant script (616 of 750 mutants killed, the
+       134 others listed with their reason), which release 1.3 takes out
+       for the sign-off command's check and better tests
    * - E5
      - The ECO's clock rule in the plan differed from its script, and the
        top's own skew rose from 18.3 to 29.2 ps, over the plan's 25 ps.
@@ -378,6 +386,72 @@ were checked too and showed no fault.
        release 1.2 layout.
      - the ECO's route log (feed buffers kept); the specification, section
        Scan
+   * - G1
+     - Release 1.3's bench patch did not exist yet when the patch was
+       reviewed. Every bench run then failed: smoke and ctl read ID
+       0x54584302 where the model expected 0x54584301, and the other runs'
+       clear sequence took 0x20B as an unused address, so FLUSH_FULL read 0
+       after a write there where 288 was expected. The patch list took the
+       missing file out without an error.
+     - high
+     - The bench patch (``eco/patches/04-bench.patch``) gives the model
+       CLEAR_COUNTERS and the new ID, moves the unused address to 0x20C and
+       adds the cases of CLEAR_COUNTERS. The make rules list the four
+       patches by name, so a missing one stops the build.
+     - release 1.3's sign-off bench, coverage and mutants checks
+   * - G2
+     - The trim of the reset net of the flush cause counters stops at the
+       first via to M5, so three dead ends stay on it (an M4 stub, M5 and
+       an M6 wire each, 3.2 um of M6 in all), which the router's wiring
+       check lists as 15 faults. The plan said that the wires went up to
+       the first branch point.
+     - medium
+     - They stay, because their removal would change M5 and M6, and the
+       plan and the run record now say so. They are neither opens nor
+       shorts.
+     - sign-off routing and LVS checks of release 1.3; run r13-04
+   * - G3
+     - The new clear's OAI21 took the reset from the first inverter of the
+       reset tree, the first of six equal nets in name order, which cost an
+       existing reset path 8.4 ps (+74.6 to +66.2 ps at SS). The timing
+       report called that path a new one.
+     - low
+     - Of equal nets the script takes the one whose driver is nearest the
+       gate's other pins (a leaf copy of the reset). The final stage
+       reports the paths through the nets that the patch made apart from
+       those through the nets that it routed again.
+     - run r13-04 (new paths +84.9 ps setup, +79.0 ps hold)
+   * - G4
+     - The run record gave the start's setup as +51.5 ps, the patched top's
+       figure. Release 1.2's final stage reads +51.8 ps, and the launch
+       clock of the worst path arrives 0.3 ps later after the patch, though
+       no clock net changed.
+     - low
+     - The record gives both figures and the clock shift. Its cause (most
+       likely coupling of the new wires to two leaf nets) was not traced.
+     - run r13-04
+   * - G5
+     - The goals did not bound the nets that the patch reroutes. Run
+       r13-01, which took seven nets' wires off M5 to M7, would have passed
+       every goal and failed only the frozen layers.
+     - medium
+     - A goal holds the rerouted nets at 22.
+     - release 1.3's sign-off goals check
+   * - G6
+     - The ID's bit 0 was tied to the tie cell of a constant register of
+       the counters, which a later change could take away with its pin.
+     - low
+     - The pin is tied to the nearest spare tie cell.
+     - the patch report; release 1.3's equivalence checks
+   * - G7
+     - The interface said that a read after CLEAR_COUNTERS returns the
+       events from edge c + 1 on. A bin that closes at edge c is always
+       counted in the flush cause counters, so the sentence read as exact
+       where the rule leaves edge c open.
+     - low
+     - The interface says that the read counts from the clear under the
+       read rule.
+     - the interface specification, section Register map
 
 A row counts as closed only when the test or run in its last column has
 passed. The results are kept in runs/.
