@@ -29,6 +29,12 @@ SIMULATION = [
     ("signoff-eco-function", "make ci-signoff-eco SIGNOFF_CORES=6", False),
     ("eco-latency", "make check-eco-latency", False),
     ("eco-reset-x", "make check-eco-reset-x", False),
+    ("r13-source", "make r13-src", True),
+    ("r13-cases-current", "cd build/r13/src && python3 model/gen_cases.py --check", False),
+    ("r13-model-tests", "cd build/r13/src && python3 -m pytest -q model", False),
+    ("signoff-r13-function", "make ci-signoff-r13 SIGNOFF_CORES=6", False),
+    ("r13-latency", "make check-r13-latency", False),
+    ("r13-reset-x", "make check-r13-reset-x", False),
 ]
 LAYOUT = [
     ("bank-placement", "make place-bank THREADS=8", True),
@@ -41,6 +47,7 @@ LAYOUT = [
     ("top-placement", "make place-top BANK_ABSTRACT_FROM=cts THREADS=8", True),
     ("signoff-top-early", "make early-top BANK_ABSTRACT_FROM=cts SIGNOFF_CORES=4", False),
     ("eco-synthesis", "make synth-eco THREADS=8", False),
+    ("r13-synthesis", "make synth-r13 THREADS=8", False),
 ]
 
 lock = threading.Lock()
