@@ -49,3 +49,4 @@ r13-01,2026-12-23,txc_top,metal final,51.2,0.0,10.6,,0,,metal-only patch on seve
 r13-02,2026-12-23,txc_top,metal route,,,,,6,,nets of equal function kept on M4 and below; nets that only lose pins trimmed; six violations at trimmed ends
 r13-03,2026-12-23,txc_top,metal final,51.5,0.0,10.6,,0,,only the net with wires above M4 trimmed; 23 nets changed on M1-M4 (+125.5 um); frozen with base layers and layers above M4 passes
 r13-04,2026-12-23,txc_top,metal final,51.6,0.0,10.6,,0,,as r13-03 with the nearest reset copy among equal nets and the ID tie on a spare tie cell; 22 nets changed on M1-M4 (+120.2 um); new paths +84.9/+79.0 ps
+r13-05,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_r13 with --record: frozen with base layers and layers above M4 kept; 0 added removed moved resized; 22 nets rerouted; goals met

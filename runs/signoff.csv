@@ -52,3 +52,21 @@ txc_top_eco,setup_slack_ns,0.059367
 txc_top_eco,synth_cells,31838
 txc_top_eco,timed_endpoints,39426
 txc_top_eco,wire_length_um,490240
+txc_top_r13,bench_cycles,6402
+txc_top_r13,bench_idle_end_ns,1149.03
+txc_top_r13,bench_idle_start_ns,793.432
+txc_top_r13,bench_sustained_lane_req_per_kcycle,2000
+txc_top_r13,bench_sustained_rsp_per_kcycle,2000
+txc_top_r13,cell_area_um2,6149.79
+txc_top_r13,core_area_um2,66010.8
+txc_top_r13,die_area_um2,67130.1
+txc_top_r13,excepted_endpoints,8
+txc_top_r13,exceptions,6
+txc_top_r13,hold_slack_ns,0.010442
+txc_top_r13,max_delays_ns,0.889
+txc_top_r13,period_ns,0.889
+txc_top_r13,power_mw,240.598
+txc_top_r13,setup_slack_ns,0.059367
+txc_top_r13,synth_cells,31864
+txc_top_r13,timed_endpoints,39426
+txc_top_r13,wire_length_um,490360
