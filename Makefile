@@ -84,9 +84,12 @@ OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt che
 # Release 1.3: the bank, then the metal-only patch on release 1.2's routed
 # top, with its own checks. signoff-1.2 and signoff-1.1 sign off the earlier
 # releases' tops as they did.
-signoff: gds-bank abstract-bank gds-r13
-	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
-	signoff run signoff/txc_top_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_r13
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs.
+SIGNOFF_FLAGS ?=
+
+signoff: gds-bank abstract-bank gds-r13 synth-r13
+	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank $(SIGNOFF_FLAGS)
+	signoff run signoff/txc_top_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_r13 $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(R13_OWN_CHECKS)
 
 signoff-1.2: gds-bank abstract-bank gds-eco
