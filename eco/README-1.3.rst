@@ -121,3 +121,18 @@ Stages
        timing on extracted wires
    * - ``build/txc_top_r13/final.gds``
      - the GDS merge, as for release 1.2
+
+Checks
+------
+
+``make signoff`` runs the sign-off command with ``signoff/txc_top_r13.toml``
+and then the project's own checks on release 1.3's top (``R13_OWN_CHECKS``
+in ``r13.mk``): the start against ``release-1.2.md5``, equivalence of the
+patched netlist with the patched RTL, and the frozen design's latency,
+four-state reset, scan shift, SLVT, floorplan, clock tree, flat timing and
+idle ratio checks on the patched RTL and layout. The bad inputs that must
+fail are ``check-r13-base-bad`` (a start with one wire moved),
+``eq-r13-bad`` (release 1.2's netlist against the patched RTL) and
+``r13-patch-bad`` (the patch script on release 1.1's top, which has no
+flush cause counters). ``make picture-r13`` draws the spares and wires of
+the patch, and ``make metal-summary-r13`` counts the wires by layer.
