@@ -10,13 +10,16 @@ specification.
 Tables whose title ends in "generated" are written by
 ``scripts/integration_tables.py`` from the final layouts, the hand-off
 views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
-``make integration-tables-eco`` writes them again from release 1.2's views
-(``make integration-tables`` from release 1.1's), and it refuses a log or
-view that is older than the layout it describes. The figures in them come
-from the layouts of release 1.2 (commit c8916e0) and its sign-off run. The
-top of release 1.2 is release 1.1's with the ECO of the flush cause
+``make integration-tables-r13`` writes them again from release 1.3's views
+(``make integration-tables-eco`` from release 1.2's and ``make
+integration-tables`` from release 1.1's), and it refuses a log or view that
+is older than the layout it describes. The figures in them come from the
+layouts of release 1.3 (commit 032fd17) and its sign-off run. The top of
+release 1.3 is release 1.2's with CLEAR_COUNTERS made in the metal layers,
+and release 1.2's is release 1.1's with the ECO of the flush cause
 counters, so its ports, pins, outline and supplies are those of release
-1.1.
+1.1. Release 1.3 moved the top side of the bank port paths by up to 2.6 ps
+against release 1.2.
 
 What the core must provide
 --------------------------
@@ -509,9 +512,9 @@ command's extraction instead, which gives less net capacitance.
      - 29.12
      - +6.2%
    * - ``txc_top``
-     - 42154
-     - 95.16
-     - 87.83
+     - 42161
+     - 95.20
+     - 87.86
      - +8.3%
 
 .. end generated spef
@@ -704,27 +707,27 @@ ports rather than to a register, so they are not judged.
    * - ``flush_entry``
      - in
      - 206.7 / 216.7
-     - 413.3 / 235.0
+     - 413.4 / 235.0
      - 189.7 / 208.0
      - 320.6 / 233.0
    * - ``flush_line``
      - in
      - 227.6 / 208.2
-     - 415.0 / 213.2
-     - 188.6 / 191.1
+     - 415.2 / 213.2
+     - 188.7 / 191.1
      - 358.5 / 217.2
    * - ``flush_valid``
      - in
      - 209.2 / 261.3
-     - 287.8 / 268.7
+     - 288.0 / 268.7
      - 227.6 / 257.9
      - 293.2 / 272.7
    * - ``inval_req``
      - in
-     - 280.4 / 179.0
-     - 303.7 / 185.9
-     - 282.6 / 178.9
-     - 306.4 / 185.6
+     - 280.7 / 179.0
+     - 303.9 / 185.9
+     - 282.8 / 178.9
+     - 306.7 / 185.6
    * - ``rsp_credit``
      - in
      - 210.1 / 168.1
@@ -751,10 +754,10 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 329.4 / 220.4
-     - 375.6 / 204.4
-     - 326.8 / 224.5
-     - 378.4 / 189.2
+     - 329.0 / 220.4
+     - 375.3 / 204.4
+     - 326.5 / 224.6
+     - 378.0 / 189.2
    * - ``flush_credit``
      - out
      - 105.0 / 229.8
@@ -763,10 +766,10 @@ ports rather than to a register, so they are not judged.
      - 262.2 / 247.1
    * - ``inval_done``
      - out
-     - 342.4 / 206.3
-     - 371.9 / 184.1
-     - 284.7 / 197.4
-     - 361.9 / 187.6
+     - 340.8 / 206.3
+     - 370.3 / 184.1
+     - 283.9 / 197.5
+     - 361.1 / 187.6
    * - ``miss_line``
      - out
      - 247.8 / 277.6
@@ -781,7 +784,7 @@ ports rather than to a register, so they are not judged.
      - 184.1 / 197.2
    * - ``rsp_data``
      - out
-     - 242.5 / 278.2
+     - 242.4 / 278.2
      - 86.8 / 270.0
      - 102.9 / 259.1
      - 94.5 / 259.8
@@ -811,15 +814,15 @@ ports rather than to a register, so they are not judged.
      - 28.9
    * - func
      - FF
-     - 263.6
+     - 263.3
      - 10.4
    * - shift
      - SS
-     - 740.0
+     - 739.9
      - 28.9
    * - shift
      - FF
-     - 811.9
+     - 811.8
      - 10.4
 
 .. end generated flat-budgets
@@ -880,7 +883,7 @@ from its ``clk`` pin.
    * - both levels, late arrivals
      - 19674
      - 
-     - 384.3
+     - 384.4
      - 31.2
      - 
 

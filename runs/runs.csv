@@ -50,3 +50,5 @@ r13-02,2026-12-23,txc_top,metal route,,,,,6,,nets of equal function kept on M4 a
 r13-03,2026-12-23,txc_top,metal final,51.5,0.0,10.6,,0,,only the net with wires above M4 trimmed; 23 nets changed on M1-M4 (+125.5 um); frozen with base layers and layers above M4 passes
 r13-04,2026-12-23,txc_top,metal final,51.6,0.0,10.6,,0,,as r13-03 with the nearest reset copy among equal nets and the ID tie on a spare tie cell; 22 nets changed on M1-M4 (+120.2 um); new paths +84.9/+79.0 ps
 r13-05,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_r13 with --record: frozen with base layers and layers above M4 kept; 0 added removed moved resized; 22 nets rerouted; goals met
+rel-1.3a,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff from a clean checkout of 2f3e304: bank PASS; top FAIL as make signoff built neither the patched sources nor their resynthesis (design bench size equiv found no files)
+rel-1.3,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 032fd17 (57 min): SIGNOFF PASS with the release bars at txc_bank and txc_top_r13 and every own check passes; release 1.1 and 1.2 tops match their checksums
