@@ -11,6 +11,7 @@ include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
 include eco/r13.mk
+include tests/probes.mk
 
 .PHONY: help ci test-model bench early-bank early-top check-floorplan signoff signoff-bank signoff-top views
 
