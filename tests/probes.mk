@@ -42,7 +42,11 @@ $(addprefix probe-,$(PROBES)): probe-%: $(PROBE_BASE)/.patched tests/cases/%.pat
 	@echo "FAIL $*: the probe stopped before its result, see the make output" > $(PROBE_BUILD)/$*/result
 
 	@# copy of the base and the probe's patch
-	cp -r $(PROBE_BASE) $(PROBE_BUILD)/$*/src
+	@# The base may be rebuilt by another make while it is copied, so its stamp
+	@# must be the same before and after the copy.
+	stamp=$$(stat -c %y $(PROBE_BASE)/.patched) && cp -r $(PROBE_BASE) $(PROBE_BUILD)/$*/src \
+		&& [ "$$stamp" = "$$(stat -c %y $(PROBE_BASE)/.patched 2>/dev/null)" ] \
+		|| { echo "FAIL $*: $(PROBE_BASE) changed while it was copied" | tee $(PROBE_BUILD)/$*/result; exit 1; }
 	patch -d $(PROBE_BUILD)/$*/src -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$*.patch \
 		> $(PROBE_BUILD)/$*/patch.log 2>&1 \
 		|| { echo "FAIL $*: the patch does not apply, see $(PROBE_BUILD)/$*/patch.log" | tee $(PROBE_BUILD)/$*/result; exit 1; }
