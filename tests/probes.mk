@@ -16,12 +16,20 @@ PROBES := $(PROBES_PASS) $(PROBES_FAIL)
 
 .PHONY: probes $(addprefix probe-,$(PROBES))
 
-probes:
+# Every probe copies one snapshot of the base, so all of them judge the same
+# testbench even when the base is rebuilt during the run.
+probes: $(PROBE_BASE)/.patched
+	@rm -rf $(PROBE_BUILD)/base && mkdir -p $(PROBE_BUILD)
+	@stamp=$$(stat -c %y $(PROBE_BASE)/.patched) && cp -r $(PROBE_BASE) $(PROBE_BUILD)/base \
+		&& [ "$$stamp" = "$$(stat -c %y $(PROBE_BASE)/.patched 2>/dev/null)" ] \
+		|| { echo "FAIL probes: $(PROBE_BASE) changed while it was copied"; exit 1; }; \
+		echo "base $(PROBE_BASE), built $$stamp" | tee $(PROBE_BUILD)/base.txt
 	@status=0; \
 	for name in $(PROBES); do \
-		$(MAKE) --no-print-directory probe-$$name || status=1; \
+		$(MAKE) --no-print-directory probe-$$name PROBE_BASE=$(abspath $(PROBE_BUILD)/base) || status=1; \
 	done; \
 	echo; \
+	cat $(PROBE_BUILD)/base.txt; \
 	for name in $(PROBES); do \
 		cat $(PROBE_BUILD)/$$name/result 2>/dev/null || echo "FAIL $$name: no result"; \
 	done; \
