@@ -118,6 +118,12 @@ module txc_bank_tb;
   bit     forcing = 1'b0;
   longint progress = 0;
 
+  // First cycle whose sampled busy must be high, or -1 while the bank holds
+  // nothing. An entry sent in cycle s reaches the input port register in
+  // cycle s + 1 and the registered busy in cycle s + 2, which the edge that
+  // starts cycle s + 3 samples.
+  longint busy_from = -1;
+
   // clock
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -241,6 +247,10 @@ module txc_bank_tb;
         fail($sformatf("after the reset: flush_credit %b miss_valid %b rsp_valid %b inval_done %b busy %b",
                        flush_credit, miss_valid, rsp_valid, inval_done, busy));
       end
+      if (busy_from >= 0 && cycle >= busy_from && busy !== 1'b1) begin
+        fail($sformatf("busy low with %0d of %0d entries answered and %0d landing credits out",
+                       answered, sent_entry.size(), credits_out));
+      end
 
       if (flush_credit === 1'b1) begin
         if (committed >= sent_entry.size()) begin
@@ -305,6 +315,9 @@ module txc_bank_tb;
         void'(credit_at.pop_front());
         credits_out--;
       end
+      if (answered == sent_entry.size() && credits_out == 0) begin
+        busy_from = -1;
+      end
       fill_valid = 1'b0;
       if (miss_open && cycle >= fill_at) begin
         fill_valid = 1'b1;
@@ -346,6 +359,9 @@ module txc_bank_tb;
     end
     entry = new_entry();
     quiet_check = 1'b0;
+    if (busy_from < 0) begin
+      busy_from = cycle + 3;
+    end
     flush_valid = 1'b1;
     flush_line = line;
     flush_entry = entry;
@@ -388,6 +404,7 @@ module txc_bank_tb;
   // low every output must stay low until the bench sends again.
   task automatic bank_reset(input int len);
     quiet_check = 1'b0;
+    busy_from = -1;
     rst_n = 1'b0;
     flush_valid = 1'b0;
     fork
