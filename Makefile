@@ -30,6 +30,7 @@ help:
 	@echo "make views-check-eco  every view of release 1.2 read back in fresh sessions"
 	@echo "make views         the hand-off views of both levels of release 1.1"
 	@echo "make views-check   every view of release 1.1 read back in fresh sessions"
+	@echo "make mutant-eq     equivalence runs of mutant survivors (outside CI)"
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -58,6 +59,7 @@ early-top: $(BUILD)/txc_top/place.odb
 	signoff run signoff/txc_top.toml --early $(BUILD)/txc_top/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
 
 include scripts/checks.mk
+include tests/mutants.mk
 
 # constraints that match nothing, in the logs of the bank's stages up to placement
 check-place-logs-bank: $(BUILD)/txc_bank/place.odb

@@ -1,0 +1,57 @@
+# Equivalence runs of mutant survivors, outside CI
+
+# Each patch under tests/mutants/bank/ mutates a copy of the bank's RTL, and
+# each under tests/mutants/top/ a copy of release 1.3's top RTL. The copy is
+# synthesized and its netlist checked against the unmutated RTL, so a pass
+# shows that the mutant changes nothing at the ports. The patch under
+# tests/mutants/bad/ is a mutant that the bank's testbench kills, and its run
+# passes only when equivalence finds the difference.
+
+MUTANT_THREADS ?= 4
+MUTANT_BUILD := $(BUILD)/mutants
+MUTANTS_BANK := $(basename $(notdir $(wildcard tests/mutants/bank/*.patch)))
+MUTANTS_TOP := $(basename $(notdir $(wildcard tests/mutants/top/*.patch)))
+MUTANTS_BAD := $(basename $(notdir $(wildcard tests/mutants/bad/*.patch)))
+
+.PHONY: mutant-eq mutant-eq-bad $(addprefix mutant-eq-,$(MUTANTS_BANK) $(MUTANTS_TOP)) \
+	$(addprefix mutant-eq-bad-,$(MUTANTS_BAD))
+
+mutant-eq: $(addprefix mutant-eq-,$(MUTANTS_BANK)) mutant-eq-bad
+mutant-eq-bad: $(addprefix mutant-eq-bad-,$(MUTANTS_BAD))
+
+# $(call mutant_copy,NAME,TREE,PATCH): the mutated copy of TREE/rtl
+define mutant_copy
+rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1)/src $(MUTANT_BUILD)/$(1)/eq/in $(MUTANT_BUILD)/$(1)/synth
+cp -r $(2)/rtl $(MUTANT_BUILD)/$(1)/src/
+patch -d $(MUTANT_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(3)
+endef
+
+# $(call bank_mutant_job,NAME,PATCH): the bank's RTL against the mutated netlist
+define bank_mutant_job
+$(call mutant_copy,$(1),.,$(2))
+$(call reference,txc_bank,$(MUTANT_BUILD)/$(1)/eq/in/ref.v,scan_out,,$(BANK_RTL_FILES)) \
+	> $(MUTANT_BUILD)/$(1)/ref.log 2>&1 $(call log_tail,$(MUTANT_BUILD)/$(1)/ref.log)
+THREADS=$(MUTANT_THREADS) $(call synthesize,txc_bank,$(MUTANT_BUILD)/$(1)/synth,constraints/txc_bank.func.sdc,,$(addprefix $(MUTANT_BUILD)/$(1)/src/,$(BANK_RTL_FILES)))
+$(call strip_ports,$(MUTANT_BUILD)/$(1)/synth/synth.v,$(MUTANT_BUILD)/$(1)/eq/in/place.v,scan_out)
+$(call equivalence_job_threads,$(EQ_BANK_JOB),$(MUTANT_BUILD)/$(1)/eq/job.yaml,$(MUTANT_THREADS))
+endef
+
+$(addprefix mutant-eq-,$(MUTANTS_BANK)): mutant-eq-%: tests/mutants/bank/%.patch
+	$(call bank_mutant_job,$*,$<)
+	$(call prove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml) > $(abspath $(MUTANT_BUILD))/$*/eq/eq.log 2>&1 \
+		$(call log_tail,$(abspath $(MUTANT_BUILD))/$*/eq/eq.log)
+
+$(addprefix mutant-eq-bad-,$(MUTANTS_BAD)): mutant-eq-bad-%: tests/mutants/bad/%.patch
+	$(call bank_mutant_job,$*,$<)
+	$(call disprove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml,eq.log)
+
+# Top mutants: release 1.3's patched RTL, the banks as black boxes
+$(addprefix mutant-eq-,$(MUTANTS_TOP)): mutant-eq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+	$(call mutant_copy,$*,$(R13_SRC),$<)
+	$(call reference,txc_top,$(MUTANT_BUILD)/$*/eq/in/ref.v,scan_out,txc_bank,$(R13_RTL_FILES)) \
+		> $(MUTANT_BUILD)/$*/ref.log 2>&1 $(call log_tail,$(MUTANT_BUILD)/$*/ref.log)
+	THREADS=$(MUTANT_THREADS) $(call synthesize,txc_top,$(MUTANT_BUILD)/$*/synth,constraints/txc_top.func.sdc,txc_bank,$(patsubst $(R13_SRC)/%,$(MUTANT_BUILD)/$*/src/%,$(R13_RTL_FILES)))
+	$(call strip_ports,$(MUTANT_BUILD)/$*/synth/synth.v,$(MUTANT_BUILD)/$*/eq/in/final.v,scan_out)
+	$(call equivalence_job_threads,$(EQ_TOP_JOB),$(MUTANT_BUILD)/$*/eq/job.yaml,$(MUTANT_THREADS))
+	$(call prove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml) > $(abspath $(MUTANT_BUILD))/$*/eq/eq.log 2>&1 \
+		$(call log_tail,$(abspath $(MUTANT_BUILD))/$*/eq/eq.log)
