@@ -8,9 +8,11 @@ module txc_bank_tb;
   localparam int STALL_CYCLES = 3000;
   localparam int ERROR_LIMIT = 20;
 
-  // credits of the top's flush stream and of the bank's landing FIFO
-  localparam int FLUSH_CREDITS = BANK_IN_DEPTH;
-  localparam int LAND_CREDITS = LAND_DEPTH;
+  // Depths of the input queue, the landing FIFO and the output queue, as the
+  // specification gives them. They are not taken from the design's package,
+  // so that a change there shows up as a failure here.
+  localparam int FLUSH_CREDITS = 8;
+  localparam int LAND_CREDITS = 6;
   localparam int OUT_DEPTH = 4;
 
   // Entries that a bank issues with every response credit held back: the
@@ -553,15 +555,17 @@ module txc_bank_tb;
     wait_answered("before a fill that nothing asked for");
     base_misses = misses;
     // The RTL asserts that a fill comes only for a pending miss, since the
-    // top drops every other fill. It is switched off around this fill alone.
-    $assertoff(0, dut.u_miss.a_fill_expected);
+    // top drops every other fill. Assertions are switched off around this
+    // fill alone, all of them, so that the bench names nothing inside the
+    // bank.
+    $assertoff;
     stray_data = line_data(other);
     stray_fill = 1'b1;
     while (stray_fill) begin
       @(negedge clk);
     end
     repeat (8) @(negedge clk);
-    $asserton(0, dut.u_miss.a_fill_expected);
+    $asserton;
     repeat (2) begin
       foreach (lines[k]) begin
         send(lines[k]);
