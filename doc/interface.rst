@@ -670,6 +670,31 @@ ray ID for nothing but the response word and serves both requests as usual,
 but their responses cannot be told apart. The testbench reports a reused
 ray ID as an error of its own.
 
+Binning time
+~~~~~~~~~~~~
+
+The number of edges from a lane transfer to the edge at which its tile
+request is matched against the open bins is the design's own choice. It
+must be the same for every request that is not split, on both lanes, except
+where a request or one ahead of it on its lane waits for a bin, a tracker
+entry or a write buffer, or for a descriptor write (see Request lanes).
+Requests therefore meet in the bins with the spacing that they had at the
+ports.
+
+We ask this because the flush causes follow from it. Which requests share a
+bin, and whether a bin fills, times out or is closed for a lane, then depend
+only on the request times at the ports and on TIMEOUT, so software that
+tunes TIMEOUT from the flush cause counters sees the same counts on every
+design of this interface. For example, with TIMEOUT at 300 and sixteen
+bins open, a request for a new line that transfers 301 cycles after the
+first entry of the oldest bin reaches binning at the edge at which that bin
+times out, and the bin counts as a timeout. One that transfers 300 cycles
+after it closes the bin for the lane one edge earlier, and it counts as
+forced. The edge at which a bin closes is still the design's, so a
+testbench places it no closer than the ports allow: not before the transfer
+that closes it (for a timeout, the first entry's transfer plus TIMEOUT plus
+one) and before the first response of its entries.
+
 Three banks answering in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

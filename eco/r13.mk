@@ -4,7 +4,7 @@
 
 R13_SRC := $(BUILD)/r13/src
 R13_BUILD := $(BUILD)/txc_top_r13
-R13_PATCHES := eco/patches/01-rtl.patch eco/patches/02-bench.patch eco/patches/03-rtl.patch eco/patches/04-bench.patch
+R13_PATCHES := eco/patches/01-rtl.patch eco/patches/02-bench.patch eco/patches/03-rtl.patch eco/patches/04-bench.patch eco/patches/05-bench.patch
 R13_RTL_FILES = $(R13_SRC)/rtl/txc_pkg.sv $(filter-out $(R13_SRC)/rtl/txc_pkg.sv,$(sort $(wildcard $(R13_SRC)/rtl/*.sv)))
 
 .PHONY: r13-src synth-r13 ci-signoff-r13
