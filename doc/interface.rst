@@ -713,3 +713,15 @@ credits, can bring both flush streams to the same bin store register file in
 one cycle. The stream that started earlier reads, and the other waits one
 cycle with its valid low. No entry is lost or mixed, and only the timing of
 the later stream's responses changes.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock gates inside the cache save power and are not seen at the ports.
+A register or SRAM behind a shut gate keeps its contents, as it would on a
+running clock with nothing to load, so every port behaves as if no clock
+were gated. Which gates are open in which cycle is the design's own choice.
+A gate that stays open in a cycle in which it could shut, or that shuts in a
+cycle in which nothing behind it would change, shows only in power, which
+the idle power target of the specification (section Clocks and clock
+gating) judges, not the ports.
