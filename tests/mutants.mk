@@ -55,3 +55,65 @@ $(addprefix mutant-eq-,$(MUTANTS_TOP)): mutant-eq-%: tests/mutants/top/%.patch $
 	$(call equivalence_job_threads,$(EQ_TOP_JOB),$(MUTANT_BUILD)/$*/eq/job.yaml,$(MUTANT_THREADS))
 	$(call prove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml) > $(abspath $(MUTANT_BUILD))/$*/eq/eq.log 2>&1 \
 		$(call log_tail,$(abspath $(MUTANT_BUILD))/$*/eq/eq.log)
+
+# Sequential proofs of top survivors, outside CI
+
+# Each run puts the unmutated and the mutated copy of a few modules of release
+# 1.3's top side by side (tests/mutants/seq/), and SymbiYosys proves by
+# k-induction or PDR that their outputs stay equal under the scope's
+# assumptions. mutant-seq-bad runs a port-visible survivor on the tracker's
+# scope and passes only when a counterexample is found.
+
+SEQ_BUILD := $(MUTANT_BUILD)/seq
+SEQ_DIR := tests/mutants/seq
+SEQ_TIMEOUT ?= 3600
+MUTANTS_SEQ := top-s2-23 top-s2-0 top-s4-27
+
+seq_core_top-s2-23 := top-s2-23
+seq_rtl_top-s2-23 := txc_rsp.sv txc_tracker.sv txc_clock_gate.sv
+seq_models_top-s2-23 := tb/cells/icg_asap7.sv
+seq_depth_top-s2-23 := 8
+
+seq_core_top-s2-0 := tracker
+seq_rtl_top-s2-0 := txc_tracker.sv
+seq_depth_top-s2-0 := 4
+
+seq_core_top-s4-27 := tracker
+seq_rtl_top-s4-27 := txc_tracker.sv
+seq_depth_top-s4-27 := 4
+
+seq_core_top-s3-11 := tracker
+seq_rtl_top-s3-11 := txc_tracker.sv
+seq_depth_top-s3-11 := 4
+
+.PHONY: mutant-seq mutant-seq-bad $(addprefix mutant-seq-,$(MUTANTS_SEQ))
+
+mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ)) mutant-seq-bad
+
+# $(call seq_scope,NAME): both copies of the scope and the run's files
+define seq_scope
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
+cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < tests/mutants/top/$(1).patch
+python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/$(1) \
+	--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) \
+	--mutated $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1))
+cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# $(call seq_run,NAME,STATUS): the run must end with STATUS (PASS or FAIL)
+define seq_run
+cd $(SEQ_BUILD)/$(1) && { /usr/bin/time -f 'elapsed %e s' timeout $(SEQ_TIMEOUT) sby -f scope.sby > run.log 2>&1; echo "exit $$?" >> run.log; }
+tail -n 12 $(SEQ_BUILD)/$(1)/run.log
+grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
+endef
+
+$(addprefix mutant-seq-,$(MUTANTS_SEQ)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+	$(call seq_scope,$*)
+	$(call seq_run,$*,PASS)
+
+mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
+	$(call seq_scope,top-s3-11)
+	$(call seq_run,top-s3-11,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-11/run.log
