@@ -16,7 +16,11 @@ metal-only patch on the spare cells were reviewed against the
 requirements, the specification and the patch's plan by working the RTL
 patch, the spares taken, the nets cut and trimmed, the new paths and the
 frozen layers through the scripts and their outputs, which gave rows G1 to
-G7. Pin counts
+G7. The top testbench of release 1.3, after its checks were made to rest on
+the interface specification alone, was reviewed against the requirements
+and that specification by working cases through the bench's code and by
+running copies of the RTL changed in small ways through its eleven runs,
+which gave rows H1 to H9. Pin counts
 on the bank and die edges, the enable slack of the first-level clock gates,
 idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
 were checked too and showed no fault.
@@ -452,6 +456,101 @@ were checked too and showed no fault.
      - The interface says that the read counts from the clear under the
        read rule.
      - the interface specification, section Register map
+   * - H1
+     - The bench failed every run when a lone response came on lane 1,
+       which the interface leaves free (sections Response lanes and Three
+       banks answering in one cycle). A copy that puts a lone response on
+       lane 1 failed all eleven tests.
+     - high
+     - The check is gone. The interface leaves the lane free, and the
+       bench's line of port events still counts such cycles.
+     - all eleven runs; the copy passes them (run r13-06)
+   * - H2
+     - The per-line order check needed the unsplit requests of one line
+       and lane to be answered in the order of their transfers, which rests
+       on the specification's oldest-first flush. Two bins can hold one
+       line, and the interface lets responses of different bins come in
+       any order. A copy that flushes each bank's youngest bin first failed
+       five tests with order errors alone.
+     - high
+     - The per-line order check is gone, and the expected records no
+       longer carry line keys. Responses are matched by ray ID, and
+       ``last`` is checked per request.
+     - all eleven runs; the copy passes them (run r13-06)
+   * - H3
+     - The bench took a control transfer held through a reset as sampled
+       at R1, since it read the release edge before the monitor had
+       written it. The interface puts the sample at R3. A copy that leaves
+       out the event at a clear's own edge, which the read rule allows,
+       failed the reset test.
+     - medium
+     - The bench counts the edges since ``rst_n`` rose itself, takes R3
+       as the first edge that can sample a held transfer and fails one
+       sampled at R3 whose ack is not at R5.
+     - reset test; the copy passes it (run r13-06)
+   * - H4
+     - A copy that loses a flush cause event at the edge after a
+       CLEAR_COUNTERS passed every run, because each bin's window of close
+       edges reaches back past the clear, so the bin only may be counted.
+     - high
+     - rsp phase 6 sweeps a FLUSH_FULL read and a CLEAR_COUNTERS across
+       the close of one full bin, 80 rounds in a quiet cache. The offset at
+       which the read first sees the close and the last at which the clear
+       keeps it must each change once and lie 1 to 3 edges apart, which
+       needs no depth. The close edge found there is not used for the
+       other reads of the run.
+     - rsp test; the copy fails it (run r13-06)
+   * - H5
+     - A copy that loses a RESPONSES event at the edge after a clear passed
+       every run. A clear made in traffic left the counter unchecked until
+       the next reset, and the one read in traffic took up the loss in its
+       free edge.
+     - high
+     - The four port-event counters are read after every phase and each
+       read is judged by its event edges, also after a clear in traffic.
+       An event lost after a clear that another clear follows before any
+       read still passes.
+     - smoke test; the copy fails it (run r13-06)
+   * - H6
+     - Reads of FLUSH_FULL and FLUSH_FORCED that leave out the pending
+       carry passed every run. Only FLUSH_TIMEOUT is read at its 2^16
+       crossing.
+     - medium
+     - Open. Reading FLUSH_FULL and FLUSH_FORCED at their crossings needs
+       split phase 4 and miss phase 4 declared, which did not fit. The
+       bench README lists it under Not checked.
+     - none; the copy still passes every run (run r13-06)
+   * - H7
+     - Smoke phase 2 never closed sixteen bins at one edge, as its case
+       said, because its TIMEOUT 0 write was timed from the phase start
+       and the second sixteen lines came long after it. A copy that counts
+       sixteen timeouts at one edge as none passed smoke.
+     - medium
+     - The TIMEOUT 0 write comes 40 edges after the transfer of the last
+       of the second sixteen, so all sixteen bins time out at one edge.
+     - smoke test; the copy now fails it, and miss as before (run r13-06)
+   * - H8
+     - A correct design with sixteen more lane stages ran the miss test
+       past the 1,500,000-cycle watchdog, since phase 7 restored TIMEOUT a
+       fixed 20 edges after the extra request. The reset sweep's 100 rounds
+       end at a first L2 request about 100 cycles after its transfer.
+     - low
+     - Miss phase 7 restores TIMEOUT one edge after the extra request's
+       response, a write timed from a response. The reset sweep keeps its
+       100 rounds, since the case files are within 32 KB of their 2 MB
+       limit, and the bench README lists that limit.
+     - miss test; the copy passes all eleven runs (run r13-06)
+   * - H9
+     - A check added for a mutant survivor needed every lone hit in an idle
+       cache to take the same cycles on every bank, which the
+       specification gives and the interface does not. A copy with one
+       more response route stage for banks 1 and 3 failed the rsp test.
+     - high
+     - The check is gone from the top bench. The latency check judges
+       the latency against its limit of 13 cycles, and the mutant that the
+       check was written for (draw 3, 18) stays under the interface's free
+       response cycle.
+     - rsp test; the copy passes it (run r13-06)
 
 A row counts as closed only when the test or run in its last column has
 passed. The results are kept in runs/.
