@@ -52,3 +52,5 @@ r13-04,2026-12-23,txc_top,metal final,51.6,0.0,10.6,,0,,as r13-03 with the neare
 r13-05,2026-12-23,txc_top,signoff,59.4,0.0,10.4,0,0,6150,SIGNOFF PASS txc_top_r13 with --record: frozen with base layers and layers above M4 kept; 0 added removed moved resized; 22 nets rerouted; goals met
 rel-1.3a,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff from a clean checkout of 2f3e304: bank PASS; top FAIL as make signoff built neither the patched sources nor their resynthesis (design bench size equiv found no files)
 rel-1.3,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff SIGNOFF_FLAGS=--release from a clean checkout of 032fd17 (57 min): SIGNOFF PASS with the release bars at txc_bank and txc_top_r13 and every own check passes; release 1.1 and 1.2 tops match their checksums
+r13-06,2026-12-23,txc_top,bench,,,,,,,make probes on release 1.3's bench (patches 01-04): one more lane stage fails smoke's declared phases (7-edge depth); one more response stage passes; the lost timeout event fails
+r13-07,2026-12-23,txc_top,bench,,,,,,,bench patch 05 with the testbench review's fixes: both probes pass 11 of 11 (latency 10 and 11 cycles); lost event fails in 9 runs; function checks pass at both levels; top draws 29/27/26/28 of 30 and bank 30 of 30 each
