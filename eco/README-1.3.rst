@@ -19,13 +19,17 @@ The RTL and bench changes follow release 1.2's patches:
        into the clear of each of the seven counters
    * - ``patches/04-bench.patch``
      - the reference model, cases and testbench checks of CLEAR_COUNTERS
+   * - ``patches/05-bench.patch``
+     - after the release: the top testbench's checks on the interface
+       alone, with windows of close edges for the flush cause counters
+       (run r13-06)
    * - ``release-1.2.md5``
      - checksums of release 1.2's top netlist, routed layout and
        resynthesized netlist
    * - ``r13.mk``
      - the make rules below
 
-``make r13-src`` applies patches 01 to 04 to a copy in ``build/r13/src``,
+``make r13-src`` applies patches 01 to 05 to a copy in ``build/r13/src``,
 which ``designs/txc_top_r13.json`` and ``signoff/txc_top_r13.toml`` name.
 Release 1.2 keeps its two patches (``make eco-src``).
 
