@@ -207,5 +207,9 @@ Not done
   coincidence rounds) are aimed with the timing of this RTL. A re-timed
   design keeps the checks, but may no longer reach those cases.
 * The bank's own testbench was not run on re-timed copies of the bank.
-* ``make signoff`` was not run again: the layouts, the synthesized
-  netlists and release 1.3's sign-off do not depend on the testbench.
+* ``make signoff`` was not run again. The layouts and netlists do not
+  depend on the testbench. Of the sign-off command's checks that run the
+  bench, the gate-level runs were made on the new benches
+  (``signoff run CONFIG --only gatesim``: 22 of 22 items pass at each
+  level, on the synthesized and the final netlists), and power reads the
+  sustained run, whose figures did not move.
