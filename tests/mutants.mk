@@ -117,3 +117,39 @@ mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
 	$(call seq_scope,top-s3-11)
 	$(call seq_run,top-s3-11,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-11/run.log
+
+# Bank pin contract
+
+# mutant-seq-bank-pins proves the response side of the bank at its pins
+# (tests/mutants/seq/bank_pins.sv) on release 1.3's bank RTL for every input,
+# with the SRAM macros' read data free. The top scope of top-s2-23 assumes
+# exactly this contract of bank 1. Each bad-bank patch breaks the contract in a
+# copy of the bank, and its run passes only when a counterexample is found.
+
+SEQ_BANK_FILES := $(notdir $(BANK_RTL_FILES))
+SEQ_BANK_DEPTH := 4
+SEQ_BANK_BAD := $(basename $(notdir $(wildcard $(SEQ_DIR)/bad-bank-*.patch)))
+
+.PHONY: mutant-seq-bank-pins $(addprefix mutant-seq-,$(SEQ_BANK_BAD))
+
+mutant-seq: mutant-seq-bank-pins
+mutant-seq-bad: $(addprefix mutant-seq-,$(SEQ_BANK_BAD))
+
+# $(call seq_bank_scope,NAME,PATCH): the bank's sources, patched if PATCH is given
+define seq_bank_scope
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/rtl
+cp $(addprefix $(R13_SRC)/rtl/,$(SEQ_BANK_FILES)) $(SEQ_BUILD)/$(1)/rtl/
+$(if $(2),patch -d $(SEQ_BUILD)/$(1) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
+cp $(SEQ_DIR)/bank_pins.sv $(SEQ_DIR)/sram_free.sv $(SEQ_DIR)/bank-pins.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+{ sed 's/@CORE@/bank-pins/g; s/@DEPTH@/$(SEQ_BANK_DEPTH)/g; s/@SOURCES@/$(SEQ_BANK_FILES)/g' $(SEQ_DIR)/bank.sby; \
+	printf 'rtl/%s\n' $(SEQ_BANK_FILES); } > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+mutant-seq-bank-pins: $(R13_SRC)/.patched
+	$(call seq_bank_scope,bank-pins,)
+	$(call seq_run,bank-pins,PASS)
+
+$(addprefix mutant-seq-,$(SEQ_BANK_BAD)): mutant-seq-%: $(SEQ_DIR)/%.patch $(R13_SRC)/.patched
+	$(call seq_bank_scope,$*,$<)
+	$(call seq_run,$*,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/$*/run.log
