@@ -70,9 +70,9 @@ SEQ_TIMEOUT ?= 3600
 MUTANTS_SEQ := top-s2-23 top-s2-0 top-s4-27
 
 seq_core_top-s2-23 := top-s2-23
-seq_rtl_top-s2-23 := txc_rsp.sv txc_tracker.sv txc_clock_gate.sv
-seq_models_top-s2-23 := tb/cells/icg_asap7.sv
-seq_depth_top-s2-23 := 8
+seq_rtl_top-s2-23 := txc_rsp.sv txc_tracker.sv txc_clock_gate.sv txc_clock_ctl.sv txc_reset_sync.sv txc_route.sv
+seq_models_top-s2-23 := tb/cells/icg_asap7.sv $(SEQ_DIR)/bank_pins.sv
+seq_depth_top-s2-23 := 10
 
 seq_core_top-s2-0 := tracker
 seq_rtl_top-s2-0 := txc_tracker.sv
@@ -153,3 +153,21 @@ $(addprefix mutant-seq-,$(SEQ_BANK_BAD)): mutant-seq-%: $(SEQ_DIR)/%.patch $(R13
 	$(call seq_bank_scope,$*,$<)
 	$(call seq_run,$*,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/$*/run.log
+
+# The scope of top-s2-23 without bank 1's pin contract, which must fail
+.PHONY: mutant-seq-bad-top-s2-23
+
+mutant-seq-bad: mutant-seq-bad-top-s2-23
+
+mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(R13_SRC)/.patched
+	rm -rf $(SEQ_BUILD)/bad-top-s2-23 && mkdir -p $(SEQ_BUILD)/bad-top-s2-23/src
+	cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/bad-top-s2-23/src/
+	patch -d $(SEQ_BUILD)/bad-top-s2-23/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
+	python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/bad-top-s2-23 \
+		--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_top-s2-23)) $(seq_models_top-s2-23) \
+		--mutated $(addprefix $(SEQ_BUILD)/bad-top-s2-23/src/rtl/,$(seq_rtl_top-s2-23)) $(seq_models_top-s2-23)
+	cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/top-s2-23.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/bad-top-s2-23/
+	sed 's/@CORE@/top-s2-23/g; s/@DEPTH@/$(seq_depth_top-s2-23)/g; s/^read_slang --ignore-assertions/& -D WITHOUT_BANK_CONTRACT/' \
+		$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/bad-top-s2-23/scope.sby
+	$(call seq_run,bad-top-s2-23,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/bad-top-s2-23/run.log

@@ -17,11 +17,13 @@ module bank_pin_monitor
   logic primed = 1'b0;
   logic seen = 1'b0;
   logic port_reset_n;
+  logic reset_edge;
   logic busy_before;
 
   always_ff @(posedge clk) begin
     primed <= 1'b1;
     port_reset_n <= rst_n;
+    reset_edge <= primed && !port_reset_n;
     busy_before <= busy;
     if (primed && !port_reset_n) begin
       seen <= 1'b1;
@@ -41,8 +43,9 @@ module bank_pin_monitor
 
   assign reset_seen = seen;
 
-  // A response on the pins holds a credit, and busy is high in its bank
-  // cycle and in the one before.
-  assign holds = !seen || (credits >= 4'(rsp_valid) && (!rsp_valid || (busy && busy_before)));
+  // A reset edge leaves the response and busy low. A response on the pins
+  // holds a credit, and busy is high in its bank cycle and in the one before.
+  assign holds = !seen || ((!reset_edge || (!rsp_valid && !busy))
+                           && credits >= 4'(rsp_valid) && (!rsp_valid || (busy && busy_before)));
 
 endmodule
