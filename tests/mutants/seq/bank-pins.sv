@@ -18,8 +18,11 @@ module scope_core
   logic [FILL_W-1:0]    fill_data;
   logic                 rsp_credit;
   logic                 inval_req;
+  logic                 scan_en;
+  logic [3:0]           scan_in;
 
-  assign {inval_req, rsp_credit, fill_data, fill_valid, flush_entry, flush_line, flush_valid, rst_n} = free[608:0];
+  assign {scan_in, scan_en, inval_req, rsp_credit, fill_data, fill_valid, flush_entry, flush_line, flush_valid,
+          rst_n} = free[613:0];
 
   logic                  flush_credit;
   logic                  miss_valid;
@@ -33,8 +36,8 @@ module scope_core
   txc_bank u_bank (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .scan_in      (4'd0),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
     .scan_out     (scan_out),
     .flush_valid  (flush_valid),
     .flush_line   (flush_line),
