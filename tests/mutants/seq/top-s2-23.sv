@@ -36,7 +36,7 @@ module scope_core
   assign {l2_busy, flush_busy, bin_busy, desc_we, desc_pending, lane_busy, req_holding, inval_active,
           other_bank_busy, other_in_valid, other_path_busy, flush_route_busy, flush_holding, flush_chosen,
           alloc_four, alloc, bank1_busy_next, bank1_rsp_valid_next, pin_rsp_data, pin_rsp_valid,
-          rst_n} = free[391:0];
+          rst_n} = free[387:0];
 
   // outputs of the right copy
   logic                 right_rsp0_valid;
