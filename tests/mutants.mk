@@ -117,3 +117,60 @@ mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
 	$(call seq_scope,top-s3-11)
 	$(call seq_run,top-s3-11,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-11/run.log
+
+# Bin store file 1 read on every bins clock edge (top-s3-22)
+
+# The mutant run compares the flush streams, the bin store and the flush route
+# registers of both copies, with the register files' contents free but equal
+# in both. It assumes that the bins and flush gates pass every edge at which a
+# stream holds a bin or a stream register is full, and mutant-seq-flush-gates
+# proves that on the bins unit, the flush streams and the clock control.
+
+MUTANTS_SEQ_BINS := top-s3-22
+SEQ_LEMMAS := bin-offers flush-gates
+
+seq_core_top-s3-22 := top-s3-22
+seq_rtl_top-s3-22 := txc_flush.sv txc_bin_store.sv txc_sram_bin.sv txc_route.sv txc_clock_gate.sv
+seq_models_top-s3-22 := tb/cells/icg_asap7.sv $(SEQ_DIR)/regfile_free.sv
+seq_depth_top-s3-22 := 6
+
+seq_core_bin-offers := bin_offers
+seq_rtl_bin-offers := txc_bin.sv
+seq_models_bin-offers := tb/cells/icg_asap7.sv
+seq_depth_bin-offers := 3
+
+seq_core_flush-gates := flush_gates
+seq_rtl_flush-gates := txc_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.sv
+seq_models_flush-gates := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv
+seq_depth_flush-gates := 4
+
+.PHONY: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS))
+
+mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS))
+
+# The register file model's read word is left undriven and made free before
+# the design is flattened, so that the scope can tie both copies' words.
+define seq_free_words
+sed -i 's/^prep -flatten/setundef -undriven -anyseq\nprep -flatten/' $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# $(call seq_lemma,NAME,PATCH): the scope of a property run on one copy,
+# mutated by PATCH when given
+define seq_lemma
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
+cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+$(if $(2),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
+cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) > $(SEQ_BUILD)/$(1)/right.sv
+: > $(SEQ_BUILD)/$(1)/mutated.sv
+cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+$(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+	$(call seq_scope,$*)
+	$(call seq_free_words,$*)
+	$(call seq_run,$*,PASS)
+
+$(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
+	$(call seq_lemma,$*)
+	$(call seq_run,$*,PASS)
