@@ -127,17 +127,22 @@ mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
 # proves that on the bins unit, the flush streams and the clock control.
 
 MUTANTS_SEQ_BINS := top-s3-22
-SEQ_LEMMAS := bin-offers flush-gates
+SEQ_BIN_LAYERS := bin-order bin-oldest bin-ages bin-offers
+SEQ_LEMMAS := $(SEQ_BIN_LAYERS) flush-gates
 
 seq_core_top-s3-22 := top-s3-22
 seq_rtl_top-s3-22 := txc_flush.sv txc_bin_store.sv txc_sram_bin.sv txc_route.sv txc_clock_gate.sv
 seq_models_top-s3-22 := tb/cells/icg_asap7.sv $(SEQ_DIR)/regfile_free.sv
-seq_depth_top-s3-22 := 6
+seq_depth_top-s3-22 := 4
 
-seq_core_bin-offers := bin_offers
-seq_rtl_bin-offers := txc_bin.sv
-seq_models_bin-offers := tb/cells/icg_asap7.sv
-seq_depth_bin-offers := 3
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_core_$(name) := bin_offers))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_rtl_$(name) := txc_bin.sv))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_models_$(name) := $(SEQ_DIR)/bin_facts.sv))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_depth_$(name) := 2))
+seq_layer_bin-order := 1
+seq_layer_bin-oldest := 2
+seq_layer_bin-ages := 3
+seq_layer_bin-offers := 4
 
 seq_core_flush-gates := flush_gates
 seq_rtl_flush-gates := txc_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.sv
@@ -166,6 +171,12 @@ cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_che
 sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
+# The bins unit's layers run on its own clock as the only one, so multiclock
+# is dropped, and the layer is passed as a define.
+define seq_bin_layer
+sed -i '/^multiclock on/d; s/^read_slang --ignore-assertions/read_slang --ignore-assertions -D BIN_LAYER=$(seq_layer_$(1))/' $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
 $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
 	$(call seq_scope,$*)
 	$(call seq_free_words,$*)
@@ -173,4 +184,5 @@ $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.
 
 $(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
 	$(call seq_lemma,$*)
+	$(if $(seq_layer_$*),$(call seq_bin_layer,$*))
 	$(call seq_run,$*,PASS)
