@@ -149,9 +149,21 @@ seq_rtl_flush-gates := txc_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.s
 seq_models_flush-gates := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv
 seq_depth_flush-gates := 4
 
-.PHONY: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS))
+.PHONY: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS)) mutant-bank-loads \
+	mutant-seq-bad-top-s3-22 mutant-seq-bad-flush-gates mutant-seq-bad-bin-order mutant-bank-loads-bad
 
-mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS))
+mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS)) mutant-bank-loads \
+	mutant-seq-bad-top-s3-22 mutant-seq-bad-flush-gates mutant-seq-bad-bin-order mutant-bank-loads-bad
+
+seq_core_flush-gates-bad := $(seq_core_flush-gates)
+seq_rtl_flush-gates-bad := $(seq_rtl_flush-gates)
+seq_models_flush-gates-bad := $(seq_models_flush-gates)
+seq_depth_flush-gates-bad := $(seq_depth_flush-gates)
+seq_core_bin-order-bad := bin_offers
+seq_rtl_bin-order-bad := txc_bin.sv
+seq_models_bin-order-bad := $(SEQ_DIR)/bin_facts.sv
+seq_depth_bin-order-bad := 3
+seq_layer_bin-order-bad := 1
 
 # The register file model's read word is left undriven and made free before
 # the design is flattened, so that the scope can tie both copies' words.
@@ -186,3 +198,55 @@ $(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
 	$(call seq_lemma,$*)
 	$(if $(seq_layer_$*),$(call seq_bin_layer,$*))
 	$(call seq_run,$*,PASS)
+
+# Bad inputs: the mutant scope without the gate lemma, the lemma on a clock
+# control whose bins gate ignores bin_busy, and the age order on a bins unit
+# that makes a new bin older than the bins above it
+mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(R13_SRC)/.patched
+	$(call seq_scope,top-s3-22)
+	$(call seq_free_words,top-s3-22)
+	rm -rf $(SEQ_BUILD)/top-s3-22-bad && mv $(SEQ_BUILD)/top-s3-22 $(SEQ_BUILD)/top-s3-22-bad
+	sed -i 's/ && reset_ok && gates_ok$$/ \&\& reset_ok/' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
+	! grep -q 'reset_ok && gates_ok' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
+	$(call seq_run,top-s3-22-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-22-bad/run.log
+
+mutant-seq-bad-flush-gates: $(SEQ_DIR)/flush-gates-bad.patch $(R13_SRC)/.patched
+	$(call seq_lemma,flush-gates-bad,$<)
+	$(call seq_run,flush-gates-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/flush-gates-bad/run.log
+
+mutant-seq-bad-bin-order: $(SEQ_DIR)/bin-order-bad.patch $(R13_SRC)/.patched
+	$(call seq_lemma,bin-order-bad,$<)
+	$(call seq_bin_layer,bin-order-bad)
+	$(call seq_run,bin-order-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/bin-order-bad/run.log
+
+# The bank loads flush_line and flush_entry only into its port registers,
+# enabled by flush_valid, so the mutant scope compares the entry at a bank's
+# pins only while flush_valid is high. This checks that load structure on
+# the bank's netlist after elaboration, and the bad input is a bank that
+# also loads in the cycle after an entry.
+BANK_LOADS_MACROS := $(R13_SRC)/tb/macros/fakeram7_64x28.sv $(R13_SRC)/tb/macros/fakeram_256x128.sv
+
+# $(call bank_loads,NAME,TREE)
+define bank_loads
+mkdir -p $(SEQ_BUILD)/$(1)
+yosys -q -l $(SEQ_BUILD)/$(1)/yosys.log -p 'read_slang --ignore-assertions $(addprefix $(2)/,$(BANK_RTL_FILES)) $(BANK_LOADS_MACROS) --top txc_bank; prep -flatten -top txc_bank; opt_dff; opt_clean; write_json $(SEQ_BUILD)/$(1)/bank.json'
+python3 $(SEQ_DIR)/port_loads.py $(SEQ_BUILD)/$(1)/bank.json --top txc_bank --data flush_line flush_entry --enable flush_valid \
+	> $(SEQ_BUILD)/$(1)/check.log 2>&1; echo "exit $$?" >> $(SEQ_BUILD)/$(1)/check.log
+tail -n 4 $(SEQ_BUILD)/$(1)/check.log
+endef
+
+mutant-bank-loads: $(R13_SRC)/.patched
+	rm -rf $(SEQ_BUILD)/bank-loads
+	$(call bank_loads,bank-loads,$(R13_SRC))
+	grep -q '^exit 0$$' $(SEQ_BUILD)/bank-loads/check.log
+
+mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(R13_SRC)/.patched
+	rm -rf $(SEQ_BUILD)/bank-loads-bad && mkdir -p $(SEQ_BUILD)/bank-loads-bad/src
+	cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/bank-loads-bad/src/
+	patch -d $(SEQ_BUILD)/bank-loads-bad/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
+	$(call bank_loads,bank-loads-bad,$(SEQ_BUILD)/bank-loads-bad/src)
+	grep -q '^exit 1$$' $(SEQ_BUILD)/bank-loads-bad/check.log
+	grep -q 'which flush_valid does not enable' $(SEQ_BUILD)/bank-loads-bad/check.log
