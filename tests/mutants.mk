@@ -202,10 +202,21 @@ $(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
 # Bad inputs: the mutant scope without the gate lemma, the lemma on a clock
 # control whose bins gate ignores bin_busy, and the age order on a bins unit
 # that makes a new bin older than the bins above it
+# $(call seq_scope_as,NAME,MUTANT): the scope of MUTANT in a folder of its own
+define seq_scope_as
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
+cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < tests/mutants/top/$(2).patch
+python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/$(1) \
+	--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2)) \
+	--mutated $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2))
+cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(2)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+sed 's/@CORE@/$(seq_core_$(2))/g; s/@DEPTH@/$(seq_depth_$(2))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
 mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(R13_SRC)/.patched
-	$(call seq_scope,top-s3-22)
-	$(call seq_free_words,top-s3-22)
-	rm -rf $(SEQ_BUILD)/top-s3-22-bad && mv $(SEQ_BUILD)/top-s3-22 $(SEQ_BUILD)/top-s3-22-bad
+	$(call seq_scope_as,top-s3-22-bad,top-s3-22)
+	$(call seq_free_words,top-s3-22-bad)
 	sed -i 's/ && reset_ok && gates_ok$$/ \&\& reset_ok/' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
 	! grep -q 'reset_ok && gates_ok' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
 	$(call seq_run,top-s3-22-bad,FAIL)
