@@ -124,7 +124,9 @@ mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
 # registers of both copies, with the register files' contents free but equal
 # in both. It assumes that the bins and flush gates pass every edge at which a
 # stream holds a bin or a stream register is full, and mutant-seq-flush-gates
-# proves that on the bins unit, the flush streams and the clock control.
+# proves that on the bins unit, the flush streams and the clock control. That
+# run in turn assumes facts of the bins unit's offers, which the four layer
+# runs prove on the unit alone, each assuming the layers before it.
 
 MUTANTS_SEQ_BINS := top-s3-22
 SEQ_BIN_LAYERS := bin-order bin-oldest bin-ages bin-offers

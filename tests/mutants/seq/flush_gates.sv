@@ -11,7 +11,6 @@ module scope_core
 
   localparam int NUM_BINS = 16;
 
-  localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] CLOSED = 2'd2;
   localparam logic [1:0] FLUSHING = 2'd3;
 
