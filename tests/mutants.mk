@@ -171,3 +171,149 @@ mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(R13_SRC)/.patched
 		$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/bad-top-s2-23/scope.sby
 	$(call seq_run,bad-top-s2-23,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/bad-top-s2-23/run.log
+
+# Bin store file 1 read on every bins clock edge (top-s3-22)
+
+# The mutant run compares the flush streams, the bin store and the flush route
+# registers of both copies, with the register files' contents free but equal
+# in both. It assumes that the bins and flush gates pass every edge at which a
+# stream holds a bin or a stream register is full, and mutant-seq-flush-gates
+# proves that on the bins unit, the flush streams and the clock control. That
+# run in turn assumes facts of the bins unit's offers, which the four layer
+# runs prove on the unit alone, each assuming the layers before it.
+
+MUTANTS_SEQ_BINS := top-s3-22
+SEQ_BIN_LAYERS := bin-order bin-oldest bin-ages bin-offers
+SEQ_LEMMAS := $(SEQ_BIN_LAYERS) flush-gates
+
+seq_core_top-s3-22 := top-s3-22
+seq_rtl_top-s3-22 := txc_flush.sv txc_bin_store.sv txc_sram_bin.sv txc_route.sv txc_clock_gate.sv
+seq_models_top-s3-22 := tb/cells/icg_asap7.sv $(SEQ_DIR)/regfile_free.sv
+seq_depth_top-s3-22 := 4
+
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_core_$(name) := bin_offers))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_rtl_$(name) := txc_bin.sv))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_models_$(name) := $(SEQ_DIR)/bin_facts.sv))
+$(foreach name,$(SEQ_BIN_LAYERS),$(eval seq_depth_$(name) := 2))
+seq_layer_bin-order := 1
+seq_layer_bin-oldest := 2
+seq_layer_bin-ages := 3
+seq_layer_bin-offers := 4
+
+seq_core_flush-gates := flush_gates
+seq_rtl_flush-gates := txc_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.sv
+seq_models_flush-gates := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv
+seq_depth_flush-gates := 4
+
+.PHONY: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS)) mutant-bank-loads \
+	mutant-seq-bad-top-s3-22 mutant-seq-bad-flush-gates mutant-seq-bad-bin-order mutant-bank-loads-bad
+
+mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS) $(SEQ_LEMMAS)) mutant-bank-loads \
+	mutant-seq-bad-top-s3-22 mutant-seq-bad-flush-gates mutant-seq-bad-bin-order mutant-bank-loads-bad
+
+seq_core_flush-gates-bad := $(seq_core_flush-gates)
+seq_rtl_flush-gates-bad := $(seq_rtl_flush-gates)
+seq_models_flush-gates-bad := $(seq_models_flush-gates)
+seq_depth_flush-gates-bad := $(seq_depth_flush-gates)
+seq_core_bin-order-bad := bin_offers
+seq_rtl_bin-order-bad := txc_bin.sv
+seq_models_bin-order-bad := $(SEQ_DIR)/bin_facts.sv
+seq_depth_bin-order-bad := 3
+seq_layer_bin-order-bad := 1
+
+# The register file model's read word is left undriven and made free before
+# the design is flattened, so that the scope can tie both copies' words.
+define seq_free_words
+sed -i 's/^prep -flatten/setundef -undriven -anyseq\nprep -flatten/' $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# $(call seq_lemma,NAME,PATCH): the scope of a property run on one copy,
+# mutated by PATCH when given
+define seq_lemma
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
+cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+$(if $(2),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
+cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) > $(SEQ_BUILD)/$(1)/right.sv
+: > $(SEQ_BUILD)/$(1)/mutated.sv
+cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# The bins unit's layers run on its own clock as the only one, so multiclock
+# is dropped, and the layer is passed as a define.
+define seq_bin_layer
+sed -i '/^multiclock on/d; s/^read_slang --ignore-assertions/read_slang --ignore-assertions -D BIN_LAYER=$(seq_layer_$(1))/' $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+$(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+	$(call seq_scope,$*)
+	$(call seq_free_words,$*)
+	$(call seq_run,$*,PASS)
+
+$(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
+	$(call seq_lemma,$*)
+	$(if $(seq_layer_$*),$(call seq_bin_layer,$*))
+	$(call seq_run,$*,PASS)
+
+# Bad inputs: the mutant scope without the gate lemma, the lemma on a clock
+# control whose bins gate ignores bin_busy, and the age order on a bins unit
+# that makes a new bin older than the bins above it
+# $(call seq_scope_as,NAME,MUTANT): the scope of MUTANT in a folder of its own
+define seq_scope_as
+rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
+cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < tests/mutants/top/$(2).patch
+python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/$(1) \
+	--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2)) \
+	--mutated $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2))
+cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(2)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+sed 's/@CORE@/$(seq_core_$(2))/g; s/@DEPTH@/$(seq_depth_$(2))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(R13_SRC)/.patched
+	$(call seq_scope_as,top-s3-22-bad,top-s3-22)
+	$(call seq_free_words,top-s3-22-bad)
+	sed -i 's/ && reset_ok && gates_ok$$/ \&\& reset_ok/' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
+	! grep -q 'reset_ok && gates_ok' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
+	$(call seq_run,top-s3-22-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-22-bad/run.log
+
+mutant-seq-bad-flush-gates: $(SEQ_DIR)/flush-gates-bad.patch $(R13_SRC)/.patched
+	$(call seq_lemma,flush-gates-bad,$<)
+	$(call seq_run,flush-gates-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/flush-gates-bad/run.log
+
+mutant-seq-bad-bin-order: $(SEQ_DIR)/bin-order-bad.patch $(R13_SRC)/.patched
+	$(call seq_lemma,bin-order-bad,$<)
+	$(call seq_bin_layer,bin-order-bad)
+	$(call seq_run,bin-order-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/bin-order-bad/run.log
+
+# The bank loads flush_line and flush_entry only into its port registers,
+# enabled by flush_valid, so the mutant scope compares the entry at a bank's
+# pins only while flush_valid is high. This checks that load structure on
+# the bank's netlist after elaboration, and the bad input is a bank that
+# also loads in the cycle after an entry.
+BANK_LOADS_MACROS := $(R13_SRC)/tb/macros/fakeram7_64x28.sv $(R13_SRC)/tb/macros/fakeram_256x128.sv
+
+# $(call bank_loads,NAME,TREE)
+define bank_loads
+mkdir -p $(SEQ_BUILD)/$(1)
+yosys -q -l $(SEQ_BUILD)/$(1)/yosys.log -p 'read_slang --ignore-assertions $(addprefix $(2)/,$(BANK_RTL_FILES)) $(BANK_LOADS_MACROS) --top txc_bank; prep -flatten -top txc_bank; opt_dff; opt_clean; write_json $(SEQ_BUILD)/$(1)/bank.json'
+python3 $(SEQ_DIR)/port_loads.py $(SEQ_BUILD)/$(1)/bank.json --top txc_bank --data flush_line flush_entry --enable flush_valid \
+	> $(SEQ_BUILD)/$(1)/check.log 2>&1; echo "exit $$?" >> $(SEQ_BUILD)/$(1)/check.log
+tail -n 4 $(SEQ_BUILD)/$(1)/check.log
+endef
+
+mutant-bank-loads: $(R13_SRC)/.patched
+	rm -rf $(SEQ_BUILD)/bank-loads
+	$(call bank_loads,bank-loads,$(R13_SRC))
+	grep -q '^exit 0$$' $(SEQ_BUILD)/bank-loads/check.log
+
+mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(R13_SRC)/.patched
+	rm -rf $(SEQ_BUILD)/bank-loads-bad && mkdir -p $(SEQ_BUILD)/bank-loads-bad/src
+	cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/bank-loads-bad/src/
+	patch -d $(SEQ_BUILD)/bank-loads-bad/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
+	$(call bank_loads,bank-loads-bad,$(SEQ_BUILD)/bank-loads-bad/src)
+	grep -q '^exit 1$$' $(SEQ_BUILD)/bank-loads-bad/check.log
+	grep -q 'which flush_valid does not enable' $(SEQ_BUILD)/bank-loads-bad/check.log
