@@ -516,10 +516,16 @@ were checked too and showed no fault.
        carry passed every run. Only FLUSH_TIMEOUT is read at its 2^16
        crossing.
      - medium
-     - Open. Reading FLUSH_FULL and FLUSH_FORCED at their crossings needs
-       split phase 4 and miss phase 4 declared, which did not fit. The
-       bench README lists it under Not checked.
-     - none; the copy still passes every run (run r13-06)
+     - Split phase 4 and miss phase 4 start from a CLEAR_COUNTERS and are
+       declared, with every bin and its window. Each of their runs reads
+       FLUSH_FULL or FLUSH_FORCED seven times, three edges apart, where
+       release 1.3 takes the counter past 2^16 in the last run. The reads
+       are aimed with release 1.3's timing. With one more lane stage the
+       FLUSH_FULL reads miss the pending carry, which the bench README
+       lists under Not checked.
+     - split and miss tests. The FLUSH_FULL copy fails split (reads 0
+       against 65,533 to 65,536) and the FLUSH_FORCED copy fails miss
+       (reads 0 against 65,458 to 67,417) (run r13-08)
    * - H7
      - Smoke phase 2 never closed sixteen bins at one edge, as its case
        said, because its TIMEOUT 0 write was timed from the phase start
