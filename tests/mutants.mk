@@ -103,8 +103,10 @@ sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scop
 endef
 
 # $(call seq_run,NAME,STATUS): the run must end with STATUS (PASS or FAIL)
+# Each run keeps out of make's jobserver. Under make -j a run that has its
+# result can otherwise wait on the jobserver until its time-out.
 define seq_run
-cd $(SEQ_BUILD)/$(1) && { /usr/bin/time -f 'elapsed %e s' timeout $(SEQ_TIMEOUT) sby -f scope.sby > run.log 2>&1; echo "exit $$?" >> run.log; }
+cd $(SEQ_BUILD)/$(1) && { env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL /usr/bin/time -f 'elapsed %e s' timeout $(SEQ_TIMEOUT) sby -f scope.sby > run.log 2>&1; echo "exit $$?" >> run.log; }
 tail -n 12 $(SEQ_BUILD)/$(1)/run.log
 grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
 endef
