@@ -1,7 +1,8 @@
 # Probes of the top testbench, outside CI. Each probe is a patch of release
 # 1.3's RTL. The first two add a register stage where the specifications leave
-# the depth free, so the testbench must pass them, and the third loses a flush
-# cause event, so it must fail.
+# the depth free, so the testbench must pass them. The others break the
+# interface at a counter read (a lost flush cause event, a read of FLUSH_FULL
+# or FLUSH_FORCED without its pending carry), so the testbench must fail them.
 
 # PROBE_BASE can name another tree of patched sources, read only, and
 # PROBE_DESIGN the design file that goes with it.
@@ -11,7 +12,7 @@ PROBE_BUILD ?= $(BUILD)/probes
 PROBE_JOBS := 4
 PROBE_LATENCY_LIMIT := 13
 PROBES_PASS := probe_bin_stage probe_rsp_stage
-PROBES_FAIL := probe_lost_event
+PROBES_FAIL := probe_lost_event probe_carry_full probe_carry_forced
 PROBES := $(PROBES_PASS) $(PROBES_FAIL)
 
 .PHONY: probes $(addprefix probe-,$(PROBES))
@@ -94,7 +95,7 @@ $(addprefix probe-,$(PROBES)): probe-%: $(PROBE_BASE)/.patched tests/cases/%.pat
 		result="FAIL $*: the testbench did not run, see $$log"; \
 	elif [ -n "$(filter $*,$(PROBES_FAIL))" ]; then \
 		if [ $$bench = pass ]; then \
-			result="FAIL $*: the testbench passed a design that loses a flush cause event"; \
+			result="FAIL $*: the testbench passed a design that breaks the interface"; \
 		elif [ $$judged = 0 ]; then \
 			result="FAIL $*: runs $$failed failed, but none ended on the testbench's own BENCH FAIL"; \
 		else \
