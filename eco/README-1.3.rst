@@ -22,7 +22,9 @@ The RTL and bench changes follow release 1.2's patches:
    * - ``patches/05-bench.patch``
      - after the release: the top testbench's checks on the interface
        alone, with windows of close edges for the flush cause counters
-       (run r13-06)
+       (run r13-06), and the phases that kill the last survivors that the
+       ports can show and read FLUSH_FULL and FLUSH_FORCED across 2^16
+       (run r13-08)
    * - ``release-1.2.md5``
      - checksums of release 1.2's top netlist, routed layout and
        resynthesized netlist
