@@ -74,11 +74,11 @@ seq_rtl_top-s2-23 := txc_rsp.sv txc_tracker.sv txc_clock_gate.sv txc_clock_ctl.s
 seq_models_top-s2-23 := tb/cells/icg_asap7.sv $(SEQ_DIR)/bank_pins.sv
 seq_depth_top-s2-23 := 10
 
-seq_core_top-s2-0 := tracker
+seq_core_top-s2-0 := tracker_reset
 seq_rtl_top-s2-0 := txc_tracker.sv
 seq_depth_top-s2-0 := 4
 
-seq_core_top-s4-27 := tracker
+seq_core_top-s4-27 := tracker_reset
 seq_rtl_top-s4-27 := txc_tracker.sv
 seq_depth_top-s4-27 := 4
 
@@ -173,6 +173,18 @@ mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(R13_SRC)/.patched
 		$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/bad-top-s2-23/scope.sby
 	$(call seq_run,bad-top-s2-23,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/bad-top-s2-23/run.log
+
+# The tracker scope of top-s2-0 without the release rule, which must fail
+.PHONY: mutant-seq-bad-top-s2-0
+
+mutant-seq-bad: mutant-seq-bad-top-s2-0
+
+mutant-seq-bad-top-s2-0: tests/mutants/top/top-s2-0.patch $(R13_SRC)/.patched
+	$(call seq_scope_as,top-s2-0-bad,top-s2-0)
+	sed -i 's/^                && (!reset_seen || release_ok);$$/                ;/' $(SEQ_BUILD)/top-s2-0-bad/tracker_reset.sv
+	! grep -q 'release_ok);' $(SEQ_BUILD)/top-s2-0-bad/tracker_reset.sv
+	$(call seq_run,top-s2-0-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s2-0-bad/run.log
 
 # Bin store file 1 read on every bins clock edge (top-s3-22)
 
