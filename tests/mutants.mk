@@ -331,3 +331,16 @@ mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(R13_SRC)/.patched
 	$(call bank_loads,bank-loads-bad,$(SEQ_BUILD)/bank-loads-bad/src)
 	grep -q '^exit 1$$' $(SEQ_BUILD)/bank-loads-bad/check.log
 	grep -q 'which flush_valid does not enable' $(SEQ_BUILD)/bank-loads-bad/check.log
+
+# Fragment conservation runs (draws 2, 0 and 4, 27)
+
+# Each unit on a fragment's path from the split unit to the tracker's release
+# inputs has a run of its own that proves it gives no more fragments of a
+# symbolic tracker entry than it takes. Together they prove the release rule
+# that the tracker scope of top-s2-0 and top-s4-27 assumes.
+.PHONY: mutant-cons mutant-cons-bad
+
+mutant-cons: mutant-cons-lanes
+mutant-cons-bad: mutant-cons-lanes-bad
+
+include tests/mutants/cons-lanes.mk
