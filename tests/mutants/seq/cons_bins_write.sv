@@ -1,0 +1,190 @@
+// Bins unit and bin store: every register file write carries one taken tile
+module scope_core
+  import txc_pkg::*;
+(
+  input  logic          global_clock,
+  input  logic          clk,
+  input  logic [4095:0] free,
+  output logic          assumed,
+  output logic [63:0]   checked
+);
+
+  localparam int NUM_BINS = 16;
+  localparam int SPLIT_BIT = 16;
+  localparam int INDEX_LSB = 17;
+
+  // scope inputs
+  logic                    rst_n;
+  logic [1:0]              tile_valid;
+  logic [1:0][LINE_W-1:0]  tile_line;
+  logic [1:0][1:0]         tile_bank;
+  logic [1:0][ENTRY_W-1:0] tile_entry;
+  logic [9:0]              timeout;
+  logic [1:0]              take_valid;
+  logic [1:0][1:0]         take_bank;
+  logic [1:0]              free_valid;
+  logic [1:0][3:0]         free_bin;
+  logic [1:0][3:0]         send_bin;
+  logic [3:0]              rd_enable;
+  logic [3:0][6:0]         rd_row;
+  logic [4:0]              entry_index;
+
+  localparam int INPUTS_W = 1 + 2 + 2 * LINE_W + 4 + 2 * ENTRY_W + 10 + 2 + 4 + 2 + 8 + 8 + 4 + 28 + 5;
+
+  logic [INPUTS_W-1:0] inputs;
+
+  assign inputs = free[INPUTS_W-1:0];
+  assign {entry_index, rd_row, rd_enable, send_bin, free_bin, free_valid, take_bank, take_valid, timeout,
+          tile_entry, tile_bank, tile_line, tile_valid, rst_n} = inputs;
+
+  // bins unit
+  logic [1:0]              tile_ready;
+  logic [1:0]              wr_valid;
+  logic [1:0][3:0]         wr_file;
+  logic [1:0][6:0]         wr_row;
+  logic [1:0][ENTRY_W-1:0] wr_data;
+  logic [1:0]              wr_hold;
+  logic [3:0]              wbuf_valid;
+  logic [3:0][6:0]         wbuf_row;
+  logic [3:0]              cand_valid;
+  logic [3:0][3:0]         cand_bin;
+  logic [3:0][4:0]         cand_last;
+  logic [3:0][3:0]         cand_older;
+  logic [1:0][LINE_W-1:0]  send_line;
+  logic                    closed_any;
+  logic [1:0]              closed_full;
+  logic [4:0]              closed_timeout;
+  logic                    closed_forced;
+  logic                    bin_busy;
+
+  txc_bin #(
+    .NUM_BINS (NUM_BINS)
+  ) u_bin (
+    .clk            (global_clock),
+    .rst_n          (rst_n),
+    .tile_valid     (tile_valid),
+    .tile_ready     (tile_ready),
+    .tile_line      (tile_line),
+    .tile_bank      (tile_bank),
+    .tile_entry     (tile_entry),
+    .timeout        (timeout),
+    .wr_valid       (wr_valid),
+    .wr_file        (wr_file),
+    .wr_row         (wr_row),
+    .wr_data        (wr_data),
+    .wr_hold        (wr_hold),
+    .wbuf_valid     (wbuf_valid),
+    .wbuf_row       (wbuf_row),
+    .cand_valid     (cand_valid),
+    .cand_bin       (cand_bin),
+    .cand_last      (cand_last),
+    .cand_older     (cand_older),
+    .take_valid     (take_valid),
+    .take_bank      (take_bank),
+    .free_valid     (free_valid),
+    .free_bin       (free_bin),
+    .send_bin       (send_bin),
+    .send_line      (send_line),
+    .closed_any     (closed_any),
+    .closed_full    (closed_full),
+    .closed_timeout (closed_timeout),
+    .closed_forced  (closed_forced),
+    .bin_busy       (bin_busy)
+  );
+
+  // bin store
+  logic [3:0][ENTRY_W-1:0] rd_data;
+
+  txc_bin_store u_store (
+    .clk        (global_clock),
+    .rst_n      (rst_n),
+    .wr_valid   (wr_valid),
+    .wr_file    (wr_file),
+    .wr_row     (wr_row),
+    .wr_data    (wr_data),
+    .wr_hold    (wr_hold),
+    .wbuf_valid (wbuf_valid),
+    .wbuf_row   (wbuf_row),
+    .rd_enable  (rd_enable),
+    .rd_row     (rd_row),
+    .rd_data    (rd_data)
+  );
+
+  // The unit and the store share one clock and change only at its edges, so
+  // each step of this run is one such edge, with every input free.
+  function automatic logic fragment(input logic [ENTRY_W-1:0] entry, input logic [4:0] index);
+    fragment = entry[SPLIT_BIT] && entry[INDEX_LSB +: 5] == index;
+  endfunction
+
+  // fragments of the entry taken and written at this edge
+  logic [1:0] taken;
+  logic [1:0] takes;
+  logic [3:0] written;
+  logic [2:0] writes;
+
+  always_comb begin
+    takes = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      taken[lane] = tile_valid[lane] && tile_ready[lane] && fragment(tile_entry[lane], entry_index);
+      takes = takes + 2'(taken[lane]);
+    end
+  end
+
+  assign written[0] = u_store.g_file[0].write_enable && fragment(u_store.g_file[0].write_data, entry_index);
+  assign written[1] = u_store.g_file[1].write_enable && fragment(u_store.g_file[1].write_data, entry_index);
+  assign written[2] = u_store.g_file[2].write_enable && fragment(u_store.g_file[2].write_data, entry_index);
+  assign written[3] = u_store.g_file[3].write_enable && fragment(u_store.g_file[3].write_data, entry_index);
+  assign writes = 3'(written[0]) + 3'(written[1]) + 3'(written[2]) + 3'(written[3]);
+
+  // taken less written since the last reset edge
+  logic       first = 1'b1;
+  logic       bins_reset = 1'b0;
+  logic [4:0] index_past;
+  logic [3:0] balance;
+
+  always_ff @(posedge global_clock) begin
+    first <= 1'b0;
+    index_past <= entry_index;
+    if (!rst_n) begin
+      bins_reset <= 1'b1;
+      balance <= '0;
+    end else begin
+      balance <= balance + 4'(takes) - 4'(writes);
+    end
+  end
+
+  // fragments held in the lanes' write registers and the write buffers
+  logic [3:0] held;
+
+  always_comb begin
+    held = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      held = held + 4'(wr_valid[lane] && fragment(wr_data[lane], entry_index));
+    end
+    held = held + 4'(wbuf_valid[0] && fragment(ENTRY_W'(u_store.g_file[0].buffer_data), entry_index));
+    held = held + 4'(wbuf_valid[1] && fragment(ENTRY_W'(u_store.g_file[1].buffer_data), entry_index));
+    held = held + 4'(wbuf_valid[2] && fragment(ENTRY_W'(u_store.g_file[2].buffer_data), entry_index));
+    held = held + 4'(wbuf_valid[3] && fragment(ENTRY_W'(u_store.g_file[3].buffer_data), entry_index));
+  end
+
+  // A lane's write names exactly one file.
+  logic [1:0] one_file;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      one_file[lane] = !wr_valid[lane] || (wr_file[lane] != '0 && (wr_file[lane] & (wr_file[lane] - 4'd1)) == '0);
+    end
+  end
+
+  logic [63:0] all_checks;
+
+  assign all_checks = {
+    62'h3fffffffffffffff,
+    !bins_reset || balance == held,
+    !bins_reset || &one_file
+  };
+
+  assign assumed = first || entry_index == index_past;
+  assign checked = all_checks;
+
+endmodule
