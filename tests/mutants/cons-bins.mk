@@ -1,19 +1,22 @@
 # Bins and flush counts
 
-# No run of this part may give out more fragments of a tracker entry than
-# the bins unit took. mutant-cons-bins-write proves it of the write path
-# (bins unit and bin store), and mutant-cons-bins-slot of each register
-# file row and the flush streams, for a symbolic entry and row. The bad
-# inputs break the write path or the flush streams and must fail.
+# The bins unit, bin store and flush streams give out no more fragments of a
+# tracker entry than the bins unit took. mutant-cons-bins-write proves it of
+# the write path (bins unit and bin store) together with facts on which
+# slots of a bin are written, and mutant-cons-bins-fill the rest of those
+# facts. mutant-cons-bins-slot proves, for a symbolic register file row,
+# that the flush streams give out each word written to it at most once.
+# The bad inputs break the write path or the flush streams and must fail.
 
 CONS_BINS_RTL_WRITE := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv
 CONS_BINS_RTL_SLOT := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.sv
-CONS_BINS_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv $(SEQ_DIR)/cons_bins_regfile.sv
+CONS_BINS_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv $(SEQ_DIR)/cons_bins_facts.sv $(SEQ_DIR)/cons_bins_regfile.sv
 
-.PHONY: mutant-cons-bins mutant-cons-bins-write mutant-cons-bins-slot mutant-cons-bins-bad-store \
-	mutant-cons-bins-bad-flush
+.PHONY: mutant-cons-bins mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-flush
 
-mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-slot mutant-cons-bins-bad-store mutant-cons-bins-bad-flush
+mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-flush
 
 # $(call cons_bins_scope,NAME,CORE,SOURCES,PATCH): one copy of SOURCES from
 # release 1.3, patched when PATCH is given, with the register file model's
@@ -36,18 +39,29 @@ tail -n 12 $(SEQ_BUILD)/$(1)/run.log
 grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
 endef
 
-# The write path runs on the bins clock as its only clock.
 cons_bins_depth_cons_bins_write := 2
 cons_bins_depth_cons_bins_slot := 4
 
+# The write path runs on the bins clock as its only clock. Its facts are
+# proved in two layers, each run checking the facts set in CHECKED and
+# assuming those in ASSUMED (bits of cons_bins_facts' hold). These runs use
+# Z3 for k-induction, because Yices did not end the induction step on the
+# open bins' lines within ten minutes, where Z3 needs seconds.
+# $(call cons_bins_one_clock,NAME,CHECKED,ASSUMED)
 define cons_bins_one_clock
-sed -i '/^multiclock on/d' $(SEQ_BUILD)/$(1)/scope.sby
+sed -i "/^multiclock on/d; s/^smtbmc yices/smtbmc z3/; s/^read_slang --ignore-assertions/& -D FACTS_CHECKED=6'h$(2) -D FACTS_ASSUMED=6'h$(3)/" \
+	$(SEQ_BUILD)/$(1)/scope.sby
 endef
 
 mutant-cons-bins-write: $(R13_SRC)/.patched
 	$(call cons_bins_scope,cons-bins-write,cons_bins_write,$(CONS_BINS_RTL_WRITE),)
-	$(call cons_bins_one_clock,cons-bins-write)
+	$(call cons_bins_one_clock,cons-bins-write,07,00)
 	$(call cons_bins_run,cons-bins-write,PASS)
+
+mutant-cons-bins-fill: $(R13_SRC)/.patched
+	$(call cons_bins_scope,cons-bins-fill,cons_bins_write,$(CONS_BINS_RTL_WRITE),)
+	$(call cons_bins_one_clock,cons-bins-fill,38,07)
+	$(call cons_bins_run,cons-bins-fill,PASS)
 
 mutant-cons-bins-slot: $(R13_SRC)/.patched
 	$(call cons_bins_scope,cons-bins-slot,cons_bins_slot,$(CONS_BINS_RTL_SLOT),)
@@ -56,7 +70,7 @@ mutant-cons-bins-slot: $(R13_SRC)/.patched
 # bad inputs
 mutant-cons-bins-bad-store: $(SEQ_DIR)/cons-bins-store-bad.patch $(R13_SRC)/.patched
 	$(call cons_bins_scope,cons-bins-store-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
-	$(call cons_bins_one_clock,cons-bins-store-bad)
+	$(call cons_bins_one_clock,cons-bins-store-bad,07,00)
 	$(call cons_bins_run,cons-bins-store-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-store-bad/run.log
 

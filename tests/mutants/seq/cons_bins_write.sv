@@ -1,4 +1,4 @@
-// Bins unit and bin store: every register file write carries one taken tile
+// Bins unit and bin store: every register file write carries one taken tile, and a bin's slots are written
 module scope_core
   import txc_pkg::*;
 (
@@ -12,6 +12,10 @@ module scope_core
   localparam int NUM_BINS = 16;
   localparam int SPLIT_BIT = 16;
   localparam int INDEX_LSB = 17;
+
+  // facts checked and assumed by this run
+  localparam logic [5:0] FACTS_CHECKED = `FACTS_CHECKED;
+  localparam logic [5:0] FACTS_ASSUMED = `FACTS_ASSUMED;
 
   // scope inputs
   logic                    rst_n;
@@ -28,13 +32,17 @@ module scope_core
   logic [3:0]              rd_enable;
   logic [3:0][6:0]         rd_row;
   logic [4:0]              entry_index;
+  logic [3:0]              slot_bin;
+  logic [4:0]              slot;
+  logic [LINE_W-1:0]       line;
 
-  localparam int INPUTS_W = 1 + 2 + 2 * LINE_W + 4 + 2 * ENTRY_W + 10 + 2 + 4 + 2 + 8 + 8 + 4 + 28 + 5;
+  localparam int FIXED_W = LINE_W + 5 + 4 + 5;
+  localparam int INPUTS_W = 1 + 2 + 2 * LINE_W + 4 + 2 * ENTRY_W + 10 + 2 + 4 + 2 + 8 + 8 + 4 + 28 + FIXED_W;
 
   logic [INPUTS_W-1:0] inputs;
 
   assign inputs = free[INPUTS_W-1:0];
-  assign {entry_index, rd_row, rd_enable, send_bin, free_bin, free_valid, take_bank, take_valid, timeout,
+  assign {line, slot, slot_bin, entry_index, rd_row, rd_enable, send_bin, free_bin, free_valid, take_bank, take_valid, timeout,
           tile_entry, tile_bank, tile_line, tile_valid, rst_n} = inputs;
 
   // bins unit
@@ -139,12 +147,12 @@ module scope_core
   // taken less written since the last reset edge
   logic       first = 1'b1;
   logic       bins_reset = 1'b0;
-  logic [4:0] index_past;
-  logic [3:0] balance;
+  logic [FIXED_W-1:0] fixed_past;
+  logic [3:0]  balance;
 
   always_ff @(posedge global_clock) begin
     first <= 1'b0;
-    index_past <= entry_index;
+    fixed_past <= inputs[INPUTS_W-1 -: FIXED_W];
     if (!rst_n) begin
       bins_reset <= 1'b1;
       balance <= '0;
@@ -176,15 +184,82 @@ module scope_core
     end
   end
 
+  // slot of the symbolic bin, written since the bin was allocated
+  logic [1:0] file;
+  logic [6:0] row;
+  logic       write_here;
+  logic       slot_written = 1'b0;
+  logic [5:0] facts_ok;
+  logic       lines_differ;
+
+  assign file = slot[1:0];
+  assign row = {slot_bin, slot[4:2]};
+  logic [3:0] file_write;
+
+  assign file_write[0] = u_store.g_file[0].write_enable && u_store.g_file[0].write_row == row;
+  assign file_write[1] = u_store.g_file[1].write_enable && u_store.g_file[1].write_row == row;
+  assign file_write[2] = u_store.g_file[2].write_enable && u_store.g_file[2].write_row == row;
+  assign file_write[3] = u_store.g_file[3].write_enable && u_store.g_file[3].write_row == row;
+  assign write_here = file_write[file];
+
+  always_ff @(posedge global_clock) begin
+    slot_written <= rst_n && !u_bin.alloc[slot_bin] && (slot_written || write_here);
+  end
+
+  cons_bins_facts u_facts (
+    .state        (u_bin.state),
+    .count        (u_bin.count),
+    .bin_line     (u_bin.bin_line),
+    .bin_bank     (u_bin.bin_bank),
+    .wr_valid     (wr_valid),
+    .wr_file      (wr_file),
+    .wr_row       (wr_row),
+    .wbuf_valid   (wbuf_valid),
+    .wbuf_row     (wbuf_row),
+    .cand_valid   (cand_valid),
+    .cand_bin     (cand_bin),
+    .cand_last    (cand_last),
+    .slot_bin     (slot_bin),
+    .slot         (slot),
+    .written      (slot_written),
+    .line         (line),
+    .hold         (facts_ok),
+    .lines_differ (lines_differ)
+  );
+
   logic [63:0] all_checks;
 
   assign all_checks = {
-    62'h3fffffffffffffff,
+    61'h1fffffffffffffff,
+    !bins_reset || &(facts_ok | ~FACTS_CHECKED),
     !bins_reset || balance == held,
     !bins_reset || &one_file
   };
 
-  assign assumed = first || entry_index == index_past;
+  // Part of the offer facts that mutant-seq-bin-offers proves: a bank with
+  // a waiting bin has exactly one oldest bin.
+  logic one_oldest;
+
+  always_comb begin
+    one_oldest = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (u_bin.in_bank[k] != '0 && (u_bin.oldest[k] == '0 || (u_bin.oldest[k] & (u_bin.oldest[k] - 16'd1)) != '0)) begin
+        one_oldest = 1'b0;
+      end
+    end
+  end
+
+  // The flush streams take only from an offering bank and free only a
+  // flushing bin, which mutant-cons-bins-slot checks at every edge of the
+  // unit out of reset.
+  logic flush_ok;
+
+  assign flush_ok = (!take_valid[0] || cand_valid[take_bank[0]]) && (!take_valid[1] || cand_valid[take_bank[1]])
+                 && (!free_valid[0] || u_bin.state[free_bin[0]] == 2'd3)
+                 && (!free_valid[1] || u_bin.state[free_bin[1]] == 2'd3);
+
+  assign assumed = (first || inputs[INPUTS_W-1 -: FIXED_W] == fixed_past) && (!rst_n || flush_ok)
+                && (!bins_reset || (one_oldest && &({facts_ok[5:3], lines_differ, facts_ok[1:0]} | ~FACTS_ASSUMED)));
   assign checked = all_checks;
 
 endmodule
