@@ -74,7 +74,13 @@ mutant-cons-bins-bad-store: $(SEQ_DIR)/cons-bins-store-bad.patch $(R13_SRC)/.pat
 	$(call cons_bins_run,cons-bins-store-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-store-bad/run.log
 
+# The flush streams' bad input runs as a bounded check of the claims alone,
+# deep enough to take a bin and read past its last slot.
+CONS_BINS_BAD_DEPTH := 28
+
 mutant-cons-bins-bad-flush: $(SEQ_DIR)/cons-bins-flush-bad.patch $(R13_SRC)/.patched
 	$(call cons_bins_scope,cons-bins-flush-bad,cons_bins_slot,$(CONS_BINS_RTL_SLOT),$<)
+	sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(CONS_BINS_BAD_DEPTH)/; /^abc pdr/d; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY/' \
+		$(SEQ_BUILD)/cons-bins-flush-bad/scope.sby
 	$(call cons_bins_run,cons-bins-flush-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-flush-bad/run.log

@@ -569,6 +569,12 @@ module scope_core
   assign assumed = (first ? !clk : clk != clk_past) && (first || stable || rising) && fixed && reset_ok
                 && gates_ok && (!bins_reset || (bins_facts && lines_differ && slot_facts[5:3] == 3'b111 && slot_facts[1:0] == 2'b11))
                 && &watched;
+  // A bad input's run checks the claims alone, so that it fails at a claim
+  // and not first at an invariant that the claim rests on.
+`ifdef CLAIMS_ONLY
+  assign checked = all_checks | 64'h0000_0000_0000_c3fb;
+`else
   assign checked = all_checks;
+`endif
 
 endmodule
