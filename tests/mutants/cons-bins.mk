@@ -13,10 +13,10 @@ CONS_BINS_RTL_SLOT := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv txc_flush.sv t
 CONS_BINS_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv $(SEQ_DIR)/cons_bins_facts.sv $(SEQ_DIR)/cons_bins_regfile.sv
 
 .PHONY: mutant-cons-bins mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
-	mutant-cons-bins-bad-store mutant-cons-bins-bad-flush
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush
 
 mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
-	mutant-cons-bins-bad-store mutant-cons-bins-bad-flush
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush
 
 # $(call cons_bins_scope,NAME,CORE,SOURCES,PATCH): one copy of SOURCES from
 # release 1.3, patched when PATCH is given, with the register file model's
@@ -73,6 +73,18 @@ mutant-cons-bins-bad-store: $(SEQ_DIR)/cons-bins-store-bad.patch $(R13_SRC)/.pat
 	$(call cons_bins_one_clock,cons-bins-store-bad,07,00)
 	$(call cons_bins_run,cons-bins-store-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-store-bad/run.log
+
+mutant-cons-bins-bad-lines: $(SEQ_DIR)/cons-bins-lines-bad.patch $(R13_SRC)/.patched
+	$(call cons_bins_scope,cons-bins-lines-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
+	$(call cons_bins_one_clock,cons-bins-lines-bad,07,00)
+	$(call cons_bins_run,cons-bins-lines-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-lines-bad/run.log
+
+mutant-cons-bins-bad-fill: $(SEQ_DIR)/cons-bins-fill-bad.patch $(R13_SRC)/.patched
+	$(call cons_bins_scope,cons-bins-fill-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
+	$(call cons_bins_one_clock,cons-bins-fill-bad,38,07)
+	$(call cons_bins_run,cons-bins-fill-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-fill-bad/run.log
 
 # The flush streams' bad input runs as a bounded check of the claims alone,
 # deep enough to take a bin and read past its last slot.
