@@ -45,8 +45,8 @@ cons_bins_depth_cons_bins_slot := 4
 # The write path runs on the bins clock as its only clock. Its facts are
 # proved in two layers, each run checking the facts set in CHECKED and
 # assuming those in ASSUMED (bits of cons_bins_facts' hold). These runs use
-# Z3 for k-induction, because Yices did not end the induction step on the
-# open bins' lines within ten minutes, where Z3 needs seconds.
+# Z3 for k-induction, because Yices gave no answer within minutes on the
+# induction step of the open bins' lines, where Z3 needs seconds.
 # $(call cons_bins_one_clock,NAME,CHECKED,ASSUMED)
 define cons_bins_one_clock
 sed -i "/^multiclock on/d; s/^smtbmc yices/smtbmc z3/; s/^read_slang --ignore-assertions/& -D FACTS_CHECKED=6'h$(2) -D FACTS_ASSUMED=6'h$(3)/" \

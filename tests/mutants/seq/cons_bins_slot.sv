@@ -392,10 +392,12 @@ module scope_core
   assign flush_rise = rising && flush_clk && !flush_clk_past;
 
   // Ghost state, updated at each rising edge of clk from the values before
-  // it. live: the last reset edge reset both units. held: the row holds a
-  // word written since the last reset edge and not yet read by a stream.
-  // source: stream register b holds the word of a read at the last edge,
-  // here from the symbolic row, and whether that word was a fragment.
+  // it. live: the last reset edge reset both units. written: the row was
+  // written since its bin was allocated, as in the bins unit's run. held:
+  // the row holds a word written since the last reset edge and not yet read
+  // by a stream. source: stream register b holds the word of a read at the
+  // last edge, here from the symbolic row, and whether that word was a
+  // fragment.
   logic       live_q = 1'b0;
   logic       written_q;
   logic       written;
