@@ -13,10 +13,12 @@ CONS_BINS_RTL_SLOT := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv txc_flush.sv t
 CONS_BINS_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv $(SEQ_DIR)/cons_bins_facts.sv $(SEQ_DIR)/cons_bins_regfile.sv
 
 .PHONY: mutant-cons-bins mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
-	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush \
+	mutant-cons-bins-bad-gates
 
 mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
-	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush
+	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush \
+	mutant-cons-bins-bad-gates
 
 # $(call cons_bins_scope,NAME,CORE,SOURCES,PATCH): one copy of SOURCES from
 # release 1.3, patched when PATCH is given, with the register file model's
@@ -86,13 +88,27 @@ mutant-cons-bins-bad-fill: $(SEQ_DIR)/cons-bins-fill-bad.patch $(R13_SRC)/.patch
 	$(call cons_bins_run,cons-bins-fill-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-fill-bad/run.log
 
-# The flush streams' bad input runs as a bounded check of the claims alone,
+# The flush side's bad inputs run as a bounded check of the claims alone,
 # deep enough to take a bin and read past its last slot.
 CONS_BINS_BAD_DEPTH := 28
 
+# $(call cons_bins_claims,NAME,DEFINES)
+define cons_bins_claims
+sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(CONS_BINS_BAD_DEPTH)/; /^abc pdr/d; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY$(2)/' \
+	$(SEQ_BUILD)/$(1)/scope.sby
+endef
+
 mutant-cons-bins-bad-flush: $(SEQ_DIR)/cons-bins-flush-bad.patch $(R13_SRC)/.patched
 	$(call cons_bins_scope,cons-bins-flush-bad,cons_bins_slot,$(CONS_BINS_RTL_SLOT),$<)
-	sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(CONS_BINS_BAD_DEPTH)/; /^abc pdr/d; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY/' \
-		$(SEQ_BUILD)/cons-bins-flush-bad/scope.sby
+	$(call cons_bins_claims,cons-bins-flush-bad,)
 	$(call cons_bins_run,cons-bins-flush-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-flush-bad/run.log
+
+# The slot scope keeps the real clock control, so the gate lemma holds in it
+# and leaving the lemma out alone changes nothing. This bad input also takes
+# bin_busy out of the bins gate term (seq/flush-gates-bad.patch).
+mutant-cons-bins-bad-gates: $(SEQ_DIR)/flush-gates-bad.patch $(R13_SRC)/.patched
+	$(call cons_bins_scope,cons-bins-gates-bad,cons_bins_slot,$(CONS_BINS_RTL_SLOT),$<)
+	$(call cons_bins_claims,cons-bins-gates-bad, -D WITHOUT_GATES)
+	$(call cons_bins_run,cons-bins-gates-bad,FAIL)
+	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-gates-bad/run.log

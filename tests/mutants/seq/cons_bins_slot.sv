@@ -267,13 +267,17 @@ module scope_core
     end
   end
 
-  // proved by mutant-seq-flush-gates
+  // proved by mutant-seq-flush-gates, and left out by a bad input's run
   logic gates_ok;
 
+`ifdef WITHOUT_GATES
+  assign gates_ok = 1'b1;
+`else
   assign gates_ok = !(rising && edges != 2'd0)
                  || ((!current_past || (bins_clk && flush_clk))
                   && (!stream_past || flush_clk)
                   && (!offer_past || (bins_clk && flush_clk)));
+`endif
 
   // proved by mutant-seq-bin-offers once the unit has taken a reset edge
   logic bins_reset = 1'b0;
