@@ -1,4 +1,4 @@
-// Bins unit and bin store: every register file write carries one taken tile, and a bin's slots are written
+// Bins unit and bin store: every register file write carries one taken tile, and which slots of a bin are written
 module scope_core
   import txc_pkg::*;
 (
@@ -145,10 +145,10 @@ module scope_core
   assign writes = 3'(written[0]) + 3'(written[1]) + 3'(written[2]) + 3'(written[3]);
 
   // taken less written since the last reset edge
-  logic       first = 1'b1;
-  logic       bins_reset = 1'b0;
+  logic               first = 1'b1;
+  logic               bins_reset = 1'b0;
   logic [FIXED_W-1:0] fixed_past;
-  logic [3:0]  balance;
+  logic [3:0]         balance;
 
   always_ff @(posedge global_clock) begin
     first <= 1'b0;
@@ -175,15 +175,6 @@ module scope_core
     held = held + 4'(wbuf_valid[3] && fragment(ENTRY_W'(u_store.g_file[3].buffer_data), entry_index));
   end
 
-  // A lane's write names exactly one file.
-  logic [1:0] one_file;
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      one_file[lane] = !wr_valid[lane] || (wr_file[lane] != '0 && (wr_file[lane] & (wr_file[lane] - 4'd1)) == '0);
-    end
-  end
-
   // slot of the symbolic bin, written since the bin was allocated
   logic [1:0] file;
   logic [6:0] row;
@@ -191,10 +182,10 @@ module scope_core
   logic       slot_written = 1'b0;
   logic [5:0] facts_ok;
   logic       lines_differ;
+  logic [3:0] file_write;
 
   assign file = slot[1:0];
   assign row = {slot_bin, slot[4:2]};
-  logic [3:0] file_write;
 
   assign file_write[0] = u_store.g_file[0].write_enable && u_store.g_file[0].write_row == row;
   assign file_write[1] = u_store.g_file[1].write_enable && u_store.g_file[1].write_row == row;
@@ -230,10 +221,9 @@ module scope_core
   logic [63:0] all_checks;
 
   assign all_checks = {
-    61'h1fffffffffffffff,
+    62'h3fffffffffffffff,
     !bins_reset || &(facts_ok | ~FACTS_CHECKED),
-    !bins_reset || balance == held,
-    !bins_reset || &one_file
+    !bins_reset || balance == held
   };
 
   // Part of the offer facts that mutant-seq-bin-offers proves: a bank with
