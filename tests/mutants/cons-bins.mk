@@ -12,12 +12,12 @@ CONS_BINS_RTL_WRITE := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv
 CONS_BINS_RTL_SLOT := txc_bin.sv txc_bin_store.sv txc_sram_bin.sv txc_flush.sv txc_clock_ctl.sv txc_clock_gate.sv
 CONS_BINS_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bin_facts.sv $(SEQ_DIR)/cons_bins_facts.sv $(SEQ_DIR)/cons_bins_regfile.sv
 
-.PHONY: mutant-cons-bins mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
+.PHONY: mutant-cons-bins mutant-cons-bins-bad mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
 	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush \
 	mutant-cons-bins-bad-gates
 
-mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot \
-	mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush \
+mutant-cons-bins: mutant-cons-bins-write mutant-cons-bins-fill mutant-cons-bins-slot
+mutant-cons-bins-bad: mutant-cons-bins-bad-store mutant-cons-bins-bad-lines mutant-cons-bins-bad-fill mutant-cons-bins-bad-flush \
 	mutant-cons-bins-bad-gates
 
 # $(call cons_bins_scope,NAME,CORE,SOURCES,PATCH): one copy of SOURCES from
