@@ -344,3 +344,4 @@ mutant-cons: mutant-cons-lanes
 mutant-cons-bad: mutant-cons-lanes-bad
 
 include tests/mutants/cons-lanes.mk
+include tests/mutants/cons-credit.mk
