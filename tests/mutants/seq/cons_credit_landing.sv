@@ -281,8 +281,8 @@ module scope_core
   assign return_ok = !(rising && sync_past && |returned_past) || rsp_clk;
 
   // invariants
-  // Once the top has left reset, the responses owed cover the response in
-  // the route, the landing FIFO and the credit in the credit route. The bank
+  // Once the top has left reset, the responses owed are those in the route,
+  // in the landing FIFO and the credit in the credit route. The bank
   // passes every edge at which a response or a credit is on its pins, so
   // the contract's count of its credits and the responses owed add up to
   // LAND_DEPTH from its first reset edge that the contract sees. After a
@@ -312,7 +312,7 @@ module scope_core
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       loop_count[b] = 7'(bank_rsp_valid[b]) + 7'(u_rsp.level[b]) + 7'(rsp_credit[b]);
-      loop_ok[b] = reset_last_now || (seen_now[b] && contract_seen[b] && 7'(owed[b]) >= loop_count[b]
+      loop_ok[b] = reset_last_now || (seen_now[b] && contract_seen[b] && 7'(owed[b]) == loop_count[b]
                                       && owed[b] >= 6'sd0);
       top_reset_ok[b] = !reset_last_now
                      || (!bank_rsp_valid[b] && !rsp_credit[b] && !bank_rst_n[b] && &u_clock_ctl.enable_q
