@@ -345,3 +345,4 @@ mutant-cons-bad: mutant-cons-lanes-bad mutant-cons-bins-bad
 
 include tests/mutants/cons-lanes.mk
 include tests/mutants/cons-bins.mk
+include tests/mutants/cons-credit.mk
