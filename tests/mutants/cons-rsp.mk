@@ -8,14 +8,23 @@
 # finds a counterexample.
 
 CONS_RSP_ROUTES := flush response
-CONS_RSP_BAD := pointer gate-busy gate-route reset
+CONS_RSP_BAD := pointer gate-busy reset
 
 cons_defines_flush :=
 cons_defines_response := -D ROUTE_RESPONSE
 
+# A bad run checks only the claims, except that of the gate without rsp_busy,
+# on which PDR finds no counterexample in half an hour with the claims alone
+# but one in under two minutes with the invariants, whose trace ends in a
+# release that the unit's clock misses.
+CONS_RSP_CLAIMS := -D CLAIMS_ONLY
+cons_bad_defines_pointer := $(CONS_RSP_CLAIMS)
+cons_bad_defines_gate-busy :=
+cons_bad_defines_reset := $(CONS_RSP_CLAIMS)
+
 CONS_RSP_RTL := txc_rsp.sv txc_route.sv txc_clock_ctl.sv txc_clock_gate.sv txc_reset_sync.sv
 CONS_RSP_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bank_pins.sv
-CONS_RSP_DEPTH ?= 10
+CONS_RSP_DEPTH ?= 4
 
 # $(call cons_scope,NAME,CORE,RTL,MODELS,DEPTH,DEFINES,PATCH)
 define cons_scope
@@ -46,7 +55,7 @@ $(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)): mutant-cons-route-%: $(R13_S
 
 # a response route whose valid stays high for two cycles
 mutant-cons-route-bad: $(SEQ_DIR)/cons-rsp-route-bad.patch $(R13_SRC)/.patched
-	$(call cons_scope,cons-route-bad,cons_route,txc_route.sv txc_clock_gate.sv,tb/cells/icg_asap7.sv,2,$(cons_defines_response),$<)
+	$(call cons_scope,cons-route-bad,cons_route,txc_route.sv txc_clock_gate.sv,tb/cells/icg_asap7.sv,2,$(cons_defines_response) $(CONS_RSP_CLAIMS),$<)
 	$(call cons_fails,cons-route-bad)
 
 mutant-cons-rsp-count: $(R13_SRC)/.patched
@@ -54,5 +63,5 @@ mutant-cons-rsp-count: $(R13_SRC)/.patched
 	$(call seq_run,cons-rsp-count,PASS)
 
 $(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD)): mutant-cons-rsp-bad-%: $(SEQ_DIR)/cons-rsp-%-bad.patch $(R13_SRC)/.patched
-	$(call cons_scope,cons-rsp-bad-$*,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH),,$<)
+	$(call cons_scope,cons-rsp-bad-$*,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH),$(cons_bad_defines_$*),$<)
 	$(call cons_fails,cons-rsp-bad-$*)

@@ -101,11 +101,17 @@ module scope_core
     end
   end
 
+  // A bad input's run checks only the claim, so that its counterexample ends
+  // in a gain and not in the helper invariant.
+`ifdef CLAIMS_ONLY
+  assign checked = {63'h7fffffffffffffff, no_gain};
+`else
   assign checked = {
     62'h3fffffffffffffff,
     no_gain,
     !reset_seen || held == 3'(give)
   };
+`endif
 
   // E is one entry for the whole run. No register may take an edge in the
   // first step, whose clock history is free.
