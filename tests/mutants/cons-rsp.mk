@@ -13,14 +13,12 @@ CONS_RSP_BAD := pointer gate-busy reset
 cons_defines_flush :=
 cons_defines_response := -D ROUTE_RESPONSE
 
-# A bad run checks only the claims, except that of the gate without rsp_busy,
-# on which PDR finds no counterexample in half an hour with the claims alone
-# but one in under two minutes with the invariants, whose trace ends in a
-# release that the unit's clock misses.
+# A bad run checks only the claims, so that its counterexample ends in a
+# broken claim and not in a helper invariant. PDR found none for the gate
+# without rsp_busy in half an hour, so that run is a bounded search with
+# ABC's bmc3 instead, which finds one at step 23.
 CONS_RSP_CLAIMS := -D CLAIMS_ONLY
-cons_bad_defines_pointer := $(CONS_RSP_CLAIMS)
-cons_bad_defines_gate-busy :=
-cons_bad_defines_reset := $(CONS_RSP_CLAIMS)
+CONS_RSP_BMC_DEPTH := 30
 
 CONS_RSP_RTL := txc_rsp.sv txc_route.sv txc_clock_ctl.sv txc_clock_gate.sv txc_reset_sync.sv
 CONS_RSP_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/bank_pins.sv
@@ -35,6 +33,11 @@ cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(3)) $(4) > $(SEQ_BUILD)/$(1)/right.
 : > $(SEQ_BUILD)/$(1)/mutated.sv
 cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(2)/g; s/@DEPTH@/$(5)/g; s/^read_slang --ignore-assertions/& $(6)/' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# $(call cons_bmc,NAME): a bounded search with ABC in place of the proof
+define cons_bmc
+sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(CONS_RSP_BMC_DEPTH)/; s/^smtbmc yices/abc bmc3/; /^abc pdr/d' $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
 # $(call cons_fails,NAME): the run ends with a counterexample
@@ -63,5 +66,6 @@ mutant-cons-rsp-count: $(R13_SRC)/.patched
 	$(call seq_run,cons-rsp-count,PASS)
 
 $(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD)): mutant-cons-rsp-bad-%: $(SEQ_DIR)/cons-rsp-%-bad.patch $(R13_SRC)/.patched
-	$(call cons_scope,cons-rsp-bad-$*,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH),$(cons_bad_defines_$*),$<)
+	$(call cons_scope,cons-rsp-bad-$*,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH),$(CONS_RSP_CLAIMS),$<)
+	$(if $(filter gate-busy,$*),$(call cons_bmc,cons-rsp-bad-$*))
 	$(call cons_fails,cons-rsp-bad-$*)
