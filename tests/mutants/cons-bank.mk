@@ -11,7 +11,8 @@ CONS_BANK_RTL := $(filter-out txc_pkg.sv,$(notdir $(BANK_RTL_FILES))) txc_clock_
 CONS_BANK_MODELS := tb/cells/icg_asap7.sv $(SEQ_DIR)/sram_free.sv
 CONS_BANK_DEPTH := 4
 CONS_BANK_BAD_DEPTH := 36
-CONS_BANK_RULE_DEPTH := 60
+CONS_BANK_RULE_DEPTH := 64
+CONS_BANK_SKIP := 62
 CONS_BANK_PATCHES := head kill gate
 CONS_BANK_RULES := flush landing
 
@@ -41,12 +42,24 @@ endef
 
 # $(call cons_bank_bounded,NAME,DEPTH,DEFINES): a bounded check of the claims alone
 define cons_bank_bounded
-sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(2)/; /^abc pdr/d; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY $(3)/' \
+sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(2)/; /^smtbmc yices/d; s/^abc pdr/abc bmc3/; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY $(3)/' \
 	$(SEQ_BUILD)/$(1)/scope.sby
 endef
 
+# $(call cons_bank_deep,NAME,DEFINES): one bounded query at the last steps.
+# The claims' flag is sticky, so checking only from CONS_BANK_SKIP on still
+# finds every earlier failure, and the solver is spared the unsatisfiable
+# queries of the shallower steps.
+define cons_bank_deep
+sed -i 's/^mode prove/mode bmc\nskip $(CONS_BANK_SKIP)/; s/^depth .*/depth $(CONS_BANK_RULE_DEPTH)/; /^abc pdr/d; s/^read_slang --ignore-assertions/& -D CLAIMS_ONLY $(2)/' \
+	$(SEQ_BUILD)/$(1)/scope.sby
+endef
+
+# PDR was seen not to end on this scope within the induction's time, so the
+# proof runs k-induction alone.
 mutant-cons-bank: $(R13_SRC)/.patched
 	$(call cons_bank_scope,cons-bank,)
+	sed -i '/^abc pdr/d' $(SEQ_BUILD)/cons-bank/scope.sby
 	$(call seq_run,cons-bank,PASS)
 
 $(addprefix mutant-cons-bank-bad-,$(CONS_BANK_PATCHES)): mutant-cons-bank-bad-%: $(SEQ_DIR)/cons-bank-%-bad.patch $(R13_SRC)/.patched
@@ -57,12 +70,12 @@ $(addprefix mutant-cons-bank-bad-,$(CONS_BANK_PATCHES)): mutant-cons-bank-bad-%:
 
 mutant-cons-bank-bad-flush: $(R13_SRC)/.patched
 	$(call cons_bank_scope,cons-bank-flush-bad,)
-	$(call cons_bank_bounded,cons-bank-flush-bad,$(CONS_BANK_RULE_DEPTH),-D WITHOUT_FLUSH_RULE)
+	$(call cons_bank_deep,cons-bank-flush-bad,-D WITHOUT_FLUSH_RULE -D NARROW)
 	$(call seq_run,cons-bank-flush-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bank-flush-bad/run.log
 
 mutant-cons-bank-bad-landing: $(R13_SRC)/.patched
 	$(call cons_bank_scope,cons-bank-landing-bad,)
-	$(call cons_bank_bounded,cons-bank-landing-bad,$(CONS_BANK_RULE_DEPTH),-D WITHOUT_LANDING_RULE)
+	$(call cons_bank_deep,cons-bank-landing-bad,-D WITHOUT_LANDING_RULE -D NARROW)
 	$(call seq_run,cons-bank-landing-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bank-landing-bad/run.log

@@ -318,7 +318,7 @@ module scope_core
   };
 
   assign all_checks = {
-    50'h3ffffffffffff,
+    52'hfffffffffffff,
     claims,
     !reset_seen || gate_ok,
     !reset_seen || queue_ok,
@@ -341,9 +341,20 @@ module scope_core
     tracked_past <= tracked;
   end
 
+  // A bad run may narrow its inputs to reach a counterexample sooner: the
+  // bank clock always on, the reset released after the first step and no
+  // invalidation.
+  logic narrowed;
+
+`ifdef NARROW
+  assign narrowed = flush_chosen[0] && !inval_req && (first || rst_n);
+`else
+  assign narrowed = 1'b1;
+`endif
+
   // No register may take an edge in the first step, whose clock history is free.
   assign assumed = (first ? !clk : clk != clk_past) && (first || tracked == tracked_past)
-                && flush_credit_rule && landing_credit_rule;
+                && flush_credit_rule && landing_credit_rule && narrowed;
 `ifdef CLAIMS_ONLY
   assign checked = {60'hfffffffffffffff, claims};
 `else
