@@ -340,9 +340,11 @@ mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(R13_SRC)/.patched
 # that the tracker scope of top-s2-0 and top-s4-27 assumes.
 .PHONY: mutant-cons mutant-cons-bad
 
-mutant-cons: mutant-cons-lanes mutant-cons-bins
-mutant-cons-bad: mutant-cons-lanes-bad mutant-cons-bins-bad
+mutant-cons: mutant-cons-lanes mutant-cons-bins mutant-cons-rsp mutant-cons-bank
+mutant-cons-bad: mutant-cons-lanes-bad mutant-cons-bins-bad mutant-cons-rsp-bad mutant-cons-bank-bad
 
 include tests/mutants/cons-lanes.mk
 include tests/mutants/cons-bins.mk
 include tests/mutants/cons-credit.mk
+include tests/mutants/cons-rsp.mk
+include tests/mutants/cons-bank.mk

@@ -49,7 +49,7 @@ endef
 .PHONY: mutant-cons-rsp mutant-cons-rsp-bad mutant-cons-rsp-count mutant-cons-route-bad \
 	$(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)) $(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD))
 
-mutant-cons-rsp: $(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)) mutant-cons-rsp-count mutant-cons-rsp-bad
+mutant-cons-rsp: $(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)) mutant-cons-rsp-count
 mutant-cons-rsp-bad: mutant-cons-route-bad $(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD))
 
 $(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)): mutant-cons-route-%: $(R13_SRC)/.patched

@@ -292,6 +292,11 @@ module scope_core
     head_clocked = 1'b1;
     if (rising) begin
       if (reset_before) begin
+        // The first reset edge still meets the state from before the reset,
+        // so its releases come from the FIFOs or straight from the routes.
+        for (int b = 0; b < 4; b++) begin
+          bank_no_gain[b] = !unit_reset_seen || 4'(bank_releases_before[b]) <= bank_held_q[b] + 4'(bank_takes_before[b]);
+        end
         if (rsp_clk) begin
           bank_held = '0;
           unit_reset_seen_now = 1'b1;
