@@ -55,3 +55,4 @@ rel-1.3,2026-12-23,both,signoff,59.4,0.0,10.4,0,0,6150,make signoff SIGNOFF_FLAG
 r13-06,2026-12-23,txc_top,bench,,,,,,,make probes on release 1.3's bench (patches 01-04): one more lane stage fails smoke's declared phases (7-edge depth); one more response stage passes; the lost timeout event fails
 r13-07,2026-12-23,txc_top,bench,,,,,,,bench patch 05 with the testbench review's fixes: both probes pass 11 of 11 (latency 10 and 11 cycles); lost event fails in 9 runs; function checks pass at both levels; top draws 29/27/26/28 of 30 and bank 30 of 30 each
 r13-08,2026-12-24,both,signoff,59.4,0.0,10.4,0,0,6150,bench patch 05 with random phases 5 and 6 and rsp 3 and 4 rebuilt and reads across 2^16 in split and miss 4: top draws 29/27/26/29 of 30 (seed 4 #6 and #95 killed); sequential proofs of seed 2 #23 and seed 3 #22; make signoff --release from a clean clone of 199f44e: SIGNOFF PASS at both levels and every own check passes
+r13-09,2026-12-24,txc_top,bench,,,,,,,fragment count runs of every unit from the split unit to the tracker (split and tracker / bins and flush / routes / bank / credit rules / response unit) prove the release rule of the tracker runs: seed 2 #0 and seed 4 #27 proved equal at the ports from the first reset; every bad input fails; function checks pass at both levels on the unchanged bench

@@ -14,7 +14,7 @@ cons_defines_flush :=
 cons_defines_response := -D ROUTE_RESPONSE
 
 # A bad run checks only the claims, so that its counterexample ends in a
-# broken claim and not in a helper invariant. PDR found none for the gate
+# broken claim and not in an auxiliary invariant. PDR found none for the gate
 # without rsp_busy in half an hour, so that run is a bounded search with
 # ABC's bmc3 instead, which finds one at step 23.
 CONS_RSP_CLAIMS := -D CLAIMS_ONLY

@@ -102,7 +102,7 @@ module scope_core
   end
 
   // A bad input's run checks only the claim, so that its counterexample ends
-  // in a gain and not in the helper invariant.
+  // in a gain and not in the auxiliary invariant.
 `ifdef CLAIMS_ONLY
   assign checked = {63'h7fffffffffffffff, no_gain};
 `else

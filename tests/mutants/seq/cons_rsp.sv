@@ -438,7 +438,7 @@ module scope_core
   end
 
   // The claims come first. A bad input's run checks only them, so that its
-  // counterexample ends in a broken claim and not in a helper invariant.
+  // counterexample ends in a broken claim and not in an auxiliary invariant.
   logic [4:0]  claims;
   logic [63:0] all_checks;
 
