@@ -20,6 +20,32 @@ GENERATION = 2
 READ = 3
 READ_LOW = 4
 REPEAT = 5
+CAUSE = 6
+BINS = 7
+COINCIDENCE = 8
+RESET = 9
+EVENT = 10
+READ_AT = 11
+WRITE_AT = 12
+EITHER = 13
+READ_AFTER = 14
+STEADY = 15
+CALIBRATE = 16
+WRITE_AFTER = 17
+
+# Edges from a lane transfer to binning in the RTL of release 1.3. The
+# interface leaves this depth to the design, so it only aims timed transfers
+# at a close and no check rests on it.
+JOIN_EDGES = 7
+
+# Cause codes of a request record, bits [118:117], in a phase with
+# coincidence rounds: the request needs a bin T + 1 or T cycles after the
+# first request of its round, whose bin is then the oldest open one.
+MEETS_TIMEOUT = 1
+BEFORE_TIMEOUT = 2
+
+CAUSE_ADDRESSES = dict(full=ref.CTL_FLUSH_FULL, timeout=ref.CTL_FLUSH_TIMEOUT,
+                       forced=ref.CTL_FLUSH_FORCED)
 
 
 class Case:
@@ -43,7 +69,16 @@ class Case:
         self.repeats = 0
         self.requests = {}
         self.responses = []
-        self.line_keys = {}
+        self.figures = None
+        self.sequence = False
+        self.coincident = False
+        self.steady = False
+        self.reset_at = None
+        self.cut = False
+        self.model_repeats = True
+        self.ended = False
+        self.declared = False
+        self.anchored_writes = []
 
     # Control actions
 
@@ -67,10 +102,91 @@ class Case:
         """ordered: the requests since the last reset or clear ran one at a time."""
         self.reads.append((address, low, ordered))
 
-    def repeat(self, times):
-        """Sends the phase's requests times more, each time once all are answered."""
+    def repeat(self, times, last=False):
+        """Sends the phase's requests times more, each time once all are answered.
+
+        last: the phase ends the test, and the model skips the repeats, which
+        change nothing that the records give.
+        """
         self.control(REPEAT, data=times)
         self.repeats = times
+        self.model_repeats = not last
+
+    def causes(self, full, timeout, forced, model=True, bins=None):
+        """Flush causes of the phase where the way it is built fixes them.
+
+        None leaves a cause open, and bins then gives their sum. model: the
+        model's ideal timeline must give the same figures.
+        """
+        self.figures = dict(full=full, timeout=timeout, forced=forced, model=model, bins=bins)
+
+    def coincidences(self):
+        """The phase's coded requests come T + 1 or T cycles after the first
+        request of their round, which the testbench checks."""
+        self.coincident = True
+
+    def reset_during(self, delay, first_count):
+        """rst_n falls delay cycles after the phase starts, once the first
+        first_count requests of the phase have been sent."""
+        assert 0 <= delay <= 0xFFFF
+        self.reset_at = (delay, first_count)
+
+    def event(self, cause, ray, first=None):
+        """A bin of the phase closes by cause.
+
+        ray is the request whose transfer opens the window of the close: the
+        32nd entry of a full bin, the first entry of a bin that times out, or
+        the request that needs a bin for a forced close. first is the bin's
+        first entry, whose response ends the window (ray if not given).
+        """
+        first = ray if first is None else first
+        self.declared = True
+        self.control(EVENT, CAUSE_ADDRESSES[cause], ray | first << 16)
+
+    def either(self, ray, need=None):
+        """A bin whose only entry is ray times out or is closed for a lane.
+
+        need is the first request that can find no bin free while it is open.
+        """
+        need = ray if need is None else need
+        self.declared = True
+        self.control(EITHER, data=ray | need << 16)
+
+    def keep_steady(self):
+        """The lanes must not stall, since the bins follow from their timing."""
+        self.steady = True
+
+    def at_edge(self, ray, delay, address, write=False, data=None):
+        """A control transfer sampled delay edges after the transfer of ray.
+
+        The record holds the ray in data bits [15:0] and a write's value in
+        bits [31:16], which a clear leaves at 0x5A00.
+        """
+        assert 1 <= delay <= 255
+        value = 0x5A00 if data is None else data
+        assert 0 <= value < 1 << 16
+        self.control(WRITE_AT if write else READ_AT, address, ray | value << 16, delay)
+        if write:
+            self.anchored_writes.append((address, value))
+
+    def after_response(self, ray, delay, address, write=False, data=None):
+        """A read, or a write of data, sampled delay edges after the response
+        that completes ray."""
+        assert 1 <= delay <= 255
+        value = 0x5A00 if data is None else data
+        assert 0 <= value < 1 << 16
+        self.control(WRITE_AFTER if write else READ_AFTER, address, ray | value << 16, delay)
+        if write:
+            self.anchored_writes.append((address, value))
+
+    def calibrate(self, ray, address, first, count):
+        """The phase's requests run in rounds, with a read of the cause counter at
+        address in one round and CLEAR_COUNTERS in the next, both sampled
+        first, first + 1 and so on up to first + count - 1 edges after the
+        transfer of ray."""
+        assert 1 <= first and first + count <= 256
+        self.declared = True
+        self.control(CALIBRATE, address, first | count << 8 | ray << 16)
 
     def texture(self, index, base, log2_width, log2_height, max_level, during=None):
         desc = Descriptor(base=base, log2_width=log2_width, log2_height=log2_height,
@@ -94,14 +210,14 @@ class Case:
         assert self.ray_count <= 1 << 16
         return ray
 
-    def raw(self, lane, texture, u, v, width, bias=0, gap=0, hold=False):
-        assert 0 <= gap <= 255
+    def raw(self, lane, texture, u, v, width, bias=0, gap=0, hold=False, code=0):
+        assert 0 <= gap <= 255 and 0 <= code <= 3
         request = Request(ray=self.new_ray(), texture=texture, bias=bias & 0xFF,
                           u=u, v=v, width=width)
         self.lane_requests.append(LaneRequest(lane, gap, request))
         self.holds.append(hold)
         self.req_records.append(request.pack() | lane << 112 | self.phase << 113
-                                | int(hold) << 116 | gap << 120)
+                                | int(hold) << 116 | code << 117 | gap << 120)
         self.requests[request.ray] = request
         return request
 
@@ -135,7 +251,7 @@ class Case:
         return width, bias & 0xFF
 
     def aim(self, lane, texture, x0, y0, fx=None, fy=None, level=0, gap=0, style=None,
-            hold=False):
+            hold=False, code=0):
         """Request whose footprint starts at texel (x0, y0) of a level."""
         desc = self.textures[texture]
         assert 0 <= x0 < 1 << (desc.log2_width - level)
@@ -151,17 +267,17 @@ class Case:
             fractions.append(top | self.rng.getrandbits(shift))
         width, bias = self.cone_width(level, desc)
         request = self.raw(lane, texture, self.axis_bits(fractions[0], style),
-                           self.axis_bits(fractions[1], style), width, bias, gap, hold)
+                           self.axis_bits(fractions[1], style), width, bias, gap, hold, code)
         foot = ref.footprint(request, desc)
         assert (foot.level, foot.x[0], foot.y[0], foot.fx, foot.fy) == (level, x0, y0, fx, fy)
         return request
 
-    def at_tile(self, lane, texture, tx, ty, level=0, gap=0, split=False, hold=False):
+    def at_tile(self, lane, texture, tx, ty, level=0, gap=0, split=False, hold=False, code=0):
         """Request inside tile (tx, ty), unsplit unless split is set."""
         low = 3 if split else self.rng.randint(0, 2)
         y_low = self.rng.randint(0, 2)
         return self.aim(lane, texture, 4 * tx + low, 4 * ty + y_low, level=level, gap=gap,
-                        hold=hold)
+                        hold=hold, code=code)
 
     def random_request(self, lane, texture, gap=0):
         desc = self.textures[texture]
@@ -181,56 +297,170 @@ class Case:
             y0 |= 3
         return self.aim(lane, texture, x0, y0, level=level, gap=gap)
 
-    def line_key(self, line):
-        """Order key of a line, 0 once the 10-bit keys run out."""
-        if line not in self.line_keys:
-            self.line_keys[line] = len(self.line_keys) + 1 if len(self.line_keys) < 1023 else 0
-        return self.line_keys[line]
-
     # Phases
+
+    def steps(self, first=0):
+        """Start indices of the steps of the phase's requests from first on.
+
+        A step starts where the next request of every lane is held, since each
+        of them then waits until every request before it is answered, and so
+        every bin before it has been flushed. The testbench's own sequences
+        keep no such order, so their phases are one step.
+        """
+        count = len(self.lane_requests)
+        starts = [first]
+        if self.sequence:
+            return starts
+        following = {}
+        strict = [False] * count
+        for index in range(count - 1, first - 1, -1):
+            following[self.lane_requests[index].lane] = index
+            strict[index] = all(self.holds[k] for k in following.values())
+        starts += [index for index in range(first + 1, count) if strict[index]]
+        return starts
+
+    def bin_figures(self, first=0):
+        """What the phase's requests from first on fix about their bins.
+
+        A bin holds entries of one line, at most 32, so a step needs at least
+        ceil(n / 32) bins for a line with n tile requests, and at most one bin
+        per tile request. A step of single-entry lines has exactly one bin per
+        tile request, one with no line at 32 entries fills no bin, and one of
+        at most 16 tile requests never runs out of bins.
+        """
+        starts = self.steps(first) + [len(self.lane_requests)]
+        fewest = most = 0
+        no_full = no_forced = True
+        for begin, end in zip(starts, starts[1:]):
+            lines = {}
+            for item in self.lane_requests[begin:end]:
+                for tile in self.model.tile_requests(item.request):
+                    lines[tile.line] = lines.get(tile.line, 0) + 1
+            tiles = sum(lines.values())
+            fewest += sum(-(-n // ref.BIN_SLOTS) for n in lines.values())
+            most += tiles
+            no_full = no_full and max(lines.values(), default=0) < ref.BIN_SLOTS
+            no_forced = no_forced and tiles <= ref.NUM_BINS
+        known = {}
+        if no_full:
+            known["full"] = 0
+        if no_forced:
+            known["forced"] = 0
+        if fewest == most and len(known) == 2:
+            known["timeout"] = most
+        return fewest, most, known
 
     def end_phase(self, in_steps=False):
         """in_steps: the model runs the requests in steps that start at each
         held request, since the testbench sends a held request only once all
         before it are answered."""
+        # Once the model has skipped repeats its counters are behind, so no
+        # later phase reads them.
+        assert not self.ended or not any(address in ref.COUNTER_NAMES for address, _, _ in self.reads)
+        self.ended = self.ended or not self.model_repeats
         rewritten = {address >> 1 for _, address, _ in self.timed_writes
                      if address <= ref.CTL_DESC_LAST}
         assert not any(item.request.texture in rewritten for item in self.lane_requests)
-        if in_steps:
+        timeout = self.model.timeout
+        before = {cause: self.model.counters["flush_" + cause] for cause in ref.CAUSES}
+        if self.reset_at is not None:
+            delay, first_count = self.reset_at
+            fewest, most, known = self.bin_figures(first_count)
+            assert not in_steps and not self.timed_writes and not self.repeats
+            responses = self.model.run_phase(self.lane_requests[:first_count], self.phase)
+            self.model.reset()
+            before = {cause: 0 for cause in ref.CAUSES}
+            responses += self.model.run_phase(self.lane_requests[first_count:], self.phase)
+        elif in_steps:
             assert not self.timed_writes and not self.repeats and self.holds[0]
             starts = [k for k, hold in enumerate(self.holds) if hold] + [len(self.holds)]
             responses = []
             for first, end in zip(starts, starts[1:]):
                 responses += self.model.run_phase(self.lane_requests[first:end], self.phase)
         else:
+            fewest, most, known = self.bin_figures()
             responses = self.model.run_phase(self.lane_requests, self.phase, self.timed_writes)
+        if in_steps:
+            fewest, most, known = self.bin_figures()
         assert len({r.ray for r in responses}) == len(self.lane_requests)
+        # a counter cleared during the phase counts from its clear
+        cleared = {address for _, address, _ in self.timed_writes}
+        modelled = {cause: self.model.counters["flush_" + cause]
+                    - (0 if CAUSE_ADDRESSES[cause] in cleared else before[cause])
+                    for cause in ref.CAUSES}
         assert not (self.repeats and self.timed_writes)
-        for _ in range(self.repeats):
+        for _ in range(self.repeats if self.model_repeats else 0):
             self.model.run_phase(self.lane_requests, self.phase)
         for response in responses:
             sums = response.sums
             assert max(sums) <= 65280
-            key = self.line_key(response.line) if response.fragments == 1 else 0
             self.exp_records.append(response.ray | sums[0] << 16 | sums[1] << 32
                                     | sums[2] << 48 | sums[3] << 64
-                                    | response.fragments << 80 | self.phase << 83
-                                    | key << 86)
+                                    | response.fragments << 80 | self.phase << 83)
         for address, low, ordered in self.reads:
             if address == ref.CTL_L2_REQUESTS:
                 # Only order-free miss counts are checked
                 assert ordered or self.model.evictions == 0, self.name
             value = self.model.ctl_read(address)
             self.control(READ_LOW if low else READ, address, value & 0xFFFF if low else value)
+        for address, value in self.anchored_writes:
+            self.model.ctl_write(address, value)
+        if self.declared:
+            assert self.figures is None and not self.reads
+            if self.steady:
+                self.control(STEADY)
+        elif not self.cut:
+            self.flush_figures(fewest, most, known, modelled, timeout)
+        if self.coincident:
+            self.control(COINCIDENCE, data=timeout)
         self.responses += responses
         self.lane_requests = []
         self.holds = []
         self.timed_writes = []
         self.reads = []
         self.repeats = 0
+        self.figures = None
+        self.sequence = False
+        self.coincident = False
+        self.steady = False
+        self.reset_at = None
+        self.cut = False
+        self.model_repeats = True
+        self.declared = False
+        self.anchored_writes = []
         self.phase += 1
         assert self.phase <= 8
         return responses
+
+    def flush_figures(self, fewest, most, known, modelled, timeout):
+        """Control records of what the testbench checks of the flush causes.
+
+        The model's timeline gives every cause, but the design's can differ
+        from it, so only figures that the phase's build fixes are written.
+        """
+        if self.figures is not None:
+            known = {cause: self.figures[cause] for cause in ref.CAUSES
+                     if self.figures[cause] is not None}
+            if self.figures["model"]:
+                assert modelled == known, (self.name, self.phase, modelled, known)
+            total = sum(known.values()) if self.figures["bins"] is None else self.figures["bins"]
+            counted_from_start = not any(address in CAUSE_ADDRESSES.values()
+                                         for _, address, _ in self.timed_writes)
+            if self.reset_at is None and not self.sequence and counted_from_start:
+                assert fewest <= total <= most, (self.name, self.phase, fewest, total, most)
+            fewest = most = total
+        # The model runs a phase without its steps unless told, so its
+        # figures are compared only where the phase is one step.
+        one_step = (len(self.steps()) == 1 and self.reset_at is None and not self.sequence
+                    and (self.figures is None or self.figures["model"]))
+        for cause, address in CAUSE_ADDRESSES.items():
+            if cause in known:
+                assert known[cause] == modelled[cause] or not one_step, (self.name, self.phase, cause)
+                self.control(CAUSE, address, known[cause])
+        assert most < 1 << 16
+        self.control(BINS, data=fewest | most << 16)
+        if self.reset_at is not None:
+            self.control(RESET, data=self.reset_at[0])
 
     def files(self):
         assert not self.lane_requests and not self.timed_writes
@@ -255,9 +485,10 @@ def tiles_in_bank(bank, columns, rows):
 MODEL_LINES = [64 * k for k in range(8)] + [1, 65, 129, 16, 80, 17, 81]
 
 # Rounds of the reset sweep, one per offset of the reset from the acceptance
-# of a miss. The RTL sends the miss's L2 request 84 cycles after the
-# acceptance, and the testbench fails the test if no round reaches it.
-SWEEP_ROUNDS = 88
+# of a miss. The RTL of release 1.3 sends the miss's L2 request 84 cycles
+# after the acceptance. The testbench ends the sweep four rounds after the
+# first round that reaches it, and fails the test if none does.
+SWEEP_ROUNDS = 100
 
 # Two tiles of each bank for the resets in a stream of hits: the streamed
 # line and the line that waits out the drain after the reset
@@ -361,14 +592,26 @@ def output_room_phase(case, texture, rounds=40):
         for lane in (0, 1):
             for k in range(64):
                 model_tile(case, texture, lane, *warm[stream[(k + lane) % 2]], hold=k == 0)
+    case.sequence = True
     case.end_phase()
+
+
+def round_figures(case):
+    case.sequence = True
+    case.causes(full=0, timeout=1, forced=0, model=False)
 
 
 def reset_phases(case, texture):
     """Model tests 2, 1 and 3, each round after a reset of the testbench, then
-    resets in a stream of hits on each bank."""
+    resets in a stream of hits on each bank.
+
+    The requests of a round after its reset go to one line and come within
+    16 cycles, so they fill one bin, which times out. The testbench checks
+    the flush causes of these phases after each round.
+    """
     # 2: a request held through the reset, and a fill that nothing asked for
     model_tile(case, texture, 0, 1, 0, hold=True)
+    round_figures(case)
     case.end_phase()
     case.model.reset()
 
@@ -377,6 +620,7 @@ def reset_phases(case, texture):
     for _ in range(2):
         model_tile(case, texture, 0, 0, 4, hold=True)
         model_tile(case, texture, 0, 0, 8, hold=True)
+    round_figures(case)
     case.end_phase()
     case.model.reset()
 
@@ -386,6 +630,7 @@ def reset_phases(case, texture):
         model_tile(case, texture, 0, 0, 4, hold=True)
         for k in range(16):
             model_tile(case, texture, 0, 0, 8, hold=k == 0)
+    round_figures(case)
     case.end_phase()
     case.model.reset()
 
@@ -399,11 +644,18 @@ def reset_phases(case, texture):
             model_tile(case, texture, 0, *streamed, hold=k == 0)
         for k in range(16):
             model_tile(case, texture, 0, *waiting, hold=k == 0)
+    round_figures(case)
     case.end_phase()
     case.model.reset()
 
 
 # Tests
+
+# The second sixteen lines of smoke phase 2 start after TIMEOUT is back at
+# 1023 and open before it falls to 0.
+SECOND_SIXTEEN_GAP = 40
+SIXTEEN_CLOSE = 40
+
 
 def smoke():
     case = Case("smoke", 1)
@@ -432,6 +684,26 @@ def smoke():
     case.read(ref.CTL_RESPONSES)
     case.read(ref.CTL_L2_REQUESTS)
     case.end_phase()
+
+    # A lower TIMEOUT closes every older bin at once: fifteen bins, while a
+    # sixteenth is too young, then all sixteen. The second sixteen wait for
+    # the first, so that no bin is closed for a lane whatever the timing.
+    case.write(ref.CTL_TIMEOUT, 1023)
+    tiles = rng.sample([(tx, ty) for ty in range(16) for tx in range(16)], 32)
+    for k in range(15):
+        case.at_tile(0, 0, *tiles[k])
+    case.at_tile(0, 0, *tiles[15], gap=40)
+    second = [case.at_tile(0, 0, *tiles[k], gap=SECOND_SIXTEEN_GAP if k == 16 else 0, hold=k == 16)
+              for k in range(16, 32)]
+    case.write_during(60, ref.CTL_TIMEOUT, 20)
+    case.write_during(120, ref.CTL_TIMEOUT, 1023)
+    # TIMEOUT 0 follows the last of the second sixteen, late enough for any
+    # binning depth that the sweeps of the bench reach
+    case.at_edge(second[-1].ray, SIXTEEN_CLOSE, ref.CTL_TIMEOUT, write=True, data=0)
+    case.causes(full=0, timeout=32, forced=0, model=False)
+    case.end_phase()
+
+    clear_phases(case, 3)
     return case
 
 
@@ -460,6 +732,7 @@ def sustained():
             tx, ty = rotation[batch % 4]
             for _ in range(32):
                 case.at_tile(lane, 0, tx, ty)
+    case.causes(full=2 * batches, timeout=0, forced=0)
     case.end_phase()
     return case
 
@@ -559,7 +832,123 @@ def miss():
             case.at_tile(k % 2, 0, tx, ty, gap=rng.randint(0, 6),
                          split=rng.random() < 0.3)
         case.end_phase()
+
+    # FLUSH_FORCED past 2^16 from a clear, with reads back to back
+    case.write(ref.CTL_CLEAR_COUNTERS, 0)
+    reads = [(FORCED_ANCHOR, FORCED_READ_FIRST + 3 * k) for k in range(CROSSING_READS)]
+    own = own_lines(case, 0, 64, 64, 1023, FORCED_RUNS, reads=reads)
+    counter_phases(case, 0, own)
     return case
+
+
+# Reads back to back, three edges apart, where a cause counter passes 2^16
+CROSSING_READS = 7
+# The reads of FLUSH_FORCED in miss phase 4 start FORCED_READ_FIRST edges
+# after the transfer of request FORCED_ANCHOR of each run (lane 1's 85th).
+# In the RTL of release 1.3 the first run gives 473 forced closes and each
+# later one 498, the rest timing out, so the count passes 2^16 in run 132,
+# and the read sampled 11 edges after that transfer finds the carry on its
+# way to the upper half. A design that times out another number of bins
+# passes 2^16 elsewhere.
+FORCED_ANCHOR = 169
+FORCED_READ_FIRST = 2
+
+# Edges from the first request of miss phase 5 at which its control
+# transfers are sampled, 3, 4 or 5 apart so that they meet the L2 requests
+# at every distance
+L2_CLEAR_EDGES = [20 + sum((3, 4, 5)[k % 3] for k in range(n)) for n in range(56)]
+FORCED_TIMEOUT = 40
+# Runs of miss phase 7, each with 17 bins that time out. Run 3855 starts at
+# 65,535 and its sixteen bins that close at one edge pass 2^16.
+CARRY_RUNS = 3856
+
+
+def counter_phases(case, texture, own):
+    """L2 requests at a clear's edges, forced closes among clears and reads,
+    and FLUSH_TIMEOUT past 2^16 sixteen bins at a time, with reads around
+    the crossing."""
+    rng = case.rng
+    desc = case.textures[texture]
+    cached = own[0] + own[1]
+    used = set()
+    for request in case.requests.values():
+        if request.texture == texture:
+            used.update(tile.line for tile in case.model.tile_requests(request))
+    kept_sets = {tx for tx, _ in cached}
+
+    # Misses on every bank, with the clears and reads of L2_REQUESTS that
+    # follow the first request sampled 3 to 5 edges apart
+    fresh = {bank: [t for t in tiles_in_bank(bank, 64, 64)
+                    if t[0] not in kept_sets and ref.line_address(desc, 0, *t) not in used]
+             for bank in range(4)}
+    case.write(ref.CTL_CLEAR_COUNTERS, 0)
+    case.write(ref.CTL_TIMEOUT, 0)
+    misses = []
+    for k in range(32):
+        for lane in (0, 1):
+            tile = rng.choice(fresh[(2 * k + lane) % 4])
+            fresh[(2 * k + lane) % 4].remove(tile)
+            misses.append(case.at_tile(lane, texture, *tile, gap=7))
+    for request in misses:
+        case.either(request.ray)
+    for n, edge in enumerate(L2_CLEAR_EDGES):
+        if n % 2:
+            case.at_edge(misses[0].ray, edge, ref.CTL_L2_REQUESTS)
+        else:
+            case.at_edge(misses[0].ray, edge, ref.CTL_CLEAR_COUNTERS, write=True)
+    case.end_phase()
+
+    # Sixteen bins open, then sixteen more lines, each of which needs a bin.
+    # In the first step CLEAR_COUNTERS and reads of FLUSH_FORCED come back
+    # to back from the first of them on. The second step starts with a clear
+    # in the idle cache and has reads alone, so that the counts after it
+    # are exact.
+    case.write(ref.CTL_TIMEOUT, FORCED_TIMEOUT)
+    order = cached[:]
+    rng.shuffle(order)
+    for step in range(2):
+        pressed = [case.at_tile(0, texture, *order[k], gap=0 if k < 16 else 2, hold=k == 0)
+                   for k in range(32)]
+        for k, request in enumerate(pressed[:-1]):
+            case.either(request.ray, pressed[16].ray if k < 16 else None)
+        case.event("timeout", pressed[-1].ray)
+        if step:
+            case.at_edge(pressed[0].ray, 1, ref.CTL_CLEAR_COUNTERS, write=True)
+        for k in range(12):
+            address = ref.CTL_CLEAR_COUNTERS if k % 3 == 0 and not step else ref.CTL_FLUSH_FORCED
+            case.at_edge(pressed[16].ray, 4 + 3 * k, address, write=address == ref.CTL_CLEAR_COUNTERS)
+    case.end_phase()
+
+    # Each run opens sixteen bins, closes them at one edge with TIMEOUT 0 and
+    # reads FLUSH_TIMEOUT back to back from there, then sends one more
+    # request, whose bin times out alone, and sets TIMEOUT back to 1023 after
+    # its response, which a design of any depth gives after the close. The
+    # reads are aimed so that, in the RTL of release 1.3, one of them finds
+    # the carry of the last run on its way to the upper half.
+    case.write(ref.CTL_CLEAR_COUNTERS, 0)
+    case.write(ref.CTL_TIMEOUT, 1023)
+    lanes = {0: [], 1: []}
+    for k in range(8):
+        for lane in (0, 1):
+            lanes[lane].append(case.at_tile(lane, texture, *own[lane][k]))
+    extra = case.at_tile(0, texture, *own[0][8], gap=20)
+    for request in lanes[0] + lanes[1] + [extra]:
+        case.event("timeout", request.ray)
+    closing = lanes[1][-1].ray
+    case.at_edge(closing, 12, ref.CTL_TIMEOUT, write=True, data=0)
+    for k in range(7):
+        case.at_edge(closing, 16 + 3 * k, ref.CTL_FLUSH_TIMEOUT)
+    case.after_response(extra.ray, 1, ref.CTL_TIMEOUT, write=True, data=1023)
+    case.repeat(CARRY_RUNS - 1, last=True)
+    case.end_phase()
+
+
+# Batches of 32 a lane in each run of split phase 4, each a full bin
+FULL_BATCHES = 24
+# The reads of FLUSH_FULL start FULL_READ_FIRST edges after the 32nd entry
+# of the bins that pass 2^16. In the RTL of release 1.3 the read at
+# JOIN_EDGES + 2 finds the carry on its way to the upper half.
+FULL_READ_FIRST = 3
 
 
 def split_test():
@@ -623,6 +1012,25 @@ def split_test():
             case.aim(rng.randint(0, 1), 3, 11, 27, fx=fx, fy=fy)
             case.aim(rng.randint(0, 1), 3, 31, 31, fx=fx, fy=fy)
     case.end_phase()
+
+    # FLUSH_FULL past 2^16: batches of exactly 32 to one line at full rate
+    # with TIMEOUT 1023, so that every bin fills, and reads back to back as
+    # the last run's bins take the count from a clear past 2^16
+    case.write(ref.CTL_CLEAR_COUNTERS, 0)
+    case.write(ref.CTL_TIMEOUT, 1023)
+    lines = [rng.choice(tiles_in_bank(bank, 8, 8)) for bank in range(4)]
+    batches = []
+    for batch in range(FULL_BATCHES):
+        for lane in (0, 1):
+            batches.append([case.at_tile(lane, 0, *lines[2 * (batch % 2) + lane]) for _ in range(32)])
+    for batch in batches:
+        case.event("full", batch[-1].ray, batch[0].ray)
+    runs = -(-(1 << 16) // len(batches))
+    crossing = (1 << 16) - (runs - 1) * len(batches)
+    for k in range(CROSSING_READS):
+        case.at_edge(batches[crossing - 1][-1].ray, FULL_READ_FIRST + 3 * k, ref.CTL_FLUSH_FULL)
+    case.repeat(runs - 1, last=True)
+    case.end_phase()
     return case
 
 
@@ -667,6 +1075,7 @@ def timeout():
         for k in range(32):
             for b, (tx, ty) in enumerate(order):
                 case.at_tile(0, 0, tx, ty, hold=k == 0 and b == 0)
+    case.causes(full=64, timeout=0, forced=0)
     case.end_phase()
 
     case.write(ref.CTL_TIMEOUT, 20)
@@ -675,7 +1084,106 @@ def timeout():
             case.at_tile(0, 0, *lines[(b + round_) % 4][b // 4], hold=b == 0)
     case.read(ref.CTL_TIMEOUT)
     case.end_phase()
+
+    hot = [t for bank in range(4) for t in lines[bank]]
+    for bank in range(4):
+        hot += rng.sample([t for t in tiles_in_bank(bank, 16, 16) if t not in hot], 4)
+    cause_phases(case, 0, hot)
     return case
+
+
+# Timing of the forced closes. Each bin of the forced steps holds one entry.
+COINCIDENCE_TIMEOUT = 300
+YOUNG_GAP = 249
+RESET_DELAY = 120
+
+
+def cause_phases(case, texture, hot):
+    """Each flush cause alone, the coincidences of causes that the interface
+    orders, and a reset in traffic, on cached lines of the texture."""
+    rng = case.rng
+    assert len(set(hot)) == len(hot) == 32
+
+    # With TIMEOUT 30 a bin takes entries in 32 cycles. 32 entries at gap 0
+    # fill it at the edge at which it times out, and it counts as full. 31
+    # entries and a late 32nd time out, and the 32nd opens a bin of its own.
+    case.write(ref.CTL_TIMEOUT, 30)
+    for k in range(32):
+        case.at_tile(0, texture, *hot[0], hold=k == 0)
+    for k in range(32):
+        case.at_tile(0, texture, *hot[1], gap=1 if k == 31 else 0, hold=k == 0)
+    case.causes(full=1, timeout=2, forced=0)
+    case.end_phase()
+
+    # Forced closes alone: sixteen bins open, then sixteen more lines. Then
+    # rounds in which the oldest of sixteen open bins is needed at the edge
+    # at which it times out, which counts as a timeout, and one cycle before,
+    # which counts as forced. The other fifteen are opened late, so that
+    # none of them can time out before the oldest is answered.
+    timeout = COINCIDENCE_TIMEOUT
+    case.write(ref.CTL_TIMEOUT, timeout)
+    for k in range(32):
+        request = case.at_tile(0, texture, *hot[k], hold=k % 16 == 0)
+        case.event("timeout", request.ray)
+    order = hot[:]
+    rng.shuffle(order)
+    pressed = [case.at_tile(0, texture, *order[k], gap=0 if k < 16 else 3, hold=k == 0)
+               for k in range(32)]
+    for k, request in enumerate(pressed[:-1]):
+        case.either(request.ray, pressed[16].ray if k < 16 else None)
+    case.event("timeout", pressed[-1].ray)
+    for code in (MEETS_TIMEOUT, BEFORE_TIMEOUT):
+        rng.shuffle(order)
+        oldest = case.at_tile(0, texture, *order[0], hold=True)
+        young = [case.at_tile(0, texture, *order[k], gap=YOUNG_GAP if k == 1 else 0)
+                 for k in range(1, 16)]
+        # accepted timeout + 1 or timeout cycles after the first request
+        offset = timeout + 1 if code == MEETS_TIMEOUT else timeout
+        needing = case.at_tile(0, texture, *order[16], gap=offset - YOUNG_GAP - 16, code=code)
+        if code == MEETS_TIMEOUT:
+            case.event("timeout", oldest.ray)
+        else:
+            case.event("forced", needing.ray, oldest.ray)
+        for request in young:
+            case.either(request.ray, needing.ray)
+        case.event("timeout", needing.ray)
+        # Reads of the quiet counters, then one clear of all seven, so that
+        # the reads after the oldest bin's response count it alone
+        for k, address in enumerate(CAUSE_ADDRESSES.values()):
+            case.at_edge(oldest.ray, 1 + 3 * k, address)
+        case.at_edge(oldest.ray, 10, ref.CTL_CLEAR_COUNTERS, write=True)
+        case.after_response(oldest.ray, 1, ref.CTL_FLUSH_TIMEOUT)
+        case.after_response(oldest.ray, 4, ref.CTL_FLUSH_FORCED)
+    case.coincidences()
+    case.end_phase()
+
+    # A reset while bins are open, a full bin has just closed and the
+    # tracker is full of split requests. The requests after it come once the
+    # lanes are open again, with TIMEOUT back at 64: one full bin, one that
+    # times out and 31 split requests in two bins that time out, which need
+    # tracker entries that only the reset can have freed before the drain
+    # ends.
+    case.write(ref.CTL_TIMEOUT, 1023)
+    for k in range(32):
+        case.at_tile(0, texture, *hot[2])
+    for k in range(20):
+        case.at_tile(0, texture, *hot[3])
+    for k in range(5):
+        case.at_tile(1, texture, *hot[4])
+    for footprint in (hot[8], hot[9]):
+        split = case.at_tile(1, texture, *footprint, split=True)
+        for k in range(ref.NUM_TRACK // 2 - 1):
+            case.raw(1, texture, split.u, split.v, split.width, split.bias)
+    first_count = len(case.lane_requests)
+    for k in range(32):
+        case.at_tile(0, texture, *hot[5], gap=255 if k == 0 else 0)
+    case.at_tile(0, texture, *hot[6])
+    split = case.at_tile(1, texture, *hot[7], gap=255, split=True)
+    for k in range(ref.NUM_TRACK - 2):
+        case.raw(1, texture, split.u, split.v, split.width, split.bias)
+    case.reset_during(RESET_DELAY, first_count)
+    case.causes(full=1, timeout=3, forced=0)
+    case.end_phase()
 
 
 def bins():
@@ -788,6 +1296,50 @@ def bins():
     return case
 
 
+# The cause counters are cleared about 100 cycles after the first full bin
+# closes, and about 100 cycles before the open one goes on.
+CLEAR_DELAY = 150
+CLEAR_GAP = 255
+
+
+def own_lines(case, texture, columns, rows, timeout, runs, requests=512, reads=()):
+    """Runs of requests, each with a bin of its own whichever closes it.
+
+    With TIMEOUT 0 a line that comes back after eight others finds its bin
+    closed, and with TIMEOUT 1023 and twenty lines a lane each line finds
+    its bin closed for a lane. reads: (request, edges) pairs of FLUSH_FORCED
+    reads sampled that many edges after the transfer of the request, in a
+    phase that gives every bin instead of the figures.
+    """
+    rng = case.rng
+    lines = 8 if timeout == 0 else 20
+    own = {}
+    for lane in (0, 1):
+        pairs = zip(rng.sample(tiles_in_bank(2 * lane, columns, rows), lines // 2),
+                    rng.sample(tiles_in_bank(2 * lane + 1, columns, rows), lines // 2))
+        own[lane] = [t for pair in pairs for t in pair]
+    case.write(ref.CTL_TIMEOUT, timeout)
+    sent = [case.at_tile(lane, texture, *own[lane][k % lines]) for k in range(requests // 2) for lane in (0, 1)]
+    case.repeat(runs - 1, last=True)
+    if reads:
+        for request in sent:
+            case.either(request.ray)
+        for index, edges in reads:
+            case.at_edge(sent[index].ray, edges, ref.CTL_FLUSH_FORCED)
+    else:
+        case.causes(full=0, timeout=None, forced=None, model=False, bins=requests)
+    case.end_phase()
+    return own
+
+
+# descriptor 3 with the top bit of the descriptor index set
+FAR_TEXTURE = 131
+
+# 241 runs of single-entry bins after about 200 in the earlier phases
+TIMEOUT_RUNS = 241
+FORCED_RUNS = 144
+
+
 def ctl():
     case = Case("ctl", 8)
     for index, base in enumerate((0x500000, 0x510000, 0x520000)):
@@ -809,6 +1361,11 @@ def ctl():
     case.end_phase()
 
     case.write(ref.CTL_REQUESTS, 0)
+    # Descriptor 131 shares no row with descriptor 3 in either replica, so
+    # lane 0's requests of texture 3 must not see it.
+    far = Descriptor(base=0x560000, log2_width=5, log2_height=5, max_level=1).pack()
+    case.write(2 * FAR_TEXTURE, far & 0xFFFFFFFF)
+    case.write(2 * FAR_TEXTURE + 1, far >> 32)
     for k in range(24):
         case.random_request(k % 2, 3 if k % 3 else 1, gap=rng.randint(0, 2))
     case.read(ref.CTL_REQUESTS)
@@ -846,7 +1403,26 @@ def ctl():
     case.repeat(128)
     case.read(ref.CTL_REQUESTS)
     case.read(ref.CTL_RESPONSES)
+    case.causes(full=32, timeout=0, forced=0)
     case.end_phase()
+
+    # The three cause counters cleared while a bin is open: the first full
+    # bin closes before the clears and is not counted, the second fills
+    # after them.
+    first = [case.at_tile(0, 0, *hot[0]) for _ in range(32)]
+    second = [case.at_tile(0, 0, *hot[1], gap=CLEAR_GAP if k == 10 else 0) for k in range(32)]
+    last = case.at_tile(0, 0, *hot[2])
+    for k, address in enumerate(CAUSE_ADDRESSES.values()):
+        case.write_during(CLEAR_DELAY + 4 * k, address, 0)
+    for batch in (first, second):
+        case.event("full", batch[-1].ray, batch[0].ray)
+    case.event("timeout", last.ray)
+    case.end_phase()
+
+    # FLUSH_TIMEOUT to 0x1E000 and more, then past 2^17, so that reads see
+    # bits 13 to 17 set
+    own_lines(case, 0, 16, 8, 0, TIMEOUT_RUNS)
+    own_lines(case, 0, 16, 8, 0, 64, requests=128)
     return case
 
 
@@ -872,6 +1448,7 @@ def reset():
     for k in range(8):
         case.at_tile(0, 0, *others[(k + 1) % len(others)], gap=20)
     case.at_tile(0, 0, *stale, gap=5)
+    case.cut = True
     case.end_phase()
     case.model.reset()
     case.model.drop_fill()
@@ -937,7 +1514,109 @@ def rsp():
 
     model_texture(case, 1)
     output_room_phase(case, 1)
+    used = set(misses) | {t for tiles in warm.values() for t in tiles}
+    age_phases(case, 0, used)
+
+    # One request at a time to each bank in an idle cache, first to fill
+    # any line that the phases before evicted, then twice on each lane
+    case.write(ref.CTL_TIMEOUT, 0)
+    lone = [misses[0]] + [warm[bank][0] for bank in (1, 2, 3)]
+    for lane in (0, 0, 0, 1, 1):
+        for tile in lone:
+            case.at_tile(lane, 0, *tile, gap=LONE_GAP, hold=True)
+    case.end_phase()
+
+    # One bin filled by 32 hits on lane 0, with a read and a clear swept
+    # across its close
+    case.write(ref.CTL_TIMEOUT, 1023)
+    entries = [case.at_tile(0, 0, *warm[1][0]) for _ in range(32)]
+    case.event("full", entries[-1].ray, entries[0].ray)
+    case.keep_steady()
+    case.calibrate(entries[-1].ray, ref.CTL_FLUSH_FULL, 1, CALIBRATION_EDGES)
+    case.end_phase()
     return case
+
+
+# Offsets of the calibration sweep, which must reach past binning plus the
+# read's two edges at any lane depth that the bench is to pass
+CALIBRATION_EDGES = 40
+
+
+# idle cycles before each lone request of rsp phase 5, past the 16 after a
+# response that the interface takes for an idle cache
+LONE_GAP = 20
+
+
+def age_phases(case, texture, used):
+    """Bins allocated again out of the order of their numbers, so that a
+    lower bin is younger than a higher one, on new lines of the texture."""
+    rng = case.rng
+    fresh = {bank: [t for t in tiles_in_bank(bank, 32, 32) if t not in used] for bank in range(4)}
+    for bank in range(4):
+        rng.shuffle(fresh[bank])
+
+    def new_tile(bank=None):
+        return fresh[rng.randrange(4) if bank is None else bank].pop()
+
+    # Bins 0 to 8 time out while bin 9 is young, then the lines that take
+    # bins 0 to 6 again time out with it while bins 7, 8 and 10 are young.
+    # Thirteen more lines take bins 0 to 6, 9 and 11 to 15, and one more
+    # needs a bin while none is free. Bin 7, the oldest open one, must close
+    # for it even though bins with lower numbers are younger, and then bins
+    # 8 and 10, the next two, at an edge each. CLEAR_COUNTERS comes before
+    # the first close, so the three counters must add up to every bin.
+    case.write(ref.CTL_TIMEOUT, 1023)
+    first = [case.at_tile(0, texture, *new_tile()) for _ in range(9)]
+    ninth = case.at_tile(0, texture, *new_tile(), gap=AGE_GAP)
+    case.at_edge(first[-1].ray, AGE_CLEAR, ref.CTL_CLEAR_COUNTERS, write=True)
+    age_cut(case, ninth)
+    second = [case.at_tile(0, texture, *new_tile(), gap=AGE_REFILL if k == 0 else 0)
+              for k in range(7)]
+    oldest = [case.at_tile(0, texture, *new_tile(), gap=AGE_GAP if k == 0 else 0)
+              for k in range(3)]
+    age_cut(case, oldest[-1])
+    later = [case.at_tile(0, texture, *new_tile(), gap=AGE_REFILL if k == 0 else 0)
+             for k in range(13)]
+    need = case.at_tile(0, texture, *new_tile())
+    for request in first + [ninth] + second:
+        case.event("timeout", request.ray)
+    case.event("forced", need.ray, oldest[0].ray)
+    for request in oldest[1:] + later:
+        case.either(request.ray, need.ray)
+    case.event("timeout", need.ray)
+    case.end_phase()
+
+    # Bins 0 to 10 time out while bin 11 is young, and new lines of banks 0
+    # to 2 take them again, with a line of bank 3 in bin 12. The line in bin
+    # 11 then times out alone, and a second line of bank 3 opens bin 11,
+    # younger than bin 12. TIMEOUT 0 closes them all, and bank 3 takes bin
+    # 12 before bin 11.
+    case.write(ref.CTL_TIMEOUT, 1023)
+    for k in range(11):
+        case.at_tile(0, texture, *new_tile(k % 3))
+    held = case.at_tile(0, texture, *new_tile(), gap=AGE_GAP)
+    age_cut(case, held)
+    for k in range(11):
+        case.at_tile(0, texture, *new_tile(k % 3), gap=AGE_REFILL if k == 0 else 0)
+    older = case.at_tile(0, texture, *new_tile(3))
+    age_cut(case, older)
+    younger = case.at_tile(0, texture, *new_tile(3), gap=AGE_REFILL)
+    case.at_edge(younger.ray, 10, ref.CTL_TIMEOUT, write=True, data=0)
+    case.end_phase()
+
+
+def age_cut(case, request):
+    """TIMEOUT lowered for six edges just after the transfer of request, so
+    that the bins opened AGE_GAP cycles before it time out and those opened
+    with it do not."""
+    case.at_edge(request.ray, 3, ref.CTL_TIMEOUT, write=True, data=AGE_TIMEOUT)
+    case.at_edge(request.ray, 9, ref.CTL_TIMEOUT, write=True, data=1023)
+
+
+AGE_GAP = 100
+AGE_TIMEOUT = 50
+AGE_CLEAR = 10
+AGE_REFILL = 200
 
 
 def random_test():
@@ -977,7 +1656,204 @@ def random_test():
             case.aim(lane, texture, (x + rng.randint(0, 5)) % width,
                      (y + rng.randint(0, 5)) % height, level=level, gap=gap)
         case.end_phase()
+
+    # Random requests whose tiles all lie on different lines, so that every
+    # bin holds one entry and the bins add up to the tile requests whatever
+    # closes them.
+    case.write(ref.CTL_TIMEOUT, rng.randint(0, 60))
+    used = set()
+    while len(case.lane_requests) < 150:
+        start = len(case.req_records)
+        gap = rng.choice((0, 0, 1, 2, rng.randint(0, 20)))
+        request = case.random_request(rng.randint(0, 1), rng.choice(textures), gap=gap)
+        lines = [tile.line for tile in case.model.tile_requests(request)]
+        if used.isdisjoint(lines) and len(set(lines)) == len(lines):
+            used.update(lines)
+            continue
+        # taken back: the request, its record and its ray
+        case.lane_requests.pop()
+        case.holds.pop()
+        case.req_records.pop()
+        del case.requests[request.ray]
+        assert len(case.req_records) == start
+    case.end_phase()
+
+    tracker_phases(case)
     return case
+
+
+# Timing of the tracker phases. In the RTL of release 1.3 an offer taken
+# alone is refilled with the lowest free entry, and two offers replaced at
+# one edge with the lowest and the highest. The phases are aimed with that
+# order and with its depths, and no check rests on either. The second group
+# of split requests comes before the first group's bins time out, so that
+# its own bins are still open when the first group has been answered.
+TRACKER_TIMEOUT = 400
+LOW_GROUP = 18
+SECOND_GROUP_GAP = 200
+PAIR_GAP = 250
+FILLER_GAP = 200
+SPLIT_GAP = 3
+
+
+def tracker_phases(case):
+    """Both lanes take a tracker entry in one cycle while the entries from 18
+    up are held and the lower ones are free."""
+    texture = 6
+    case.texture(texture, 0xD00000, 6, 6, 0)
+    low_tile = (0, 0)
+    high_tile = (2, 0)
+    filler_tile = (4, 0)
+
+    # One split request on each lane at the same edge, which puts the lowest
+    # and the highest free entry on offer, and warms the lines
+    low = case.at_tile(0, texture, *low_tile, split=True)
+    high = case.at_tile(1, texture, *high_tile, split=True)
+    filler = case.at_tile(1, texture, *filler_tile, gap=SPLIT_GAP)
+    case.end_phase()
+
+    # Lane 0 takes entries 0 to 17 and then 18 up. Once the first group has
+    # been answered, lane 1 meets lane 0 at the split unit while the second
+    # group still waits in its bins, and a request that takes the second
+    # offer follows on lane 1. Unsplit hits on lane 1 fill the time, since a
+    # gap is at most 255 cycles.
+    case.write(ref.CTL_TIMEOUT, TRACKER_TIMEOUT)
+    high_group = ref.NUM_TRACK - 1 - LOW_GROUP
+    lane0_gaps = ([0] + [SPLIT_GAP] * (LOW_GROUP - 1) + [SECOND_GROUP_GAP]
+                  + [SPLIT_GAP] * (high_group - 1) + [PAIR_GAP])
+    for k, gap in enumerate(lane0_gaps):
+        template = low if k < LOW_GROUP else high
+        case.raw(0, texture, template.u, template.v, template.width, template.bias, gap)
+    # cycles from the start of the phase to lane 0's last request
+    meet = sum(lane0_gaps) + len(lane0_gaps) - 1
+    while meet > 255:
+        case.raw(1, texture, filler.u, filler.v, filler.width, filler.bias, FILLER_GAP)
+        meet -= FILLER_GAP + 1
+    case.raw(1, texture, high.u, high.v, high.width, high.bias, meet)
+    case.raw(1, texture, high.u, high.v, high.width, high.bias, SPLIT_GAP)
+    case.end_phase()
+
+
+CLEAR_TIMEOUT = 40
+# In smoke phase 5 the bins that fill take 94 cycles from lane 0's first
+# request, which comes MEET_LEAD cycles after the phase starts.
+MEET_TIMEOUT = 100
+MEET_LEAD = 10
+
+
+def clear_phases(case, texture):
+    """Phases whose every bin is given with the edge at which it closes, so
+    that each counter read is checked against the events before it."""
+    case.texture(texture, 0x7A0000, 6, 6, 0)
+    rng = case.rng
+    tiles = {bank: rng.sample(tiles_in_bank(bank, 16, 16), 9) for bank in range(4)}
+    warm = {bank: tiles[bank][:7] for bank in range(4)}
+    cold = {bank: tiles[bank][7:] for bank in range(4)}
+
+    # Warm lines, one bin at a time, each closed by its timeout
+    case.write(ref.CTL_CLEAR_COUNTERS, 0xFFFF_FFFF)
+    case.write(ref.CTL_TIMEOUT, 20)
+    for bank in range(4):
+        for tile in warm[bank]:
+            request = case.at_tile(0, texture, *tile, hold=True)
+            case.event("timeout", request.ray)
+    case.end_phase(in_steps=True)
+
+    # Every counter but FLUSH_FORCED moves around a chain of own clears and
+    # CLEAR_COUNTERS writes, sampled back to back. Bank 3 takes the fills
+    # that nothing asked for, so its lines must all hit.
+    timeout = CLEAR_TIMEOUT + 1
+    case.write(ref.CTL_TIMEOUT, CLEAR_TIMEOUT)
+    full_a = [case.at_tile(0, texture, *warm[0][0]) for _ in range(32)]
+    misses = [case.at_tile(0, texture, *cold[0][0])]
+    full_b = [case.at_tile(0, texture, *warm[1][0]) for _ in range(32)]
+    misses.append(case.at_tile(0, texture, *cold[1][0]))
+    full_c = [case.at_tile(0, texture, *warm[1][1]) for _ in range(32)]
+    misses.append(case.at_tile(0, texture, *cold[0][1]))
+    misses.append(case.at_tile(1, texture, *cold[2][0]))
+    single_tiles = warm[2][1:7] + warm[3]
+    singles = [case.at_tile(1, texture, *single_tiles[k % len(single_tiles)], gap=5) for k in range(20)]
+    for batch in (full_a, full_b, full_c):
+        case.event("full", batch[-1].ray, batch[0].ray)
+    for request in misses + singles:
+        case.event("timeout", request.ray)
+    case.at_edge(full_a[-1].ray, JOIN_EDGES + 1, ref.CTL_FLUSH_FULL)
+    case.at_edge(misses[3].ray, JOIN_EDGES + timeout + 1, ref.CTL_FLUSH_TIMEOUT)
+    case.at_edge(singles[0].ray, JOIN_EDGES + timeout + 2, ref.CTL_FLUSH_TIMEOUT)
+    case.at_edge(full_b[-1].ray, JOIN_EDGES + 1, ref.CTL_FLUSH_FULL)
+    chain = [ref.CTL_FLUSH_FULL, ref.CTL_CLEAR_COUNTERS, ref.CTL_FLUSH_TIMEOUT, ref.CTL_REQUESTS,
+             ref.CTL_CLEAR_COUNTERS, ref.CTL_RESPONSES, ref.CTL_L2_REQUESTS,
+             ref.CTL_CLEAR_COUNTERS, ref.CTL_FILLS_DROPPED, ref.CTL_FLUSH_FORCED]
+    for k, address in enumerate(chain):
+        case.at_edge(full_a[0].ray, 76 + 3 * k, address, write=True)
+    case.at_edge(full_c[-1].ray, JOIN_EDGES + 2, ref.CTL_FLUSH_FULL)
+    case.at_edge(full_c[-1].ray, JOIN_EDGES + 5, ref.CTL_REQUESTS)
+    case.at_edge(full_c[-1].ray, JOIN_EDGES + 8, ref.CTL_L2_REQUESTS)
+    case.end_phase()
+
+    # CLEAR_COUNTERS at the edge at which the middle one of three bins fills,
+    # with requests, responses and dropped fills at every edge around it. A
+    # single entry on lane 1 times out at that edge too. The bins that fill
+    # take 94 cycles, seven less than TIMEOUT allows.
+    case.write(ref.CTL_TIMEOUT, MEET_TIMEOUT)
+    lone = case.at_tile(1, texture, *warm[3][0], gap=MEET_LEAD - MEET_TIMEOUT + 93)
+    streams = [case.at_tile(1, texture, *warm[2][k]) for k in range(4) for _ in range(32)]
+    interleaved = [[], [], []]
+    for _ in range(32):
+        for k in range(3):
+            interleaved[k].append(case.at_tile(0, texture, *warm[0][k + 1],
+                                               gap=MEET_LEAD if not interleaved[0] and k == 0 else 0))
+    tail = [case.at_tile(0, texture, *warm[0][0]) for _ in range(32)]
+    for k in range(4):
+        case.event("full", streams[32 * k + 31].ray, streams[32 * k].ray)
+    for batch in interleaved + [tail]:
+        case.event("full", batch[-1].ray, batch[0].ray)
+    case.event("timeout", lone.ray)
+    case.at_edge(interleaved[1][-1].ray, JOIN_EDGES, ref.CTL_CLEAR_COUNTERS, write=True)
+    case.at_edge(interleaved[2][-1].ray, JOIN_EDGES + 2, ref.CTL_FLUSH_FULL)
+    case.at_edge(interleaved[2][-1].ray, JOIN_EDGES + 5, ref.CTL_RESPONSES)
+    case.at_edge(interleaved[2][-1].ray, JOIN_EDGES + 8, ref.CTL_FLUSH_TIMEOUT)
+    case.end_phase()
+
+    # The same for bins that time out at every edge. With TIMEOUT 1 a bin
+    # takes entries for three edges, so lane 0 opens a bin with every third
+    # request of its one line, and lane 1 opens one every other edge. The
+    # clear meets lane 0's bin at its edge and lane 1's on either side.
+    case.write(ref.CTL_TIMEOUT, 1)
+    sweep_tiles = [tile for pair in zip(warm[2][:4], warm[3][:4]) for tile in pair]
+    sweep = [case.at_tile(1, texture, *sweep_tiles[k % 8], gap=0 if k == 0 else 1) for k in range(24)]
+    paced = [case.at_tile(0, texture, *warm[0][0]) for _ in range(33)]
+    for request in sweep:
+        case.event("timeout", request.ray)
+    for k in range(0, len(paced), 3):
+        case.event("timeout", paced[k].ray)
+    case.at_edge(paced[21].ray, JOIN_EDGES + 2, ref.CTL_CLEAR_COUNTERS, write=True)
+    case.at_edge(paced[30].ray, JOIN_EDGES + 3, ref.CTL_FLUSH_TIMEOUT)
+    case.keep_steady()
+    case.end_phase()
+
+    # REQUESTS past 2^16 at two a cycle. Each run sends 96 requests a lane
+    # in full bins, so the count passes 2^16 at the 32nd edge of run 342. A
+    # read sampled two edges later must count that edge, and in the design
+    # it meets the carry on its way to the upper half.
+    case.write(ref.CTL_TIMEOUT, 1023)
+    case.write(ref.CTL_CLEAR_COUNTERS, 0)
+    lines = {0: [warm[0][4], warm[2][4], warm[0][5]], 1: [warm[1][4], warm[3][4], warm[1][5]]}
+    batches = {lane: [[case.at_tile(lane, texture, *tile) for _ in range(32)] for tile in lines[lane]]
+               for lane in (0, 1)}
+    for lane in (0, 1):
+        for batch in batches[lane]:
+            case.event("full", batch[-1].ray, batch[0].ray)
+    per_run = 2 * 96
+    runs = (1 << 16) // per_run + 1
+    crossing = (1 << 16) - (runs - 1) * per_run
+    assert crossing % 2 == 0 and 0 < crossing < per_run
+    case.at_edge(batches[0][0][0].ray, crossing // 2 + 1, ref.CTL_REQUESTS)
+    for batch in batches[0]:
+        for delay in (JOIN_EDGES + 1, JOIN_EDGES + 4):
+            case.at_edge(batch[-1].ray, delay, ref.CTL_FLUSH_FULL)
+    case.repeat(runs - 1, last=True)
+    case.end_phase()
 
 
 TESTS = {

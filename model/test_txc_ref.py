@@ -424,11 +424,93 @@ def test_model_pressure_flush():
     assert responses[-1].ray == 99
     assert responses[-1].cycle > 1023
     assert model.counters["l2_requests"] == 17
+    assert causes(model) == (0, 16, 1)
+
+
+def causes(model):
+    return tuple(model.ctl_read(address) for address in
+                 (ref.CTL_FLUSH_FULL, ref.CTL_FLUSH_TIMEOUT, ref.CTL_FLUSH_FORCED))
+
+
+def test_model_full_at_the_timeout_edge():
+    # With TIMEOUT 30 a bin takes entries in 32 cycles
+    model = model_with_texture()
+    model.ctl_write(ref.CTL_TIMEOUT, 30)
+    model.run_phase([LaneRequest(0, 0, aimed(ray, 5, 0, 5, 0)) for ray in range(32)])
+    assert causes(model) == (1, 0, 0)
+    phase = [LaneRequest(0, 1 if ray == 131 else 0, aimed(ray, 5, 0, 5, 0))
+             for ray in range(100, 132)]
+    model.run_phase(phase)
+    assert causes(model) == (1, 2, 0)
+
+
+def test_model_forced_close_at_the_timeout_edge():
+    # Sixteen bins from cycle 0, then a seventeenth line at cycle 15 + 1 + gap
+    for gap, expected in ((84, (0, 16, 1)), (85, (0, 17, 0))):
+        model = model_with_texture()
+        model.set_descriptor(1, Descriptor(base=0x2000, log2_width=4, log2_height=4,
+                                           max_level=0))
+        model.ctl_write(ref.CTL_TIMEOUT, 100)
+        phase = [LaneRequest(0, 0, aimed(k, 4 * k % 16 + 1, 0, 4 * (k // 4) + 1, 0))
+                 for k in range(16)]
+        phase.append(LaneRequest(0, gap, aimed(99, 1, 0, 1, 0, texture=1)))
+        model.run_phase(phase)
+        assert causes(model) == expected
+
+
+def test_model_cause_counters_clear_and_reset():
+    model = model_with_texture()
+    model.run_phase([LaneRequest(0, 0, aimed(1, 5, 0, 5, 0))])
+    assert causes(model) == (0, 1, 0)
+    model.ctl_write(ref.CTL_FLUSH_FULL, 7)
+    assert causes(model) == (0, 1, 0)
+    model.ctl_write(ref.CTL_FLUSH_TIMEOUT, 7)
+    assert causes(model) == (0, 0, 0)
+    model.run_phase([LaneRequest(0, 0, aimed(2, 5, 0, 5, 0))])
+    model.reset()
+    assert causes(model) == (0, 0, 0)
+    assert model.ctl_read(0x20B) == 0
+
+
+def test_model_clear_counters():
+    model = model_with_texture()
+    model.run_phase([LaneRequest(0, 0, aimed(1, 3, 0, 3, 0)),
+                     LaneRequest(1, 0, aimed(2, 5, 0, 5, 0))])
+    model.drop_fill()
+    assert all(model.counters[name] for name in ("requests", "responses", "l2_requests",
+                                                 "fills_dropped", "flush_timeout"))
+    model.ctl_write(ref.CTL_TIMEOUT, 5)
+    model.ctl_write(ref.CTL_CLEAR_COUNTERS, 0x1234)
+    for address in ref.COUNTER_NAMES:
+        assert model.ctl_read(address) == 0
+    assert model.ctl_read(ref.CTL_CLEAR_COUNTERS) == 0
+    assert model.ctl_read(ref.CTL_TIMEOUT) == 5
+    assert model.descriptor(0) == TEXTURE
+
+
+def test_model_unused_addresses():
+    model = model_with_texture()
+    model.run_phase([LaneRequest(0, 0, aimed(1, 3, 0, 3, 0))])
+    before = dict(model.counters)
+    for address in (0x20C, 0x20D, 0x2FF, 0x800, ref.CTL_LAST):
+        model.ctl_write(address, 0xFFFFFFFF)
+        assert model.ctl_read(address) == 0
+    assert model.counters == before
+    assert model.ctl_read(ref.CTL_TIMEOUT) == 64
+
+
+def test_counter_bounds():
+    events = {10: 2, 11: 1, 12: 2, 20: 1}
+    assert ref.counter_bounds(events, 13) == (3, 5)
+    assert ref.counter_bounds(events, 14) == (5, 5)
+    assert ref.counter_bounds(events, 14, clear_edge=11) == (2, 3)
+    assert ref.counter_bounds(events, 21, clear_edge=12) == (0, 3)
+    assert ref.counter_bounds(events, 22, clear_edge=12) == (1, 3)
 
 
 def test_model_control_registers():
     model = ref.TxcModel()
-    assert model.ctl_read(ref.CTL_ID) == 0x54584301
+    assert model.ctl_read(ref.CTL_ID) == 0x54584302
     assert model.ctl_read(ref.CTL_TIMEOUT) == 64
     model.ctl_write(ref.CTL_TIMEOUT, 0xFFFFFFFF)
     assert model.ctl_read(ref.CTL_TIMEOUT) == 1023
@@ -486,24 +568,62 @@ def test_case_repeat_counts():
     case.read(ref.CTL_REQUESTS)
     case.end_phase()
     assert len(case.exp_records) == 2
-    assert case.ctl_records[-2] >> 48 & 0xFF == gen_cases.REPEAT
-    assert case.ctl_records[-1] & 0xFFFFFFFF == 8
+    kinds = [word >> 48 & 0xFF for word in case.ctl_records]
+    read = case.ctl_records[kinds.index(gen_cases.READ)]
+    assert kinds.index(gen_cases.REPEAT) < kinds.index(gen_cases.READ)
+    assert read & 0xFFFFFFFF == 8
 
 
-def test_case_line_keys():
-    case = gen_cases.Case("keys", 0)
+def test_case_flush_figures():
+    case = gen_cases.Case("figures", 0)
+    case.texture(0, 0x1000, 4, 4, 0)
+    case.at_tile(0, 0, 1, 1)
+    case.at_tile(1, 0, 2, 2)
+    case.at_tile(0, 0, 1, 1, hold=True)
+    case.end_phase()
+    figures = {word >> 32 & 0xFFF: word & 0xFFFFFFFF for word in case.ctl_records
+               if word >> 48 & 0xFF == gen_cases.CAUSE}
+    bins = [word & 0xFFFFFFFF for word in case.ctl_records
+            if word >> 48 & 0xFF == gen_cases.BINS]
+    # the held request waits for the bins before it, so each bin holds one entry
+    assert figures == {ref.CTL_FLUSH_FULL: 0, ref.CTL_FLUSH_TIMEOUT: 3, ref.CTL_FLUSH_FORCED: 0}
+    assert bins == [3 | 3 << 16]
+
+
+def test_case_bin_records():
+    case = gen_cases.Case("bins", 0)
+    case.texture(0, 0x1000, 4, 4, 0)
+    first = case.at_tile(0, 0, 1, 1)
+    last = case.at_tile(0, 0, 1, 1)
+    lone = case.at_tile(1, 0, 2, 2)
+    case.event("full", last.ray, first.ray)
+    case.either(lone.ray, last.ray)
+    case.at_edge(first.ray, 12, ref.CTL_TIMEOUT, write=True, data=1023)
+    case.after_response(lone.ray, 4, ref.CTL_FLUSH_FORCED)
+    case.keep_steady()
+    case.end_phase()
+    records = {word >> 48 & 0xFF: word for word in case.ctl_records}
+    assert records[gen_cases.EVENT] & 0xFFFFFFFF == last.ray | first.ray << 16
+    assert records[gen_cases.EVENT] >> 32 & 0xFFF == ref.CTL_FLUSH_FULL
+    assert records[gen_cases.EITHER] & 0xFFFFFFFF == lone.ray | last.ray << 16
+    assert records[gen_cases.WRITE_AT] & 0xFFFFFFFF == first.ray | 1023 << 16
+    assert records[gen_cases.WRITE_AT] >> 56 == 12
+    assert records[gen_cases.READ_AFTER] & 0xFFFF == lone.ray
+    assert gen_cases.STEADY in records
+    # a declared phase gives no figures, and the model takes the write
+    assert gen_cases.CAUSE not in records and gen_cases.BINS not in records
+    assert case.model.timeout == 1023
+
+
+def test_case_exp_records():
+    case = gen_cases.Case("records", 0)
     case.texture(0, 0x1000, 4, 4, 0)
     first = case.aim(0, 0, 1, 1)
     again = case.aim(1, 0, 2, 2, hold=True)
-    other = case.aim(0, 0, 5, 1)
-    split = case.aim(0, 0, 3, 1)
     case.end_phase()
-    keys = {}
-    for word in case.exp_records:
-        keys.setdefault(word & 0xFFFF, set()).add(word >> 86)
-    assert keys[first.ray] == keys[again.ray] == {1}
-    assert keys[other.ray] == {2}
-    assert keys[split.ray] == {0}
+    rays = {word & 0xFFFF for word in case.exp_records}
+    assert rays == {first.ray, again.ray}
+    assert all(word >> 86 == 0 for word in case.exp_records)
     assert case.req_records[1] >> 116 & 1 == 1
 
 
@@ -545,7 +665,7 @@ def test_case_file_records(name):
     last_phase = {0: 0, 1: 0}
     for word in requests:
         lane, phase = word >> 112 & 1, word >> 113 & 7
-        assert word >> 117 & 0x7 == 0
+        assert word >> 119 & 1 == 0
         assert phase >= last_phase[lane]
         last_phase[lane] = phase
 
@@ -560,4 +680,4 @@ def test_case_file_records(name):
         assert counts[0] in (1, 2, 4) and counts == [counts[0]] * counts[0]
 
     for word in controls:
-        assert word >> 48 & 0xFF in (0, 1, 2, 3, 4, 5)
+        assert word >> 48 & 0xFF in range(18)

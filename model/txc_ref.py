@@ -25,14 +25,25 @@ CTL_REQUESTS = 0x204
 CTL_RESPONSES = 0x205
 CTL_L2_REQUESTS = 0x206
 CTL_FILLS_DROPPED = 0x207
-TXC_ID = 0x54584301
+CTL_FLUSH_FULL = 0x208
+CTL_FLUSH_TIMEOUT = 0x209
+CTL_FLUSH_FORCED = 0x20A
+CTL_CLEAR_COUNTERS = 0x20B
+CTL_LAST = 0xFFF
+TXC_ID = 0x54584302
 
 COUNTER_NAMES = {
     CTL_REQUESTS: "requests",
     CTL_RESPONSES: "responses",
     CTL_L2_REQUESTS: "l2_requests",
     CTL_FILLS_DROPPED: "fills_dropped",
+    CTL_FLUSH_FULL: "flush_full",
+    CTL_FLUSH_TIMEOUT: "flush_timeout",
+    CTL_FLUSH_FORCED: "flush_forced",
 }
+
+# Flush causes in the order in which they count where they meet
+CAUSES = ("full", "timeout", "forced")
 
 
 def sign_extend(value, bits):
@@ -42,6 +53,20 @@ def sign_extend(value, bits):
 
 def float32_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def counter_bounds(events, read_edge, clear_edge=None):
+    """Fewest and most events that a counter read sampled at read_edge returns.
+
+    events maps an edge to the events of one counter at that edge. An event
+    at read_edge - 1 may or may not be counted, and so may one at the edge of
+    the last clear, which clear_edge gives (None after a reset).
+    """
+    first = -1 if clear_edge is None else clear_edge
+    low = sum(n for edge, n in events.items() if first < edge <= read_edge - 2)
+    high = sum(n for edge, n in events.items()
+               if (clear_edge is None or clear_edge <= edge) and edge <= read_edge - 1)
+    return low & 0xFFFFFFFF, high & 0xFFFFFFFF
 
 
 # Descriptor
@@ -460,8 +485,9 @@ class TxcModel:
     ideal one: each lane hands binning one tile request per cycle, and a
     bank takes an entry every cycle and answers HIT_LATENCY cycles after
     the stream sent it. The bin order, the flush order, the fragment that
-    carries last and the hit and miss counts all follow from that timeline,
-    so the design can differ from them wherever its own timing differs.
+    carries last, the hit and miss counts and the flush causes all follow
+    from that timeline, so the design can differ from them wherever its own
+    timing differs.
     """
 
     def __init__(self, policy="plru"):
@@ -496,6 +522,9 @@ class TxcModel:
                 bank.invalidate()
         elif address in COUNTER_NAMES:
             self.counters[COUNTER_NAMES[address]] = 0
+        elif address == CTL_CLEAR_COUNTERS:
+            for name in self.counters:
+                self.counters[name] = 0
 
     def ctl_read(self, address):
         if address == CTL_ID:
@@ -617,7 +646,7 @@ class TxcModel:
             if b.state == "open" and b.line == tile["line"]:
                 b.entries.append(tile)
                 if len(b.entries) == BIN_SLOTS:
-                    b.state = "ready"
+                    self._close(b, "full")
                 return True
 
         free = [b for b in self.bins if b.state == "free"]
@@ -636,13 +665,23 @@ class TxcModel:
         if not any(b.state in ("ready", "flushing") for b in self.bins):
             open_bins = [b for b in self.bins if b.state == "open"]
             if open_bins:
-                min(open_bins, key=lambda b: (b.first_cycle, b.index)).state = "ready"
+                oldest = min(open_bins, key=lambda b: (b.first_cycle, b.index))
+                self._close(oldest, "timeout" if self._timed_out(oldest, cycle) else "forced")
         return False
+
+    # The age is 0 in the cycle after the first entry, so a bin times out
+    # T + 1 cycles after it and takes entries in T + 2 cycles.
+    def _timed_out(self, b, cycle):
+        return cycle - b.first_cycle > self.timeout
 
     def _close_step(self, cycle):
         for b in self.bins:
-            if b.state == "open" and cycle - b.first_cycle >= self.timeout:
-                b.state = "ready"
+            if b.state == "open" and self._timed_out(b, cycle):
+                self._close(b, "timeout")
+
+    def _close(self, b, cause):
+        b.state = "ready"
+        self.counters["flush_" + cause] += 1
 
     def _flush_step(self, cycle, streams, responses, phase):
         for k in (0, 1):

@@ -41,6 +41,11 @@ module txc_bin
   output logic [1:0][LINE_W-1:0]  send_line,
   output logic                    closed_any,
 
+  // bins that closed at the last edge, by cause
+  output logic [1:0]              closed_full,
+  output logic [4:0]              closed_timeout,
+  output logic                    closed_forced,
+
   output logic                    bin_busy
 );
 
@@ -468,6 +473,48 @@ module txc_bin
 
   assign bin_busy = |(~is_free) | |wr_valid | |wbuf_valid;
 
+  // Close causes
+  // A bin that was open before the last edge and is not open now closed at
+  // that edge. It closed full if it now holds 32 entries, since only a full
+  // bin reaches 32, else by timeout if its age had reached the timeout before
+  // the edge, else because a lane needed a bin. So a full bin that also timed
+  // out counts as full, and a forced close of a bin that had timed out counts
+  // as a timeout. The flags are kept on this unit's clock, which runs in the
+  // cycle after a bin was open, since the bin is busy then.
+  logic [NUM_BINS-1:0] was_open;
+  logic [NUM_BINS-1:0] timed_out;
+  logic [NUM_BINS-1:0] closed_now;
+  logic [NUM_BINS-1:0] by_full;
+  logic [NUM_BINS-1:0] by_timeout;
+  logic [NUM_BINS-1:0] by_forced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      was_open <= '0;
+      timed_out <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BINS; b++) begin
+        was_open[b] <= is_open[b];
+        timed_out[b] <= age[b] >= timeout;
+      end
+    end
+  end
+
+  always_comb begin
+    closed_full = '0;
+    closed_timeout = '0;
+    for (int b = 0; b < NUM_BINS; b++) begin
+      closed_now[b] = was_open[b] & is_closed[b];
+      by_full[b] = closed_now[b] & count[b][5];
+      by_timeout[b] = closed_now[b] & ~count[b][5] & timed_out[b];
+      by_forced[b] = closed_now[b] & ~count[b][5] & ~timed_out[b];
+      closed_full = closed_full + 2'(by_full[b]);
+      closed_timeout = closed_timeout + 5'(by_timeout[b]);
+    end
+  end
+
+  assign closed_forced = |by_forced;
+
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -478,7 +525,9 @@ module txc_bin
         assert (!take_now[b] || (is_closed[b] && !pending[b]));
         assert (!freed[b] || is_flushing[b]);
         assert (count[b] <= 6'd32);
+        assert (!was_open[b] || is_open[b] || is_closed[b]);
       end
+      assert ((by_forced & (by_forced - NUM_BINS'(1))) == '0);
       assert (NUM_BINS >= 2 && NUM_BINS <= 16);
     end
   end

@@ -3,6 +3,7 @@
 // transfer takes three cycles or more. A write to INVALIDATE is acknowledged
 // only after every bank has reported that its valid bits are clear, which the
 // banks are asked for once the flush streams, route registers and banks are idle.
+// The flush cause counters count the bins that the bin unit closed, by cause.
 module txc_ctl
   import txc_pkg::*;
 (
@@ -37,10 +38,15 @@ module txc_ctl
   input  logic               fill_drop_count,
   input  logic               l2_draining,
   input  logic               bin_busy,
-  input  logic               flush_busy
+  input  logic               flush_busy,
+
+  // bins closed at the last edge of the bin unit, by cause
+  input  logic [1:0]         closed_full,
+  input  logic [4:0]         closed_timeout,
+  input  logic               closed_forced
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_4301;
+  localparam logic [31:0] ID_VALUE = 32'h5458_4302;
   localparam logic [9:0]  TIMEOUT_RESET = 10'd64;
 
   // register map
@@ -52,6 +58,10 @@ module txc_ctl
   localparam logic [11:0] ADDR_RESPONSES = 12'h205;
   localparam logic [11:0] ADDR_L2_REQUESTS = 12'h206;
   localparam logic [11:0] ADDR_FILLS_DROPPED = 12'h207;
+  localparam logic [11:0] ADDR_FLUSH_FULL = 12'h208;
+  localparam logic [11:0] ADDR_FLUSH_TIMEOUT = 12'h209;
+  localparam logic [11:0] ADDR_FLUSH_FORCED = 12'h20A;
+  localparam logic [11:0] ADDR_CLEAR_COUNTERS = 12'h20B;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -85,6 +95,18 @@ module txc_ctl
   logic [3:0]  done_seen;
   logic [3:0]  done_now;
   logic [1:0]  inval_tail;
+  logic [1:0]       full_event;
+  logic [4:0]       timeout_event;
+  logic             forced_event;
+  logic [2:0][4:0]  cause_event;
+  logic [2:0][15:0] cause_low;
+  logic [2:0][15:0] cause_high;
+  logic [2:0]       cause_carry;
+  logic [2:0][31:0] cause_value;
+  logic [2:0]       cause_clear;
+  logic [2:0]       cause_read;
+  logic [31:0]      cause_rdata_q;
+  logic             clear_all;
 
   // port capture
   // The request is not sampled in the ack cycle, where the master still holds
@@ -178,7 +200,9 @@ module txc_ctl
   end
 
   assign ctl_ack = ack_q & rst_n;
-  assign ctl_rdata = rdata_q;
+  // The flush cause counters have a read register of their own, which is 0
+  // unless one of them was read, as rdata_q is 0 for their addresses.
+  assign ctl_rdata = rdata_q | cause_rdata_q;
 
   // descriptor writes
   assign staging_load = is_write & is_desc & ~addr_q[0];
@@ -217,6 +241,10 @@ module txc_ctl
   end
 
   // counters
+  // A write to CLEAR_COUNTERS clears all seven counters at the edge at which
+  // a write to one of them clears that one.
+  assign clear_all = is_write & (addr_q == ADDR_CLEAR_COUNTERS);
+
   // The event pulses are registered first, to keep the adders off the port
   // and unit paths. Each counter is split into halves with a carry register
   // between them, and a read adds the pending carry to the upper half.
@@ -234,7 +262,7 @@ module txc_ctl
   for (genvar i = 0; i < 4; i++) begin : g_counter
     logic [16:0] low_sum;
 
-    assign count_clear[i] = is_write & (addr_q == ADDR_ACCEPTED + 12'(i));
+    assign count_clear[i] = (is_write & (addr_q == ADDR_ACCEPTED + 12'(i))) | clear_all;
     assign low_sum = {1'b0, count_low[i]} + {15'd0, count_event[i]};
     assign count_value[i] = {count_high[i] + {15'd0, count_carry[i]}, count_low[i]};
 
@@ -248,6 +276,55 @@ module txc_ctl
         count_carry[i] <= low_sum[16];
         count_high[i] <= count_high[i] + {15'd0, count_carry[i]};
       end
+    end
+  end
+
+  // flush cause counters
+  // Built as the counters above. The bin unit reports the bins that closed at
+  // its last edge, which are registered here first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_event <= '0;
+      timeout_event <= '0;
+      forced_event <= 1'b0;
+    end else begin
+      full_event <= closed_full;
+      timeout_event <= closed_timeout;
+      forced_event <= closed_forced;
+    end
+  end
+
+  assign cause_event[0] = {3'd0, full_event};
+  assign cause_event[1] = timeout_event;
+  assign cause_event[2] = {4'd0, forced_event};
+
+  for (genvar i = 0; i < 3; i++) begin : g_cause
+    logic [16:0] low_sum;
+
+    assign cause_clear[i] = (is_write & (addr_q == ADDR_FLUSH_FULL + 12'(i))) | clear_all;
+    assign cause_read[i] = (state == DECODE) & ~we_q & (addr_q == ADDR_FLUSH_FULL + 12'(i));
+    assign low_sum = {1'b0, cause_low[i]} + {12'd0, cause_event[i]};
+    assign cause_value[i] = {cause_high[i] + {15'd0, cause_carry[i]}, cause_low[i]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || cause_clear[i]) begin
+        cause_low[i] <= '0;
+        cause_high[i] <= '0;
+        cause_carry[i] <= 1'b0;
+      end else begin
+        cause_low[i] <= low_sum[15:0];
+        cause_carry[i] <= low_sum[16];
+        cause_high[i] <= cause_high[i] + {15'd0, cause_carry[i]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cause_rdata_q <= '0;
+    end else begin
+      cause_rdata_q <= ({32{cause_read[0]}} & cause_value[0]) | ({32{cause_read[1]}} & cause_value[1]) |
+                       ({32{cause_read[2]}} & cause_value[2]);
     end
   end
 

@@ -262,6 +262,9 @@ module txc_top
   logic [3:0][4:0]          cand_last;
   logic [3:0][3:0]          cand_older;
   logic                     closed_any;
+  logic [1:0]               closed_full;
+  logic [4:0]               closed_timeout;
+  logic                     closed_forced;
   logic [1:0]               take_valid;
   logic [1:0][1:0]          take_bank;
   logic [1:0]               free_valid;
@@ -301,6 +304,9 @@ module txc_top
     .send_bin       (send_bin),
     .send_line      (send_line),
     .closed_any     (closed_any),
+    .closed_full    (closed_full),
+    .closed_timeout (closed_timeout),
+    .closed_forced  (closed_forced),
     .bin_busy       (bin_busy)
   );
 
@@ -622,7 +628,10 @@ module txc_top
     .fill_drop_count (fill_drop_count),
     .l2_draining     (l2_draining),
     .bin_busy        (bin_busy),
-    .flush_busy      (flush_busy)
+    .flush_busy      (flush_busy),
+    .closed_full     (closed_full),
+    .closed_timeout  (closed_timeout),
+    .closed_forced   (closed_forced)
   );
 
 endmodule

@@ -71,6 +71,9 @@ module txc_tb_l2 (
   // asked for goes out in every cycle in which no request is pending.
   bit    stray_fills = 1'b0;
   logic [1:0] stray_id = 2'd0;
+  // With a bank set here the fills that nothing asked for all carry its id
+  // and also go out while requests are pending, so that bank must never miss.
+  int    stray_only = -1;
 
   // the fill on the port, classified at the edge that samples it
   bit    fill_asked;
@@ -350,12 +353,12 @@ module txc_tb_l2 (
         releasing = 1'b0;
       end
     end
-    if (pick < 0 && stray_fills && pending.size() == 0) begin
+    if (pick < 0 && stray_fills && (pending.size() == 0 || stray_only >= 0)) begin
       fills++;
       fill_asked = 1'b0;
       fill_epoch = epoch;
       l2_fill_valid <= 1'b1;
-      l2_fill_id <= stray_id;
+      l2_fill_id <= stray_only >= 0 ? 2'(stray_only) : stray_id;
       l2_fill_data <= line_data(STRAY_LINE, generation);
       stray_id <= stray_id + 2'd1;
     end else if (pick >= 0) begin

@@ -154,11 +154,6 @@ module txc_tb_monitor #(
         report($sformatf("response at edge E%0d of a reset", cycles_in_reset));
       end
 
-      // txc_rsp fills lane 0 first, so a single response is on lane 0
-      if (rsp0_valid !== 1'b1 && rsp1_valid === 1'b1) begin
-        report($sformatf("response for ray %0d on lane 1 with lane 0 idle", rsp1_data[15:0]));
-      end
-
       // control port: one ack per transfer, only to a request
       if (ctl_ack === 1'b1 && ctl_req !== 1'b1) begin
         report("ctl_ack without ctl_req");

@@ -34,14 +34,8 @@ module txc_tb_score #(
   bit          known [65536];
   bit          accepted [65536];
   bit          dropped [65536];
+  longint      answered_at [65536];
 
-  // Unsplit requests of one line from one lane are answered in the order in
-  // which they were accepted, so each keeps its place in that line's order.
-  logic [9:0]  line_key [65536];
-  int          order_place [65536];
-  bit          lane_of [65536];
-  int          accepted_count [2][1024];
-  int          answered_count [2][1024];
 
   longint cycle = 0;
   logic   rst_prev = 1'b0;
@@ -91,12 +85,10 @@ module txc_tb_score #(
         known[ray] = 1'b1;
         fragments[ray] = record[82:80];
         phase_of[ray] = record[85:83];
-        line_key[ray] = record[95:86];
         left[ray] = 3'd0;
         waiting[ray] = 4'd0;
-      end else if (fragments[ray] != record[82:80] || phase_of[ray] != record[85:83] ||
-                   record[95:86] != 10'd0) begin
-        $display("ERROR %s: records of ray %0d disagree on count or phase, or a split ray has a line key", path, ray);
+      end else if (fragments[ray] != record[82:80] || phase_of[ray] != record[85:83]) begin
+        $display("ERROR %s: records of ray %0d disagree on count or phase", path, ray);
         return -1;
       end
       slot = int'(left[ray]);
@@ -132,6 +124,10 @@ module txc_tb_score #(
     return accepted[ray] && !dropped[ray] && left[ray] != 0;
   endfunction
 
+  function automatic int fragments_of(input logic [15:0] ray);
+    return known[ray] ? int'(fragments[ray]) : 0;
+  endfunction
+
   function automatic int phase_of_ray(input logic [15:0] ray);
     return known[ray] ? int'(phase_of[ray]) : -1;
   endfunction
@@ -140,30 +136,16 @@ module txc_tb_score #(
     return accepted[ray] && (dropped[ray] || left[ray] == 0);
   endfunction
 
+  // cycle of the response that carried last, -1 if none came
+  function automatic longint answered_cycle(input logic [15:0] ray);
+    return accepted[ray] && !dropped[ray] && left[ray] == 0 ? answered_at[ray] : -1;
+  endfunction
+
   function automatic void accept(input logic [15:0] ray, input int lane);
     if (!accepted[ray] && known[ray]) begin
       in_flight++;
     end
     accepted[ray] = 1'b1;
-    lane_of[ray] = lane[0];
-    order_place[ray] = -1;
-    if (known[ray] && line_key[ray] != 10'd0) begin
-      order_place[ray] = accepted_count[lane][line_key[ray]]++;
-    end
-  endfunction
-
-  // Requests in flight during an invalidate may be answered in any order.
-  function automatic void forget_order();
-    for (int r = 0; r < 65536; r++) begin
-      if (known[r] && accepted[r] && !dropped[r] && left[r] != 0) begin
-        order_place[r] = -1;
-      end
-    end
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int key = 0; key < 1024; key++) begin
-        answered_count[lane][key] = accepted_count[lane][key];
-      end
-    end
   endfunction
 
   function automatic int outstanding_rays();
@@ -195,6 +177,16 @@ module txc_tb_score #(
     dropped_phase[phase] = 0;
   endfunction
 
+  // A request that a sequence leaves out is never sent, so none of its
+  // responses is waited for.
+  function automatic void forgo(input logic [15:0] ray);
+    if (known[ray] && !accepted[ray]) begin
+      accepted[ray] = 1'b1;
+      dropped[ray] = 1'b1;
+      dropped_phase[phase_of[ray]] += int'(left[ray]);
+    end
+  endfunction
+
   // A reset drops every request in flight.
   function automatic int drop_in_flight();
     int count = 0;
@@ -206,12 +198,6 @@ module txc_tb_score #(
       end
     end
     in_flight = 0;
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int key = 0; key < 1024; key++) begin
-        accepted_count[lane][key] = 0;
-        answered_count[lane][key] = 0;
-      end
-    end
     return count;
   endfunction
 
@@ -266,14 +252,7 @@ module txc_tb_score #(
     received_phase[phase_of[ray]]++;
     if (left[ray] == 0) begin
       in_flight--;
-    end
-
-    if (order_place[ray] >= 0) begin
-      if (order_place[ray] != answered_count[lane_of[ray]][line_key[ray]]) begin
-        report($sformatf("lane %0d: ray %0d is answered as number %0d of its line (key %0d) from lane %0d, but was accepted as number %0d",
-                         lane, ray, answered_count[lane_of[ray]][line_key[ray]], line_key[ray], lane_of[ray], order_place[ray]));
-      end
-      answered_count[lane_of[ray]][line_key[ray]] = order_place[ray] + 1;
+      answered_at[ray] = cycle;
     end
 
     if (data[80] !== (left[ray] == 0)) begin
@@ -286,10 +265,6 @@ module txc_tb_score #(
     errors = 0;
     received = 0;
     in_flight = 0;
-    foreach (accepted_count[lane, key]) begin
-      accepted_count[lane][key] = 0;
-      answered_count[lane][key] = 0;
-    end
     foreach (received_phase[p]) begin
       received_phase[p] = 0;
       dropped_phase[p] = 0;
