@@ -1,7 +1,7 @@
 # txc_bank, functional mode (times in ps, loads in fF)
 
 # Clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # Mode
 # scan_en is low in functional use, which takes the flops' scan inputs out of
@@ -12,15 +12,15 @@ source constraints/txc_bank.common.sdc
 
 # Port budgets
 # Every bank port is registered just inside the bank, and the register at the
-# other end of a port path sits in the top. The top keeps 60% of the 889 ps
-# period for its side and the bank 40%, so an input arrives 533 ps after the
-# mean clock edge at the bank's registers, and an output is needed 533 ps before
-# the next one. The bank is left 356 ps, and 329 ps once the 27 ps of setup
+# other end of a port path sits in the top. The top keeps 60% of the 833 ps
+# period for its side and the bank 40%, so an input arrives 500 ps after the
+# mean clock edge at the bank's registers, and an output is needed 500 ps before
+# the next one. The bank is left 333 ps, and 306 ps once the 27 ps of setup
 # uncertainty is taken off, for clk-to-q or setup and the wire between the pin
 # and its register. For hold we take no credit for the top's clk-to-q, so
 # inputs may change right at the edge (min 0) and outputs must hold past it.
-set input_budget 533
-set output_budget 533
+set input_budget 500
+set output_budget 500
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -20,7 +20,7 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 # rst_n is asserted asynchronously and clears only the two-flop synchronizer,
 # so its path to their clear pins is bounded to one functional period instead
 # of timed
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer releases the reset to the clock, so no removal check applies
 set_false_path -hold -from [get_ports rst_n]
 

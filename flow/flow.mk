@@ -108,13 +108,13 @@ abstract-bank-early: $(BANK_BUILD)/cts.odb
 $(BANK_VIEWS): $(BANK_BUILD)/txc_bank.lef
 
 # Budget view of the bank for the top's layout steps, from the partition
-# budgets of the specification: 889 ps, 27 ps setup uncertainty, 533 ps for
+# budgets of the specification: 833 ps, 27 ps setup uncertainty, 500 ps for
 # the top's side of every port. The scan pins have no budget in functional
 # mode and keep their real timing.
 BANK_BUDGET_VIEW := $(BANK_BUILD)/txc_bank.budget.lib
 
 $(BANK_BUDGET_VIEW): $(BANK_BUILD)/txc_bank.SS.lib flow/budget_view.py flow/tree_view.py
-	python3 flow/budget_view.py $< $@.full --period 889 --uncertainty 27 --top-budget 533 --keep 'scan_*' > $(BANK_BUILD)/budget_view.log 2>&1 \
+	python3 flow/budget_view.py $< $@.full --period 833 --uncertainty 27 --top-budget 500 --keep 'scan_*' > $(BANK_BUILD)/budget_view.log 2>&1 \
 		$(call log_tail,$(BANK_BUILD)/budget_view.log)
 	python3 flow/tree_view.py $@.full $@ >> $(BANK_BUILD)/budget_view.log 2>&1 $(call log_tail,$(BANK_BUILD)/budget_view.log)
 

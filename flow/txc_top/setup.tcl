@@ -15,7 +15,7 @@ set bank_views [dict create LEF $bank_dir/txc_bank.lef SS $bank_dir/txc_bank.SS.
                     TT $bank_dir/txc_bank.TT.lib FF $bank_dir/txc_bank.FF.lib]
 
 # The layout steps time the banks at SS by their budget view, in which every
-# bank port leaves the top exactly its 533 ps. The banks' spare time then
+# bank port leaves the top exactly its 500 ps. The banks' spare time then
 # cannot hide a long path on the top's side. Hold at FF reads the real arcs.
 # Both views give the bank's clock insertion as its registers' mean, so that
 # the tree balances the banks' registers on the top's (flow/tree_view.py).

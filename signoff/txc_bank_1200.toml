@@ -1,4 +1,4 @@
-include = "signoff/txc_bank.limits.toml"
+include = "signoff/txc_bank_1200.limits.toml"
 design = "designs/txc_bank.json"
 
 [files]
@@ -48,12 +48,13 @@ reason = "bits [63:46] of a bin entry are zero by the specification's entry form
 workload = "test=sustained"
 
 # Partition budgets: every port is registered just inside the bank, which
-# keeps 40% of the period; the top keeps the other 60% (see the bank SDC)
+# keeps 40% of the 833 ps period; the top keeps the other 60%, 500 ps (see
+# the bank SDC)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.533]
-output_ns = [0.0, 0.533]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -1,29 +1,19 @@
-include = "signoff/txc_top.limits.toml"
-design = "designs/txc_top_eco.json"
+include = "signoff/txc_top_1200.limits.toml"
+design = "designs/txc_top.json"
 
-# Release 1.2: the flush cause counters as a functional ECO on the routed
-# top of release 1.1. synth is the resynthesized RTL of the patched copy.
 [files]
-synth = "build/txc_top_eco/synth.v"
-def = "build/txc_top_eco/final.def"
-gds = "build/txc_top_eco/final.gds"
+synth = "build/txc_top/synth.v"
+def = "build/txc_top/final.def"
+gds = "build/txc_top/final.gds"
 
-# The start is release 1.1's routed top, which the ECO's first stage checks
-# byte for byte. The cells taken off are those of the ECO's record,
-# build/txc_top_eco/eco_removed.txt.
+# Release 2.0 drops into release 1.3's place in the core: its ports, their
+# pin shapes and order along each edge, and the die and core outline are
+# those of release 1.3's routed top. The start holds that top's outline,
+# rows and pins, cut from its DEF by releases/pins_def.py.
 [frozen]
-start = "build/txc_top_eco/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "u_bin.was_open*", "u_bin.timed_out*", "u_ctl.cause_*", "u_ctl.full_event*", "u_ctl.timeout_event*",
-    "u_ctl.forced_event*", "eco_clock_*", "spare_*_SDFHx1_*",
-    "_31647_", "_31648_", "_31649_", "_31650_", "_31651_", "_31652_", "_31653_", "_31654_",
-    "_31655_", "_31656_", "_31657_", "_31658_", "_31659_", "_31660_", "_31661_", "_31662_",
-    "_31663_", "_31664_", "_31665_", "_31666_", "_31667_", "_31668_", "_31669_", "_31670_",
-    "_31671_", "_31672_", "_31673_", "_31674_", "_31675_", "_31676_", "_31677_", "_31678_",
-    "rebuffer6290", "rebuffer6291",
-]
-reason = "functional ECO: the new registers of the flush cause counters are new clock sinks, on leaves of the tree and on copies of four leaf drivers (eco_clock_*); the spare flip-flops are new sinks on leaves of the free clock; the listed cells are the inverters and buffers that drove ctl_rdata before, taken off by the patch (build/txc_top_eco/eco_removed.txt)"
+start = "releases/1.3/txc_top.pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is laid out anew from RTL and must keep release 1.3's ports, pin shapes, pin order and outline"
 
 [[mode]]
 name = "func"
@@ -91,7 +81,7 @@ reason = "scan flops and chains are added after synthesis; functional mode holds
 # straps, with 16 um pads. Each pad feeds its rail at five points on the
 # strap below it.
 [power]
-workload = "+test=sustained +cases=build/eco/src/tests/cases/"
+workload = "test=sustained"
 sources.VDD = [
     ["M9", 8.28, 9.64], ["M9", 8.28, 13.14], ["M9", 8.28, 16.64], ["M9", 8.28, 20.14], ["M9", 8.28, 23.64],
     ["M9", 58.28, 9.64], ["M9", 58.28, 13.14], ["M9", 58.28, 16.64], ["M9", 58.28, 20.14], ["M9", 58.28, 23.64],
@@ -152,31 +142,12 @@ sources.VSS = [
     ["M9", 230.08, 209.64], ["M9", 230.08, 213.14], ["M9", 230.08, 216.64], ["M9", 230.08, 220.14], ["M9", 230.08, 223.64],
 ]
 
-# The ECO's own targets. No cell of the start moves or changes size, and
-# setup at SS and hold at FF stay within 5 ps of release 1.1's sign-off
-# (+47.4 ps and +10.6 ps, run top-28).
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0424
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0056
-
 # Scan ports in functional mode: held by case analysis, timed against the request budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
