@@ -142,7 +142,7 @@ $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.v $(BANK_BUILD)/txc_bank.lef $(BANK_B
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.odb flow/txc_top/floorplan.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/floorplan.tcl,floorplan)
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/place.tcl flow/txc_top/eco.tcl $(TOP_SETUP)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/place.tcl flow/txc_top/eco.tcl flow/txc_top/spares.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/place.tcl,place)
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/place.odb flow/txc_top/scan.tcl $(TOP_SETUP)

@@ -8,11 +8,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # First placement, for the scan chains
 global_placement -density $place_density
+set spare_cells flow/$::env(LEVEL)/spares.tcl
+if {[file exists $spare_cells]} {
+    source $spare_cells
+}
 stitch_scan_chains $pin_side $scan_lanes
 buffer_ports -inputs -outputs
 
 # Timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
+
+# Spares stay put through global placement only, and are legalized with the rest
+if {[info exists spares]} {
+    foreach inst $spares {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # A level whose eco.tcl is an ECO stage on its routed layout keeps its
 # repair round in repair.tcl

@@ -19,8 +19,8 @@ SESSION_SECONDS = 3600
 
 # Partition budgets in ps. The bank's SDC takes the setup uncertainty out of
 # its own side, so both sides are measured without it.
-TOP_BUDGET = 533.0
-BANK_BUDGET = 356.0
+TOP_BUDGET = 500.0
+BANK_BUDGET = 333.0
 SETUP_UNCERTAINTY = 27.0
 # In functional mode the banks' scan ports lead to the top's scan ports, not
 # to a register of the top, so they have no budget to keep

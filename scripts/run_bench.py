@@ -14,7 +14,7 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "txc_tb"
-PERIOD_NS = 0.889
+PERIOD_NS = 0.833
 RUN_SECONDS = 120
 # TXC_DESIGN names another design file of the top, such as the ECO's
 DESIGN = os.environ.get("TXC_DESIGN", "designs/txc_top.json")

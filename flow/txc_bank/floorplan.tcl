@@ -8,27 +8,27 @@ load_stage synth
 swap_scan_flops scan_en
 
 # Outline
-# About square, from the cell area after the scan swap, the taps (about 2%)
-# and the macros at their own area. The core is never lower than the data
-# SRAMs over the tag block, nor narrower than the SRAM row and the strip that
-# the tag block leaves for the flush input.
+# Release 1.3's core, 104.328 x 104.220 um, so that the bank and the top drop
+# into its place. Release 1.3 sized it about square from the cell area after
+# the scan swap, the taps (about 2%) and the macros, never lower than the data
+# SRAMs over the tag block nor narrower than the SRAM row and the flush input
+# strip. Those floors are still checked here.
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_64x28] tag_width tag_height
-set site_width 0.054
-set row_height 0.27
 set cells_with_taps [expr {[cell_area] * 1.02}]
-set core_area [expr {$cells_with_taps / $utilization + [cell_area macros]}]
 set tag_gap 0.48
 set least_height [expr {$data_height + 2 * $tag_height + $tag_gap + 3 * $macro_halo}]
 set least_width [expr {4 * $data_width + 2 * $data_channel + $macro_halo + $tag_pin_room}]
-set core_height [expr {max(sqrt($core_area), $least_height)}]
-set core_width [expr {max($core_area / $core_height, $least_width)}]
-set core_width [snap $core_width [expr {4 * $site_width}]]
-set core_height [snap $core_height [expr {2 * $row_height}]]
+set core_width 104.328
+set core_height 104.220
+if {$core_width < $least_width || $core_height < $least_height} {
+    error "floorplan: core $core_width x $core_height um is below the macros' floor $least_width x $least_height um"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cells_with_taps $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, %.1f%% of the core outside the macros, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cells_with_taps [expr {100.0 * $cells_with_taps / ($core_width * $core_height - [cell_area macros])}] \
+    $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -6,11 +6,10 @@ set macros {fakeram7_64x28 fakeram_256x128}
 set blocks {}
 
 # Floorplan
-# The core is sized for 45% at the floorplan. Port buffers, repair and the
-# clock tree add about 15% of cell area, which brings the routed bank to the
-# 52% partition target (48% here gave 55.5%). The margin of 1.08 um is 20
+# The core is release 1.3's (flow/txc_bank/floorplan.tcl), which was sized for
+# 45% at the floorplan so that port buffers, repair and the clock tree bring
+# the routed bank to the 52% partition target. The margin of 1.08 um is 20
 # sites and 4 rows.
-set utilization 0.45
 set core_margin 1.08
 set macro_halo 2.0
 set data_channel 12.0
