@@ -14,12 +14,20 @@ import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP = "txc_tb"
-PERIOD_NS = 0.889
 RUN_SECONDS = 120
-# TXC_DESIGN names another design file of the top, such as the ECO's
+# TXC_DESIGN names another design file of the top, such as a probe's copy
 DESIGN = os.environ.get("TXC_DESIGN", "designs/txc_top.json")
 BANK_DESIGN = "designs/txc_bank.json"
-BANK_SIGNOFF = "signoff/txc_bank.toml"
+BANK_SIGNOFF = "signoff/txc_bank_1200.toml"
+
+
+def design_period(path):
+    """Clock period of a design file, at which its benches run."""
+    with open(os.path.join(ROOT, path)) as handle:
+        return json.load(handle)["clocks"][0]["period_ns"]
+
+
+PERIOD_NS = design_period(DESIGN)
 
 
 def expand(patterns):
