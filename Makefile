@@ -6,6 +6,11 @@ PYTHON ?= python3
 BUILD := build
 SIGNOFF_CORES ?= 8
 
+# Sources of the mutant and probe runs. SOURCE_ROOT can name another tree
+# that holds rtl/, tb/, tests/ and model/.
+SOURCE_ROOT ?= .
+SOURCE_RTL = $(SOURCE_ROOT)/rtl/txc_pkg.sv $(filter-out $(SOURCE_ROOT)/rtl/txc_pkg.sv,$(sort $(wildcard $(SOURCE_ROOT)/rtl/*.sv)))
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk

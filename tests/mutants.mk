@@ -1,7 +1,7 @@
 # Equivalence runs of mutant survivors, outside CI
 
 # Each patch under tests/mutants/bank/ mutates a copy of the bank's RTL, and
-# each under tests/mutants/top/ a copy of release 1.3's top RTL. The copy is
+# each under tests/mutants/top/ a copy of the top's RTL. The copy is
 # synthesized and its netlist checked against the unmutated RTL, so a pass
 # shows that the mutant changes nothing at the ports. The patch under
 # tests/mutants/bad/ is a mutant that the bank's testbench kills, and its run
@@ -28,8 +28,8 @@ endef
 
 # $(call bank_mutant_job,NAME,PATCH): the bank's RTL against the mutated netlist
 define bank_mutant_job
-$(call mutant_copy,$(1),.,$(2))
-$(call reference,txc_bank,$(MUTANT_BUILD)/$(1)/eq/in/ref.v,scan_out,,$(BANK_RTL_FILES)) \
+$(call mutant_copy,$(1),$(SOURCE_ROOT),$(2))
+$(call reference,txc_bank,$(MUTANT_BUILD)/$(1)/eq/in/ref.v,scan_out,,$(addprefix $(SOURCE_ROOT)/,$(BANK_RTL_FILES))) \
 	> $(MUTANT_BUILD)/$(1)/ref.log 2>&1 $(call log_tail,$(MUTANT_BUILD)/$(1)/ref.log)
 THREADS=$(MUTANT_THREADS) $(call synthesize,txc_bank,$(MUTANT_BUILD)/$(1)/synth,constraints/txc_bank.func.sdc,,$(addprefix $(MUTANT_BUILD)/$(1)/src/,$(BANK_RTL_FILES)))
 $(call strip_ports,$(MUTANT_BUILD)/$(1)/synth/synth.v,$(MUTANT_BUILD)/$(1)/eq/in/place.v,scan_out)
@@ -45,12 +45,12 @@ $(addprefix mutant-eq-bad-,$(MUTANTS_BAD)): mutant-eq-bad-%: tests/mutants/bad/%
 	$(call bank_mutant_job,$*,$<)
 	$(call disprove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml,eq.log)
 
-# Top mutants: release 1.3's patched RTL, the banks as black boxes
-$(addprefix mutant-eq-,$(MUTANTS_TOP)): mutant-eq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
-	$(call mutant_copy,$*,$(R13_SRC),$<)
-	$(call reference,txc_top,$(MUTANT_BUILD)/$*/eq/in/ref.v,scan_out,txc_bank,$(R13_RTL_FILES)) \
+# Top mutants: the top's RTL, the banks as black boxes
+$(addprefix mutant-eq-,$(MUTANTS_TOP)): mutant-eq-%: tests/mutants/top/%.patch $(SOURCE_RTL)
+	$(call mutant_copy,$*,$(SOURCE_ROOT),$<)
+	$(call reference,txc_top,$(MUTANT_BUILD)/$*/eq/in/ref.v,scan_out,txc_bank,$(SOURCE_RTL)) \
 		> $(MUTANT_BUILD)/$*/ref.log 2>&1 $(call log_tail,$(MUTANT_BUILD)/$*/ref.log)
-	THREADS=$(MUTANT_THREADS) $(call synthesize,txc_top,$(MUTANT_BUILD)/$*/synth,constraints/txc_top.func.sdc,txc_bank,$(patsubst $(R13_SRC)/%,$(MUTANT_BUILD)/$*/src/%,$(R13_RTL_FILES)))
+	THREADS=$(MUTANT_THREADS) $(call synthesize,txc_top,$(MUTANT_BUILD)/$*/synth,constraints/txc_top.func.sdc,txc_bank,$(patsubst $(SOURCE_ROOT)/%,$(MUTANT_BUILD)/$*/src/%,$(SOURCE_RTL)))
 	$(call strip_ports,$(MUTANT_BUILD)/$*/synth/synth.v,$(MUTANT_BUILD)/$*/eq/in/final.v,scan_out)
 	$(call equivalence_job_threads,$(EQ_TOP_JOB),$(MUTANT_BUILD)/$*/eq/job.yaml,$(MUTANT_THREADS))
 	$(call prove,$$(realpath $(MUTANT_BUILD)/$*/eq),job.yaml) > $(abspath $(MUTANT_BUILD))/$*/eq/eq.log 2>&1 \
@@ -58,8 +58,8 @@ $(addprefix mutant-eq-,$(MUTANTS_TOP)): mutant-eq-%: tests/mutants/top/%.patch $
 
 # Sequential proofs of top survivors, outside CI
 
-# Each run puts the unmutated and the mutated copy of a few modules of release
-# 1.3's top side by side (tests/mutants/seq/), and SymbiYosys proves by
+# Each run puts the unmutated and the mutated copy of a few modules of the
+# top side by side (tests/mutants/seq/), and SymbiYosys proves by
 # k-induction or PDR that their outputs stay equal under the scope's
 # assumptions. mutant-seq-bad runs a port-visible survivor on the tracker's
 # scope and passes only when a counterexample is found.
@@ -93,12 +93,12 @@ mutant-seq: $(addprefix mutant-seq-,$(MUTANTS_SEQ)) mutant-seq-bad
 # $(call seq_scope,NAME): both copies of the scope and the run's files
 define seq_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < tests/mutants/top/$(1).patch
 python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/$(1) \
-	--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) \
+	--right $(addprefix $(SOURCE_ROOT)/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) \
 	--mutated $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1))
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
@@ -111,11 +111,11 @@ tail -n 12 $(SEQ_BUILD)/$(1)/run.log
 grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
 endef
 
-$(addprefix mutant-seq-,$(MUTANTS_SEQ)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+$(addprefix mutant-seq-,$(MUTANTS_SEQ)): mutant-seq-%: tests/mutants/top/%.patch $(SOURCE_RTL)
 	$(call seq_scope,$*)
 	$(call seq_run,$*,PASS)
 
-mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
+mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(SOURCE_RTL)
 	$(call seq_scope,top-s3-11)
 	$(call seq_run,top-s3-11,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-11/run.log
@@ -123,7 +123,7 @@ mutant-seq-bad: tests/mutants/top/top-s3-11.patch $(R13_SRC)/.patched
 # Bank pin contract
 
 # mutant-seq-bank-pins proves the response side of the bank at its pins
-# (tests/mutants/seq/bank_pins.sv) on release 1.3's bank RTL for every input,
+# (tests/mutants/seq/bank_pins.sv) on the bank's RTL for every input,
 # with the SRAM macros' read data free. The top scope of top-s2-23 assumes
 # exactly this contract of bank 1. Each bad-bank patch breaks the contract in a
 # copy of the bank, and its run passes only when a counterexample is found.
@@ -140,18 +140,18 @@ mutant-seq-bad: $(addprefix mutant-seq-,$(SEQ_BANK_BAD))
 # $(call seq_bank_scope,NAME,PATCH): the bank's sources, patched if PATCH is given
 define seq_bank_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/rtl
-cp $(addprefix $(R13_SRC)/rtl/,$(SEQ_BANK_FILES)) $(SEQ_BUILD)/$(1)/rtl/
+cp $(addprefix $(SOURCE_ROOT)/rtl/,$(SEQ_BANK_FILES)) $(SEQ_BUILD)/$(1)/rtl/
 $(if $(2),patch -d $(SEQ_BUILD)/$(1) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
 cp $(SEQ_DIR)/bank_pins.sv $(SEQ_DIR)/sram_free.sv $(SEQ_DIR)/bank-pins.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 { sed 's/@CORE@/bank-pins/g; s/@DEPTH@/$(SEQ_BANK_DEPTH)/g; s/@SOURCES@/$(SEQ_BANK_FILES)/g' $(SEQ_DIR)/bank.sby; \
 	printf 'rtl/%s\n' $(SEQ_BANK_FILES); } > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
-mutant-seq-bank-pins: $(R13_SRC)/.patched
+mutant-seq-bank-pins: $(SOURCE_RTL)
 	$(call seq_bank_scope,bank-pins,)
 	$(call seq_run,bank-pins,PASS)
 
-$(addprefix mutant-seq-,$(SEQ_BANK_BAD)): mutant-seq-%: $(SEQ_DIR)/%.patch $(R13_SRC)/.patched
+$(addprefix mutant-seq-,$(SEQ_BANK_BAD)): mutant-seq-%: $(SEQ_DIR)/%.patch $(SOURCE_RTL)
 	$(call seq_bank_scope,$*,$<)
 	$(call seq_run,$*,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/$*/run.log
@@ -161,14 +161,14 @@ $(addprefix mutant-seq-,$(SEQ_BANK_BAD)): mutant-seq-%: $(SEQ_DIR)/%.patch $(R13
 
 mutant-seq-bad: mutant-seq-bad-top-s2-23
 
-mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(R13_SRC)/.patched
+mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(SOURCE_RTL)
 	rm -rf $(SEQ_BUILD)/bad-top-s2-23 && mkdir -p $(SEQ_BUILD)/bad-top-s2-23/src
-	cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/bad-top-s2-23/src/
+	cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/bad-top-s2-23/src/
 	patch -d $(SEQ_BUILD)/bad-top-s2-23/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
 	python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/bad-top-s2-23 \
-		--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_top-s2-23)) $(seq_models_top-s2-23) \
+		--right $(addprefix $(SOURCE_ROOT)/rtl/,$(seq_rtl_top-s2-23)) $(seq_models_top-s2-23) \
 		--mutated $(addprefix $(SEQ_BUILD)/bad-top-s2-23/src/rtl/,$(seq_rtl_top-s2-23)) $(seq_models_top-s2-23)
-	cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/top-s2-23.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/bad-top-s2-23/
+	cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/top-s2-23.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/bad-top-s2-23/
 	sed 's/@CORE@/top-s2-23/g; s/@DEPTH@/$(seq_depth_top-s2-23)/g; s/^read_slang --ignore-assertions/& -D WITHOUT_BANK_CONTRACT/' \
 		$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/bad-top-s2-23/scope.sby
 	$(call seq_run,bad-top-s2-23,FAIL)
@@ -179,7 +179,7 @@ mutant-seq-bad-top-s2-23: tests/mutants/top/top-s2-23.patch $(R13_SRC)/.patched
 
 mutant-seq-bad: mutant-seq-bad-top-s2-0
 
-mutant-seq-bad-top-s2-0: tests/mutants/top/top-s2-0.patch $(R13_SRC)/.patched
+mutant-seq-bad-top-s2-0: tests/mutants/top/top-s2-0.patch $(SOURCE_RTL)
 	$(call seq_scope_as,top-s2-0-bad,top-s2-0)
 	sed -i 's/^                && (!reset_seen || release_ok);$$/                ;/' $(SEQ_BUILD)/top-s2-0-bad/tracker_reset.sv
 	! grep -q 'release_ok);' $(SEQ_BUILD)/top-s2-0-bad/tracker_reset.sv
@@ -245,11 +245,11 @@ endef
 # mutated by PATCH when given
 define seq_lemma
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(2),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(1))) $(seq_models_$(1)) > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(1)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(seq_core_$(1))/g; s/@DEPTH@/$(seq_depth_$(1))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
@@ -259,12 +259,12 @@ define seq_bin_layer
 sed -i '/^multiclock on/d; s/^read_slang --ignore-assertions/read_slang --ignore-assertions -D BIN_LAYER=$(seq_layer_$(1))/' $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
-$(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.patch $(R13_SRC)/.patched
+$(addprefix mutant-seq-,$(MUTANTS_SEQ_BINS)): mutant-seq-%: tests/mutants/top/%.patch $(SOURCE_RTL)
 	$(call seq_scope,$*)
 	$(call seq_free_words,$*)
 	$(call seq_run,$*,PASS)
 
-$(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
+$(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(SOURCE_RTL)
 	$(call seq_lemma,$*)
 	$(if $(seq_layer_$*),$(call seq_bin_layer,$*))
 	$(call seq_run,$*,PASS)
@@ -275,16 +275,16 @@ $(addprefix mutant-seq-,$(SEQ_LEMMAS)): mutant-seq-%: $(R13_SRC)/.patched
 # $(call seq_scope_as,NAME,MUTANT): the scope of MUTANT in a folder of its own
 define seq_scope_as
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < tests/mutants/top/$(2).patch
 python3 $(SEQ_DIR)/scope_copy.py --out $(SEQ_BUILD)/$(1) \
-	--right $(addprefix $(R13_SRC)/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2)) \
+	--right $(addprefix $(SOURCE_ROOT)/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2)) \
 	--mutated $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(seq_rtl_$(2))) $(seq_models_$(2))
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(2)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(seq_core_$(2)).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(seq_core_$(2))/g; s/@DEPTH@/$(seq_depth_$(2))/g' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
-mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(R13_SRC)/.patched
+mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(SOURCE_RTL)
 	$(call seq_scope_as,top-s3-22-bad,top-s3-22)
 	$(call seq_free_words,top-s3-22-bad)
 	sed -i 's/ && reset_ok && gates_ok$$/ \&\& reset_ok/' $(SEQ_BUILD)/top-s3-22-bad/top-s3-22.sv
@@ -292,12 +292,12 @@ mutant-seq-bad-top-s3-22: tests/mutants/top/top-s3-22.patch $(R13_SRC)/.patched
 	$(call seq_run,top-s3-22-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/top-s3-22-bad/run.log
 
-mutant-seq-bad-flush-gates: $(SEQ_DIR)/flush-gates-bad.patch $(R13_SRC)/.patched
+mutant-seq-bad-flush-gates: $(SEQ_DIR)/flush-gates-bad.patch $(SOURCE_RTL)
 	$(call seq_lemma,flush-gates-bad,$<)
 	$(call seq_run,flush-gates-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/flush-gates-bad/run.log
 
-mutant-seq-bad-bin-order: $(SEQ_DIR)/bin-order-bad.patch $(R13_SRC)/.patched
+mutant-seq-bad-bin-order: $(SEQ_DIR)/bin-order-bad.patch $(SOURCE_RTL)
 	$(call seq_lemma,bin-order-bad,$<)
 	$(call seq_bin_layer,bin-order-bad)
 	$(call seq_run,bin-order-bad,FAIL)
@@ -308,7 +308,7 @@ mutant-seq-bad-bin-order: $(SEQ_DIR)/bin-order-bad.patch $(R13_SRC)/.patched
 # pins only while flush_valid is high. This checks that load structure on
 # the bank's netlist after elaboration, and the bad input is a bank that
 # also loads in the cycle after an entry.
-BANK_LOADS_MACROS := $(R13_SRC)/tb/macros/fakeram7_64x28.sv $(R13_SRC)/tb/macros/fakeram_256x128.sv
+BANK_LOADS_MACROS := $(SOURCE_ROOT)/tb/macros/fakeram7_64x28.sv $(SOURCE_ROOT)/tb/macros/fakeram_256x128.sv
 
 # $(call bank_loads,NAME,TREE)
 define bank_loads
@@ -319,14 +319,14 @@ python3 $(SEQ_DIR)/port_loads.py $(SEQ_BUILD)/$(1)/bank.json --top txc_bank --da
 tail -n 4 $(SEQ_BUILD)/$(1)/check.log
 endef
 
-mutant-bank-loads: $(R13_SRC)/.patched
+mutant-bank-loads: $(SOURCE_RTL)
 	rm -rf $(SEQ_BUILD)/bank-loads
-	$(call bank_loads,bank-loads,$(R13_SRC))
+	$(call bank_loads,bank-loads,$(SOURCE_ROOT))
 	grep -q '^exit 0$$' $(SEQ_BUILD)/bank-loads/check.log
 
-mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(R13_SRC)/.patched
+mutant-bank-loads-bad: $(SEQ_DIR)/bank-loads-bad.patch $(SOURCE_RTL)
 	rm -rf $(SEQ_BUILD)/bank-loads-bad && mkdir -p $(SEQ_BUILD)/bank-loads-bad/src
-	cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/bank-loads-bad/src/
+	cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/bank-loads-bad/src/
 	patch -d $(SEQ_BUILD)/bank-loads-bad/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
 	$(call bank_loads,bank-loads-bad,$(SEQ_BUILD)/bank-loads-bad/src)
 	grep -q '^exit 1$$' $(SEQ_BUILD)/bank-loads-bad/check.log

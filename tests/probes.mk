@@ -1,13 +1,15 @@
-# Probes of the top testbench, outside CI. Each probe is a patch of release
-# 1.3's RTL. The first two add a register stage where the specifications leave
-# the depth free, so the testbench must pass them. The others break the
-# interface at a counter read (a lost flush cause event, a read of FLUSH_FULL
-# or FLUSH_FORCED without its pending carry), so the testbench must fail them.
+# Probes of the top testbench, outside CI. Each probe is a patch of the top's
+# RTL. The first two add a register stage where the specifications leave the
+# depth free, so the testbench must pass them. The others break the interface
+# at a counter read (a lost flush cause event, a read of FLUSH_FULL or
+# FLUSH_FORCED without its pending carry), so the testbench must fail them.
 
-# PROBE_BASE can name another tree of patched sources, read only, and
-# PROBE_DESIGN the design file that goes with it.
-PROBE_BASE ?= $(R13_SRC)
-PROBE_DESIGN ?= designs/txc_top_r13.json
+# PROBE_BASE can name another tree of sources, read only, and PROBE_DESIGN the
+# design file that goes with it. The design file's paths start at the tree's
+# root.
+PROBE_BASE ?= $(SOURCE_ROOT)
+PROBE_DESIGN ?= designs/txc_top.json
+PROBE_TREES := rtl tb tests model
 PROBE_BUILD ?= $(BUILD)/probes
 PROBE_JOBS := 4
 PROBE_LATENCY_LIMIT := 13
@@ -18,13 +20,15 @@ PROBES := $(PROBES_PASS) $(PROBES_FAIL)
 .PHONY: probes $(addprefix probe-,$(PROBES))
 
 # Every probe copies one snapshot of the base, so all of them judge the same
-# testbench even when the base is rebuilt during the run.
-probes: $(PROBE_BASE)/.patched
-	@rm -rf $(PROBE_BUILD)/base && mkdir -p $(PROBE_BUILD)
-	@stamp=$$(stat -c %y $(PROBE_BASE)/.patched) && cp -r $(PROBE_BASE) $(PROBE_BUILD)/base \
-		&& [ "$$stamp" = "$$(stat -c %y $(PROBE_BASE)/.patched 2>/dev/null)" ] \
-		|| { echo "FAIL probes: $(PROBE_BASE) changed while it was copied"; exit 1; }; \
-		echo "base $(PROBE_BASE), built $$stamp" | tee $(PROBE_BUILD)/base.txt
+# testbench even when the tree is edited during the run.
+probes:
+	@rm -rf $(PROBE_BUILD)/base && mkdir -p $(PROBE_BUILD)/base
+	@cp -r $(addprefix $(PROBE_BASE)/,$(PROBE_TREES)) $(PROBE_BUILD)/base/ \
+		|| { echo "FAIL probes: $(PROBE_BASE) lacks one of $(PROBE_TREES)"; exit 1; }
+	@commit=$$(git -C $(PROBE_BASE) log -1 --format=%h 2>/dev/null); \
+		edits=$$(git -C $(PROBE_BASE) status --porcelain -- $(PROBE_TREES) 2>/dev/null | wc -l); \
+		echo "base $(PROBE_BASE), commit $${commit:-unknown}, $$edits files edited since, copied $$(date -u +%FT%TZ)" \
+		| tee $(PROBE_BUILD)/base.txt
 	@status=0; \
 	for name in $(PROBES); do \
 		$(MAKE) --no-print-directory probe-$$name PROBE_BASE=$(abspath $(PROBE_BUILD)/base) || status=1; \
@@ -46,23 +50,20 @@ probe_tests = $(PYTHON) -c 'import json, sys; \
 	sys.exit("plusargs beyond +test and +cases: " + " ".join(other)) if other or not runs else None; \
 	print(",".join(w[len("+test="):] for w in words if w.startswith("+test=")))' $(1)
 
-$(addprefix probe-,$(PROBES)): probe-%: $(PROBE_BASE)/.patched tests/cases/%.patch
-	@rm -rf $(PROBE_BUILD)/$* && mkdir -p $(PROBE_BUILD)/$*
+$(addprefix probe-,$(PROBES)): probe-%: tests/cases/%.patch
+	@rm -rf $(PROBE_BUILD)/$* && mkdir -p $(PROBE_BUILD)/$*/src
 	@echo "FAIL $*: the probe stopped before its result, see the make output" > $(PROBE_BUILD)/$*/result
 
 	@# copy of the base and the probe's patch
-	@# The base may be rebuilt by another make while it is copied, so its stamp
-	@# must be the same before and after the copy.
-	stamp=$$(stat -c %y $(PROBE_BASE)/.patched) && cp -r $(PROBE_BASE) $(PROBE_BUILD)/$*/src \
-		&& [ "$$stamp" = "$$(stat -c %y $(PROBE_BASE)/.patched 2>/dev/null)" ] \
-		|| { echo "FAIL $*: $(PROBE_BASE) changed while it was copied" | tee $(PROBE_BUILD)/$*/result; exit 1; }
+	cp -r $(addprefix $(PROBE_BASE)/,$(PROBE_TREES)) $(PROBE_BUILD)/$*/src/ \
+		|| { echo "FAIL $*: $(PROBE_BASE) lacks one of $(PROBE_TREES)" | tee $(PROBE_BUILD)/$*/result; exit 1; }
 	patch -d $(PROBE_BUILD)/$*/src -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/$*.patch \
 		> $(PROBE_BUILD)/$*/patch.log 2>&1 \
 		|| { echo "FAIL $*: the patch does not apply, see $(PROBE_BUILD)/$*/patch.log" | tee $(PROBE_BUILD)/$*/result; exit 1; }
 
 	@# design file of the copy
-	sed 's#build/r13/src/#$(PROBE_BUILD)/$*/src/#g' $(PROBE_DESIGN) > $(PROBE_BUILD)/$*/design.json
-	! grep -q 'build/r13/src/' $(PROBE_BUILD)/$*/design.json
+	$(PYTHON) scripts/probe_design.py $(PROBE_DESIGN) $(PROBE_BUILD)/$*/src -o $(PROBE_BUILD)/$*/design.json \
+		|| { echo "FAIL $*: no design file for the copy" | tee $(PROBE_BUILD)/$*/result; exit 1; }
 	$(call probe_tests,$(PROBE_BUILD)/$*/design.json) > $(PROBE_BUILD)/$*/tests.txt \
 		|| { echo "FAIL $*: the design file's runs cannot be listed" | tee $(PROBE_BUILD)/$*/result; exit 1; }
 

@@ -1,6 +1,6 @@
 # Bank counts, outside CI
 
-# mutant-cons-bank proves on release 1.3's bank 0, clocked through the clock
+# mutant-cons-bank proves on bank 0, clocked through the clock
 # control's gate, that the bank gives no more fragments of a tracker entry
 # than it takes, with the reset facts that the chain of unit runs needs. The
 # bad runs are copies of the bank or the clock control that break the count,
@@ -31,11 +31,11 @@ mutant-cons-bank-bad: $(addprefix mutant-cons-bank-bad-,$(CONS_BANK_PATCHES) $(C
 # to its copy of the RTL when given
 define cons_bank_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(2),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(2))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(CONS_BANK_RTL)) $(CONS_BANK_MODELS) > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/cons_bank.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/cons_bank.sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/cons_bank/g; s/@DEPTH@/$(CONS_BANK_DEPTH)/g; s/^prep -flatten/setundef -undriven -anyseq\n&/; /^formalff/a $(CONS_BANK_PRUNE)' \
 	$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
@@ -57,24 +57,24 @@ endef
 
 # PDR was seen not to end on this scope within the induction's time, so the
 # proof runs k-induction alone.
-mutant-cons-bank: $(R13_SRC)/.patched
+mutant-cons-bank: $(SOURCE_RTL)
 	$(call cons_bank_scope,cons-bank,)
 	sed -i '/^abc pdr/d' $(SEQ_BUILD)/cons-bank/scope.sby
 	$(call seq_run,cons-bank,PASS)
 
-$(addprefix mutant-cons-bank-bad-,$(CONS_BANK_PATCHES)): mutant-cons-bank-bad-%: $(SEQ_DIR)/cons-bank-%-bad.patch $(R13_SRC)/.patched
+$(addprefix mutant-cons-bank-bad-,$(CONS_BANK_PATCHES)): mutant-cons-bank-bad-%: $(SEQ_DIR)/cons-bank-%-bad.patch $(SOURCE_RTL)
 	$(call cons_bank_scope,cons-bank-$*-bad,$<)
 	$(call cons_bank_bounded,cons-bank-$*-bad,$(CONS_BANK_BAD_DEPTH),)
 	$(call seq_run,cons-bank-$*-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bank-$*-bad/run.log
 
-mutant-cons-bank-bad-flush: $(R13_SRC)/.patched
+mutant-cons-bank-bad-flush: $(SOURCE_RTL)
 	$(call cons_bank_scope,cons-bank-flush-bad,)
 	$(call cons_bank_deep,cons-bank-flush-bad,-D WITHOUT_FLUSH_RULE -D NARROW)
 	$(call seq_run,cons-bank-flush-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bank-flush-bad/run.log
 
-mutant-cons-bank-bad-landing: $(R13_SRC)/.patched
+mutant-cons-bank-bad-landing: $(SOURCE_RTL)
 	$(call cons_bank_scope,cons-bank-landing-bad,)
 	$(call cons_bank_deep,cons-bank-landing-bad,-D WITHOUT_LANDING_RULE -D NARROW)
 	$(call seq_run,cons-bank-landing-bad,FAIL)

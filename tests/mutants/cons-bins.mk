@@ -21,15 +21,15 @@ mutant-cons-bins-bad: mutant-cons-bins-bad-store mutant-cons-bins-bad-lines muta
 	mutant-cons-bins-bad-gates
 
 # $(call cons_bins_scope,NAME,CORE,SOURCES,PATCH): one copy of SOURCES from
-# release 1.3, patched when PATCH is given, with the register file model's
+# the RTL, patched when PATCH is given, with the register file model's
 # free words and watched row made inputs of the run
 define cons_bins_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(4),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(4))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(3)) $(CONS_BINS_MODELS) > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(2)/g; s/@DEPTH@/$(cons_bins_depth_$(2))/g; s/^prep -flatten/setundef -undriven -anyseq\nprep -flatten/' \
 	$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
@@ -55,34 +55,34 @@ sed -i "/^multiclock on/d; s/^smtbmc yices/smtbmc z3/; s/^read_slang --ignore-as
 	$(SEQ_BUILD)/$(1)/scope.sby
 endef
 
-mutant-cons-bins-write: $(R13_SRC)/.patched
+mutant-cons-bins-write: $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-write,cons_bins_write,$(CONS_BINS_RTL_WRITE),)
 	$(call cons_bins_one_clock,cons-bins-write,07,00)
 	$(call cons_bins_run,cons-bins-write,PASS)
 
-mutant-cons-bins-fill: $(R13_SRC)/.patched
+mutant-cons-bins-fill: $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-fill,cons_bins_write,$(CONS_BINS_RTL_WRITE),)
 	$(call cons_bins_one_clock,cons-bins-fill,38,07)
 	$(call cons_bins_run,cons-bins-fill,PASS)
 
-mutant-cons-bins-slot: $(R13_SRC)/.patched
+mutant-cons-bins-slot: $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-slot,cons_bins_slot,$(CONS_BINS_RTL_SLOT),)
 	$(call cons_bins_run,cons-bins-slot,PASS)
 
 # bad inputs
-mutant-cons-bins-bad-store: $(SEQ_DIR)/cons-bins-store-bad.patch $(R13_SRC)/.patched
+mutant-cons-bins-bad-store: $(SEQ_DIR)/cons-bins-store-bad.patch $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-store-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
 	$(call cons_bins_one_clock,cons-bins-store-bad,07,00)
 	$(call cons_bins_run,cons-bins-store-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-store-bad/run.log
 
-mutant-cons-bins-bad-lines: $(SEQ_DIR)/cons-bins-lines-bad.patch $(R13_SRC)/.patched
+mutant-cons-bins-bad-lines: $(SEQ_DIR)/cons-bins-lines-bad.patch $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-lines-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
 	$(call cons_bins_one_clock,cons-bins-lines-bad,07,00)
 	$(call cons_bins_run,cons-bins-lines-bad,FAIL)
 	grep -q 'counterexample trace' $(SEQ_BUILD)/cons-bins-lines-bad/run.log
 
-mutant-cons-bins-bad-fill: $(SEQ_DIR)/cons-bins-fill-bad.patch $(R13_SRC)/.patched
+mutant-cons-bins-bad-fill: $(SEQ_DIR)/cons-bins-fill-bad.patch $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-fill-bad,cons_bins_write,$(CONS_BINS_RTL_WRITE),$<)
 	$(call cons_bins_one_clock,cons-bins-fill-bad,38,07)
 	$(call cons_bins_run,cons-bins-fill-bad,FAIL)
@@ -98,7 +98,7 @@ sed -i 's/^mode prove/mode bmc/; s/^depth .*/depth $(CONS_BINS_BAD_DEPTH)/; /^ab
 	$(SEQ_BUILD)/$(1)/scope.sby
 endef
 
-mutant-cons-bins-bad-flush: $(SEQ_DIR)/cons-bins-flush-bad.patch $(R13_SRC)/.patched
+mutant-cons-bins-bad-flush: $(SEQ_DIR)/cons-bins-flush-bad.patch $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-flush-bad,cons_bins_slot,$(CONS_BINS_RTL_SLOT),$<)
 	$(call cons_bins_claims,cons-bins-flush-bad,)
 	$(call cons_bins_run,cons-bins-flush-bad,FAIL)
@@ -107,7 +107,7 @@ mutant-cons-bins-bad-flush: $(SEQ_DIR)/cons-bins-flush-bad.patch $(R13_SRC)/.pat
 # The slot scope keeps the real clock control, so the gate lemma holds in it
 # and leaving the lemma out alone changes nothing. This bad input also takes
 # bin_busy out of the bins gate term (seq/flush-gates-bad.patch).
-mutant-cons-bins-bad-gates: $(SEQ_DIR)/flush-gates-bad.patch $(R13_SRC)/.patched
+mutant-cons-bins-bad-gates: $(SEQ_DIR)/flush-gates-bad.patch $(SOURCE_RTL)
 	$(call cons_bins_scope,cons-bins-gates-bad,cons_bins_slot,$(CONS_BINS_RTL_SLOT),$<)
 	$(call cons_bins_claims,cons-bins-gates-bad, -D WITHOUT_GATES)
 	$(call cons_bins_run,cons-bins-gates-bad,FAIL)

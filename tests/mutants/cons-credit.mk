@@ -25,11 +25,11 @@ mutant-cons-credit-bad: mutant-cons-credit-flush-bad mutant-cons-credit-rule-bad
 # folder, with the RTL patched by PATCH and the core read with DEFINES
 define cons_credit_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(5),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(5))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(3)) tb/cells/icg_asap7.sv $(4) > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(2)/g; s/@DEPTH@/$(CONS_CREDIT_DEPTH)/g; $(if $(6),s/^read_slang --ignore-assertions/& $(6)/)' \
 	$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
@@ -42,11 +42,11 @@ grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
 $(if $(filter FAIL,$(2)),grep -q 'counterexample trace' $(SEQ_BUILD)/$(1)/run.log)
 endef
 
-mutant-cons-credit-flush: $(R13_SRC)/.patched
+mutant-cons-credit-flush: $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-flush,cons_credit_flush,$(CONS_CREDIT_FLUSH_RTL),,,)
 	$(call cons_credit_run,cons-credit-flush,PASS)
 
-mutant-cons-credit-landing: $(R13_SRC)/.patched
+mutant-cons-credit-landing: $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-landing,cons_credit_landing,$(CONS_CREDIT_LANDING_RTL),$(SEQ_DIR)/bank_pins.sv,,)
 	$(call cons_credit_run,cons-credit-landing,PASS)
 
@@ -60,18 +60,18 @@ CONS_CREDIT_BAD := mutant-cons-credit-flush-bad mutant-cons-credit-rule-bad muta
 
 $(CONS_CREDIT_BAD): CONS_CREDIT_DEPTH := 32
 
-mutant-cons-credit-flush-bad: $(SEQ_DIR)/cons-credit-flush-bad.patch $(R13_SRC)/.patched
+mutant-cons-credit-flush-bad: $(SEQ_DIR)/cons-credit-flush-bad.patch $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-flush-bad,cons_credit_flush,$(CONS_CREDIT_FLUSH_RTL),,$<,-D CLAIMS_ONLY)
 	$(call cons_credit_run,cons-credit-flush-bad,FAIL)
 
-mutant-cons-credit-rule-bad: $(R13_SRC)/.patched
+mutant-cons-credit-rule-bad: $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-rule-bad,cons_credit_flush,$(CONS_CREDIT_FLUSH_RTL),,,-D CLAIMS_ONLY -D WITHOUT_BANK_CREDIT_RULE)
 	$(call cons_credit_run,cons-credit-rule-bad,FAIL)
 
-mutant-cons-credit-landing-bad: $(SEQ_DIR)/cons-credit-landing-bad.patch $(R13_SRC)/.patched
+mutant-cons-credit-landing-bad: $(SEQ_DIR)/cons-credit-landing-bad.patch $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-landing-bad,cons_credit_landing,$(CONS_CREDIT_LANDING_RTL),$(SEQ_DIR)/bank_pins.sv,$<,-D CLAIMS_ONLY)
 	$(call cons_credit_run,cons-credit-landing-bad,FAIL)
 
-mutant-cons-credit-gate-bad: $(SEQ_DIR)/cons-credit-gate-bad.patch $(R13_SRC)/.patched
+mutant-cons-credit-gate-bad: $(SEQ_DIR)/cons-credit-gate-bad.patch $(SOURCE_RTL)
 	$(call cons_credit_scope,cons-credit-gate-bad,cons_credit_landing,$(CONS_CREDIT_LANDING_RTL),$(SEQ_DIR)/bank_pins.sv,$<,-D CLAIMS_ONLY)
 	$(call cons_credit_run,cons-credit-gate-bad,FAIL)

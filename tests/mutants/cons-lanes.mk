@@ -24,11 +24,11 @@ mutant-cons-lanes-bad: mutant-cons-lanes-split-bad mutant-cons-lanes-release-bad
 # the RTL patched by PATCH and the core read with DEFINES when given
 define cons_lanes_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(4),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(4))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(3)) tb/cells/icg_asap7.sv > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(2)/g; s/@DEPTH@/$(CONS_LANES_DEPTH)/g; $(if $(5),s/^read_slang --ignore-assertions/& $(5)/)' \
 	$(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
@@ -41,17 +41,17 @@ grep -q 'DONE ($(2), rc=' $(SEQ_BUILD)/$(1)/run.log
 $(if $(filter FAIL,$(2)),grep -q 'counterexample trace' $(SEQ_BUILD)/$(1)/run.log)
 endef
 
-mutant-cons-lanes-count: $(R13_SRC)/.patched
+mutant-cons-lanes-count: $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-count,cons_lanes,$(CONS_LANES_RTL),,)
 	$(call cons_lanes_run,cons-lanes-count,PASS)
 
 # The count run without (A2), which (A1) at reset edges already gives
-mutant-cons-lanes-count-a1: $(R13_SRC)/.patched
+mutant-cons-lanes-count-a1: $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-count-a1,cons_lanes,$(CONS_LANES_RTL),,-D WITHOUT_RELEASE_AFTER_RESET)
 	$(call cons_lanes_run,cons-lanes-count-a1,PASS)
 
 # The descriptor macro's read word is left undriven and made free.
-mutant-cons-lanes-lod: $(R13_SRC)/.patched
+mutant-cons-lanes-lod: $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-lod,cons_lanes_lod,$(CONS_LANES_LOD_RTL),,)
 	$(call seq_free_words,cons-lanes-lod)
 	$(call cons_lanes_run,cons-lanes-lod,PASS)
@@ -61,23 +61,23 @@ mutant-cons-lanes-lod: $(R13_SRC)/.patched
 # count run without the lane unit's busy term, and a lane unit whose busy
 # term leaves out its output register. The count run's bad inputs are checked
 # on the claims alone.
-mutant-cons-lanes-split-bad: $(SEQ_DIR)/cons-lanes-split-bad.patch $(R13_SRC)/.patched
+mutant-cons-lanes-split-bad: $(SEQ_DIR)/cons-lanes-split-bad.patch $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-split-bad,cons_lanes,$(CONS_LANES_RTL),$<,-D CLAIMS_ONLY)
 	$(call cons_lanes_run,cons-lanes-split-bad,FAIL)
 
-mutant-cons-lanes-release-bad: $(R13_SRC)/.patched
+mutant-cons-lanes-release-bad: $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-release-bad,cons_lanes,$(CONS_LANES_RTL),,-D CLAIMS_ONLY -D WITHOUT_RELEASE_BOUND)
 	$(call cons_lanes_run,cons-lanes-release-bad,FAIL)
 
-mutant-cons-lanes-gate-bad: $(SEQ_DIR)/cons-lanes-gate-bad.patch $(R13_SRC)/.patched
+mutant-cons-lanes-gate-bad: $(SEQ_DIR)/cons-lanes-gate-bad.patch $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-gate-bad,cons_lanes,$(CONS_LANES_RTL),$<,-D CLAIMS_ONLY)
 	$(call cons_lanes_run,cons-lanes-gate-bad,FAIL)
 
-mutant-cons-lanes-footprint-bad: $(R13_SRC)/.patched
+mutant-cons-lanes-footprint-bad: $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-footprint-bad,cons_lanes,$(CONS_LANES_RTL),,-D CLAIMS_ONLY -D WITHOUT_FOOTPRINT_BUSY)
 	$(call cons_lanes_run,cons-lanes-footprint-bad,FAIL)
 
-mutant-cons-lanes-lod-bad: $(SEQ_DIR)/cons-lanes-lod-bad.patch $(R13_SRC)/.patched
+mutant-cons-lanes-lod-bad: $(SEQ_DIR)/cons-lanes-lod-bad.patch $(SOURCE_RTL)
 	$(call cons_lanes_scope,cons-lanes-lod-bad,cons_lanes_lod,$(CONS_LANES_LOD_RTL),$<,)
 	$(call seq_free_words,cons-lanes-lod-bad)
 	$(call cons_lanes_run,cons-lanes-lod-bad,FAIL)

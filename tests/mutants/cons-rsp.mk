@@ -27,11 +27,11 @@ CONS_RSP_DEPTH ?= 4
 # $(call cons_scope,NAME,CORE,RTL,MODELS,DEPTH,DEFINES,PATCH)
 define cons_scope
 rm -rf $(SEQ_BUILD)/$(1) && mkdir -p $(SEQ_BUILD)/$(1)/src
-cp -r $(R13_SRC)/rtl $(SEQ_BUILD)/$(1)/src/
+cp -r $(SOURCE_ROOT)/rtl $(SEQ_BUILD)/$(1)/src/
 $(if $(7),patch -d $(SEQ_BUILD)/$(1)/src -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(7))
 cat $(addprefix $(SEQ_BUILD)/$(1)/src/rtl/,$(3)) $(4) > $(SEQ_BUILD)/$(1)/right.sv
 : > $(SEQ_BUILD)/$(1)/mutated.sv
-cp $(R13_SRC)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
+cp $(SOURCE_ROOT)/rtl/txc_pkg.sv $(SEQ_DIR)/$(2).sv $(SEQ_DIR)/scope_check.sv $(SEQ_BUILD)/$(1)/
 sed 's/@CORE@/$(2)/g; s/@DEPTH@/$(5)/g; s/^read_slang --ignore-assertions/& $(6)/' $(SEQ_DIR)/scope.sby > $(SEQ_BUILD)/$(1)/scope.sby
 endef
 
@@ -52,20 +52,20 @@ endef
 mutant-cons-rsp: $(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)) mutant-cons-rsp-count
 mutant-cons-rsp-bad: mutant-cons-route-bad $(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD))
 
-$(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)): mutant-cons-route-%: $(R13_SRC)/.patched
+$(addprefix mutant-cons-route-,$(CONS_RSP_ROUTES)): mutant-cons-route-%: $(SOURCE_RTL)
 	$(call cons_scope,cons-route-$*,cons_route,txc_route.sv txc_clock_gate.sv,tb/cells/icg_asap7.sv,2,$(cons_defines_$*))
 	$(call seq_run,cons-route-$*,PASS)
 
 # a response route whose valid stays high for two cycles
-mutant-cons-route-bad: $(SEQ_DIR)/cons-rsp-route-bad.patch $(R13_SRC)/.patched
+mutant-cons-route-bad: $(SEQ_DIR)/cons-rsp-route-bad.patch $(SOURCE_RTL)
 	$(call cons_scope,cons-route-bad,cons_route,txc_route.sv txc_clock_gate.sv,tb/cells/icg_asap7.sv,2,$(cons_defines_response) $(CONS_RSP_CLAIMS),$<)
 	$(call cons_fails,cons-route-bad)
 
-mutant-cons-rsp-count: $(R13_SRC)/.patched
+mutant-cons-rsp-count: $(SOURCE_RTL)
 	$(call cons_scope,cons-rsp-count,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH))
 	$(call seq_run,cons-rsp-count,PASS)
 
-$(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD)): mutant-cons-rsp-bad-%: $(SEQ_DIR)/cons-rsp-%-bad.patch $(R13_SRC)/.patched
+$(addprefix mutant-cons-rsp-bad-,$(CONS_RSP_BAD)): mutant-cons-rsp-bad-%: $(SEQ_DIR)/cons-rsp-%-bad.patch $(SOURCE_RTL)
 	$(call cons_scope,cons-rsp-bad-$*,cons_rsp,$(CONS_RSP_RTL),$(CONS_RSP_MODELS),$(CONS_RSP_DEPTH),$(CONS_RSP_CLAIMS),$<)
 	$(if $(filter gate-busy,$*),$(call cons_bmc,cons-rsp-bad-$*))
 	$(call cons_fails,cons-rsp-bad-$*)
