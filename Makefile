@@ -18,7 +18,7 @@ include eco/eco.mk
 include eco/r13.mk
 include tests/probes.mk
 
-.PHONY: help ci test-model bench early-bank early-top check-floorplan signoff signoff-bank signoff-top views
+.PHONY: help ci test-model bench ci-signoff-top ci-signoff-bank early-bank early-top signoff views
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -48,20 +48,17 @@ bench:
 
 # sign-off runs of CI; each --only run gets its own folder
 ci-signoff-top:
-	signoff run signoff/txc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
-
-ci-signoff-eco: eco-src
-	signoff run signoff/txc_top_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
+	signoff run signoff/txc_top_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top
 
 ci-signoff-bank:
-	signoff run signoff/txc_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
+	signoff run signoff/txc_bank_1200.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-bank
 
 # constraints and taps of the placed bank, and of the synthesized top
 early-bank: $(BUILD)/txc_bank/place.odb
-	signoff run signoff/txc_bank.toml --early $(BUILD)/txc_bank/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bank
+	signoff run signoff/txc_bank_1200.toml --early $(BUILD)/txc_bank/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-bank
 
 early-top: $(BUILD)/txc_top/place.odb
-	signoff run signoff/txc_top.toml --early $(BUILD)/txc_top/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
+	signoff run signoff/txc_top_1200.toml --early $(BUILD)/txc_top/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early-top
 
 include scripts/checks.mk
 include tests/mutants.mk

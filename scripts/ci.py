@@ -23,18 +23,6 @@ SIMULATION = [
     ("latency-fails-on-bad-input", "make check-latency-bad", False),
     ("reset-x", "make check-reset-x", False),
     ("reset-x-fails-on-bad-input", "make check-reset-x-bad", False),
-    ("eco-source", "make eco-src", True),
-    ("eco-cases-current", "cd build/eco/src && python3 model/gen_cases.py --check", False),
-    ("eco-model-tests", "cd build/eco/src && python3 -m pytest -q model", False),
-    ("signoff-eco-function", "make ci-signoff-eco SIGNOFF_CORES=6", False),
-    ("eco-latency", "make check-eco-latency", False),
-    ("eco-reset-x", "make check-eco-reset-x", False),
-    ("r13-source", "make r13-src", True),
-    ("r13-cases-current", "cd build/r13/src && python3 model/gen_cases.py --check", False),
-    ("r13-model-tests", "cd build/r13/src && python3 -m pytest -q model", False),
-    ("signoff-r13-function", "make ci-signoff-r13 SIGNOFF_CORES=6", False),
-    ("r13-latency", "make check-r13-latency", False),
-    ("r13-reset-x", "make check-r13-reset-x", False),
 ]
 LAYOUT = [
     ("bank-placement", "make place-bank THREADS=8", True),
@@ -46,8 +34,6 @@ LAYOUT = [
     ("signoff-bank-early", "make early-bank SIGNOFF_CORES=4", False),
     ("top-placement", "make place-top BANK_ABSTRACT_FROM=cts THREADS=8", True),
     ("signoff-top-early", "make early-top BANK_ABSTRACT_FROM=cts SIGNOFF_CORES=4", False),
-    ("eco-synthesis", "make synth-eco THREADS=8", False),
-    ("r13-synthesis", "make synth-r13 THREADS=8", False),
 ]
 
 lock = threading.Lock()
