@@ -26,16 +26,11 @@ help:
 	@echo "make model         the Murphi models (outside CI)"
 	@echo "make place-bank    synthesis, floorplan and placement of txc_bank"
 	@echo "make place-top     the same for txc_top"
-	@echo "make signoff       release 1.3: both levels to GDS, both ECOs of the top, sign-off and the own checks"
-	@echo "make signoff-1.2   release 1.2: both levels to GDS, the ECO of the top, sign-off and the own checks"
-	@echo "make signoff-1.1   release 1.1: both levels to GDS, sign-off and the own checks"
-	@echo "make views-r13     the hand-off views of both levels of release 1.3"
-	@echo "make views-check-r13  every view of release 1.3 read back in fresh sessions"
-	@echo "make views-eco     the hand-off views of both levels of release 1.2"
-	@echo "make views-check-eco  every view of release 1.2 read back in fresh sessions"
-	@echo "make views         the hand-off views of both levels of release 1.1"
-	@echo "make views-check   every view of release 1.1 read back in fresh sessions"
+	@echo "make signoff       both levels from RTL to GDS, the sign-off command at each level and the own checks"
+	@echo "make views         the hand-off views of both levels"
+	@echo "make views-check   every view read back in fresh sessions"
 	@echo "make mutant-eq     equivalence runs of mutant survivors (outside CI)"
+	@echo "make probes        the top testbench on five altered copies of the RTL (outside CI)"
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -79,30 +74,17 @@ views: gds-bank abstract-bank spef-bank sdc-bank pins-bank gds-top abstract-top 
 .PHONY: integration-tables
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --layouts $(BUILD) --checks $(BUILD)/checks \
-		--top-run $(BUILD)/signoff/txc_top --bank-run $(BUILD)/signoff/txc_bank
+		--top-run $(TOP_RUN) --bank-run $(BANK_RUN)
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.
 OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
 	check-clock-tree check-flat-timing check-idle-ratio
 
-# Release 1.3: the bank, then the metal-only patch on release 1.2's routed
-# top, with its own checks. signoff-1.2 and signoff-1.1 sign off the earlier
-# releases' tops as they did.
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.
 SIGNOFF_FLAGS ?=
 
-signoff: gds-bank abstract-bank gds-r13 synth-r13
-	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank $(SIGNOFF_FLAGS)
-	signoff run signoff/txc_top_r13.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_r13 $(SIGNOFF_FLAGS)
-	$(MAKE) -k $(R13_OWN_CHECKS)
-
-signoff-1.2: gds-bank abstract-bank gds-eco
-	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
-	signoff run signoff/txc_top_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_eco
-	$(MAKE) -k $(ECO_OWN_CHECKS)
-
-signoff-1.1: gds-bank abstract-bank gds-top
-	signoff run signoff/txc_bank.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank
-	signoff run signoff/txc_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top
+signoff: gds-bank abstract-bank gds-top
+	signoff run signoff/txc_bank_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_bank_1200 $(SIGNOFF_FLAGS)
+	signoff run signoff/txc_top_1200.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/txc_top_1200 $(SIGNOFF_FLAGS)
 	$(MAKE) -k $(OWN_CHECKS)

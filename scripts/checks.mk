@@ -6,8 +6,8 @@ BUILD ?= build
 CHECKS_BUILD = $(BUILD)/checks
 
 # Sign-off runs whose parasitics the layout checks read
-TOP_RUN ?= $(BUILD)/signoff/txc_top
-BANK_RUN ?= $(BUILD)/signoff/txc_bank
+TOP_RUN ?= $(BUILD)/signoff/txc_top_1200
+BANK_RUN ?= $(BUILD)/signoff/txc_bank_1200
 SIGNOFF_RUNS = --top-run $(TOP_RUN) --bank-run $(BANK_RUN)
 
 .PHONY: check-latency check-latency-bad check-reset-x check-reset-x-bad

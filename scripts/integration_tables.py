@@ -130,7 +130,7 @@ def supply_pins(layouts):
 
 
 def bump_plan():
-    path = need(os.path.join(ROOT, "signoff", "txc_top.toml"))
+    path = need(os.path.join(ROOT, "signoff", "txc_top_1200.toml"))
     with open(path, "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"]
     rows = []
