@@ -14,8 +14,6 @@ SOURCE_RTL = $(SOURCE_ROOT)/rtl/txc_pkg.sv $(filter-out $(SOURCE_ROOT)/rtl/txc_p
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include eco/eco.mk
-include eco/r13.mk
 include tests/probes.mk
 
 .PHONY: help ci test-model bench ci-signoff-top ci-signoff-bank early-bank early-top signoff views
