@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tests/probes.mk
+include releases/releases.mk
 
 .PHONY: help ci test-model bench ci-signoff-top ci-signoff-bank early-bank early-top signoff views
 
@@ -27,6 +28,8 @@ help:
 	@echo "make signoff       both levels from RTL to GDS, the sign-off command at each level and the own checks"
 	@echo "make views         the hand-off views of both levels"
 	@echo "make views-check   every view read back in fresh sessions"
+	@echo "make release-build RELEASE=1.x  an earlier release's routed top, rebuilt from its commit and checked"
+	@echo "                   against its checksums"
 	@echo "make mutant-eq     equivalence runs of mutant survivors (outside CI)"
 	@echo "make probes        the top testbench on five altered copies of the RTL (outside CI)"
 
