@@ -57,11 +57,6 @@ check_stage_logs = python3 tools/check_log.py $(1)
 # a log excerpt with such messages, which the check must fail on
 STAGE_LOG_FAULT := tools/tests/unmatched_sdc.log
 
-# $(call lay_out_in,LEVEL,BUILD_DIR,SCRIPT,LOG_NAME[,VARIABLES]): a stage of a
-# level whose database stands in a folder of its own (the ECO of the top)
-lay_out_in = $(5) LEVEL=$(1) BUILD_DIR=$(2) laypnr -exit $(3) \
-	> $(2)/$(4).log 2>&1 $(call log_tail,$(2)/$(4).log)
-
 # $(call equivalence_job_threads,TEMPLATE,JOB,THREADS): the same job with a
 # thread count of its own, for runs beside other users' work
 equivalence_job_threads = $(call equivalence_job,$(1),$(2)) && echo 'threads: $(3)' >> $(2)
