@@ -21,7 +21,7 @@ RELEASE_TREE = $(BUILD)/releases/$(RELEASE)
 RELEASE_OUT ?= $(RELEASE_TREE)/build
 
 # The recorded checksums come from runs at 8 threads, and the layout tool's
-# results depend on the thread count.
+# results can depend on the thread count.
 RELEASE_THREADS := 8
 
 # The release's make gets a clean environment. The variables that
