@@ -46,7 +46,7 @@ check-flat-timing:
 # The functional constraints with a 600 ps clock must fail on setup.
 check-flat-timing-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
-	sed 's/-period 889 /-period 600 /' constraints/txc_top.func.sdc > $(CHECKS_BUILD)/bad/txc_top.func.sdc
+	sed 's/-period 833 /-period 600 /' constraints/txc_top.func.sdc > $(CHECKS_BUILD)/bad/txc_top.func.sdc
 	! cmp -s constraints/txc_top.func.sdc $(CHECKS_BUILD)/bad/txc_top.func.sdc
 	@out=$$($(PYTHON) scripts/check_flat_timing.py --layouts $(BUILD) $(SIGNOFF_RUNS) --build $(CHECKS_BUILD)/flat_timing_bad \
 		--sessions func:SS --sdc func=$(CHECKS_BUILD)/bad/txc_top.func.sdc); \
