@@ -9,11 +9,10 @@ specification.
 
 Tables whose title ends in "generated" are written by
 ``scripts/integration_tables.py`` from the final layouts, the hand-off
-views, ``signoff/txc_top.toml`` and the logs of the project's own checks.
-``make integration-tables-r13`` writes them again from release 1.3's views
-(``make integration-tables-eco`` from release 1.2's and ``make
-integration-tables`` from release 1.1's), and it refuses a log or view that
-is older than the layout it describes. The figures in them come from the
+views, ``signoff/txc_top_1200.toml`` and the logs of the project's own
+checks. ``make integration-tables`` writes them again from the views under
+``build/``, and it refuses a log or view that is older than the layout it
+describes. The figures in them come from the
 layouts of release 1.3 (commit 032fd17) and its sign-off run. The top of
 release 1.3 is release 1.2's with CLEAR_COUNTERS made in the metal layers,
 and release 1.2's is release 1.1's with the ECO of the flush cause
