@@ -12,7 +12,7 @@ release_target_1.2 := gds-eco
 release_sums_1.2 := releases/release-1.2.md5
 
 release_commit_1.3 := 032fd17
-release_target_1.3 := gds-r13
+release_target_1.3 := gds-r13 synth-r13
 release_sums_1.3 := releases/release-1.3.md5
 
 RELEASE_TREE = $(BUILD)/releases/$(RELEASE)
@@ -85,3 +85,14 @@ release-check-bad: release-known
 		data[len(data) // 2] ^= 1; open(path, "wb").write(data)' $(RELEASE_BAD)/$$def && \
 	test "$$(cmp -l $(RELEASE_BAD)/original.def $(RELEASE_BAD)/$$def | wc -l)" = 1
 	! (cd $(RELEASE_BAD) && md5sum --check --strict --quiet $(abspath $(release_sums_$(RELEASE))))
+
+# The frozen start of release 2.0's top, cut again from release 1.3's rebuilt
+# top, must equal the committed one
+RELEASE_PINS_SOURCE := "release 1.3's routed top (commit 032fd17, txc_top_r13/final.def)"
+
+.PHONY: release-pins-check
+release-pins-check:
+	mkdir -p $(BUILD)/releases
+	python3 releases/pins_def.py $(BUILD)/releases/1.3/build/txc_top_r13/final.def \
+		-o $(BUILD)/releases/txc_top.pins.def --source $(RELEASE_PINS_SOURCE)
+	cmp releases/1.3/txc_top.pins.def $(BUILD)/releases/txc_top.pins.def
