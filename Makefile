@@ -79,7 +79,7 @@ integration-tables:
 
 # Every level from RTL to GDS, then the sign-off command at each level and the
 # project's own checks. The bank signs off first, since the top's run needs it.
-OWN_CHECKS := eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
+OWN_CHECKS := eq-bank-routed eq-top check-latency check-reset-x check-scan-shift check-slvt check-floorplan-targets \
 	check-clock-tree check-flat-timing check-idle-ratio
 
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.

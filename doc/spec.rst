@@ -9,7 +9,7 @@ returns their bilinear weighted sum on one of two response lanes. Requests
 that touch the same 4x4-texel tile are collected in bins, so that a tile is
 looked up once for a whole batch of rays.
 
-The design is built in ASAP7 at 1.125 GHz (889 ps) as a top level
+The design is built in ASAP7 at 1.2 GHz (833 ps) as a top level
 (``txc_top``) with four instances of one hardened bank partition
 (``txc_bank``). The ports, registers and ordering rules seen from outside are
 in the interface specification. The filter keeps no more precision than its
@@ -435,18 +435,25 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 Every bank port is registered just inside the bank, and the register at the
-other end of each port path is in the top. We give the top 60% of the 889 ps
-period for its side (533 ps for clock-to-output, wire and buffers up to the
-bank's pin) and the bank 40% (356 ps, or 329 ps after the 27 ps setup
+other end of each port path is in the top. We give the top 60% of the 833 ps
+period for its side (500 ps for clock-to-output, wire and buffers up to the
+bank's pin) and the bank 40% (333 ps, or 306 ps after the 27 ps setup
 uncertainty, from the pin to its register). So every bank input has an input
-delay of 533 ps and every bank output an output delay of 533 ps, both counted
+delay of 500 ps and every bank output an output delay of 500 ps, both counted
 from the mean clock arrival at the bank's registers, with a minimum of 0 for
 hold. In shift mode the same split of the 10 ns period gives 6,000 ps. One
 set of budgets serves all four instances, because mirroring about the
-vertical axis keeps every pin's place on the spine edge. The clock budget
-across the boundary is in the plan of the clock tree: nominal insertion
-200 ps in the top and 300 ps in the bank, skew 25 ps inside the top, 15 ps
-from top to bank and 25 ps inside the bank.
+vertical axis keeps every pin's place on the spine edge. At the 1.125 GHz
+grade (889 ps) the same split gave 533 ps and 356 ps.
+
+The clock budget across the boundary is in the plan of the clock tree:
+nominal insertion 200 ps in the top up to the banks' clock pins and 300 ps
+in the bank, skew 25 ps among the top's registers, 15 ps from top to bank
+and 25 ps inside the bank. The top's own registers are balanced on the
+banks' registers, so their insertion is the arrival at a bank's clock pin
+plus the bank's own, at most 500 ps by the plan. Up to release 1.3 the plan
+gave the top's registers 200 ps, which no tree balanced on the banks can
+meet, since the banks' registers are clocked about 150 ps after their pins.
 
 Fill distribution
 ~~~~~~~~~~~~~~~~~
@@ -454,7 +461,7 @@ Fill distribution
 The fill port register in ``txc_l2`` stands at the L2 port on the north
 edge. It drives the fill pins of the north banks (``u_bank0`` and
 ``u_bank2``) directly. The south banks' fill pins are about 120 um further
-south, which no path from the north edge covers within the top's 533 ps.
+south, which no path from the north edge covers within the top's 500 ps.
 A fill taken for bank 1 or 3 therefore passes a second register, placed in
 the spine beside the south banks' fill pins, and reaches its bank one cycle
 later than a fill for a north bank. The second register loads only such
@@ -638,10 +645,11 @@ are chosen so that every chain is about 971 flip-flops long, which also
 halves the shift time of a pattern. The functional paths do not change,
 because the added connections reach only scan inputs.
 
-Release 1.2 adds 192 scan flip-flops to the top, the 171 registers of the
-flush cause counters and the 21 spare flip-flops. The ECO puts them on the
-standing chains in runs of 9 or 10, one run to a chain, so that every
-chain is 979 to 981 flip-flops long, as the scan shift check counts them.
+The flush cause counters add 171 scan flip-flops to the top, and the 21
+spare flip-flops (section Floorplan) 21 more. They are stitched by location
+with the rest, and every chain is 979 to 981 flip-flops long, as the scan
+shift check counts them. Release 1.2 had put the same flops on the standing
+chains of release 1.1 in runs of 9 or 10.
 
 Floorplan
 ---------
@@ -705,71 +713,23 @@ one column of SRAMs stands against its west side with pins east: the two
 descriptor replicas at the south, beside the request lanes, and the four
 bin store register files above them.
 
-Release 1.2 adds spare cells for later metal-only fixes, 399 in all, about
-1% of the top's logic cells. They stand in 21 clusters over the spine's
-standard cells east of its SRAM column, centred at x = 136, 152 and 168 um
-and y = 17, 50, 83, 116, 149, 182 and 215 um. Each cluster has a tie cell
-and 18 spares: three INVx2, three BUFx2, two NAND2x1, two NOR2x1, one
-AND2x2, two AOI21x1, two OAI21x1, two AO22x1 (the kit has no two-input
-multiplexer, so AO22 with an inverter on the select stands for one) and one
-SDFHx1. Every input but the flip-flop's clock and scan pins is tied to the
-cluster's tie cell, and the cells are held by dont_touch. The spare
-flip-flop is clocked from a leaf of the free clock and sits on a scan
-chain, so it is timed and shifted like every other flop.
-
-Release 1.3 takes seven of them for CLEAR_COUNTERS and the ID, in the
-metal layers alone (the patch is described in Release 1.3 metal-only ECO,
-section The patch). The cluster at x = 136, y = 116 um gave one NOR2x1, one
-AOI21x1, one NAND2x1, both OAI21x1 and one AO22x1, where the AOI21 stands
-for a NOR2 and one OAI21 for a NAND2, and the cluster at x = 152,
-y = 116 um gave its AND2x2. The spares left are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cluster
-     - INVx2
-     - BUFx2
-     - NAND2x1
-     - NOR2x1
-     - AND2x2
-     - AOI21x1
-     - OAI21x1
-     - AO22x1
-     - SDFHx1
-   * - x = 136, y = 116 um
-     - 3
-     - 3
-     - 1
-     - 1
-     - 1
-     - 1
-     - 0
-     - 1
-     - 1
-   * - x = 152, y = 116 um
-     - 3
-     - 3
-     - 2
-     - 2
-     - 0
-     - 2
-     - 2
-     - 2
-     - 1
-   * - each of the other 19
-     - 3
-     - 3
-     - 2
-     - 2
-     - 1
-     - 2
-     - 2
-     - 2
-     - 1
-
-That is 371 spares and 21 tie cells, with the cluster at x = 136,
-y = 116 um, next to the control unit, now short of OAI21 cells.
+The top carries spare cells for later metal-only fixes, 399 in all, about
+1% of its logic cells, placed as release 1.2 placed them. They stand in 21
+clusters over the spine's standard cells east of its SRAM column, centred
+at x = 136, 152 and 168 um and y = 17, 50, 83, 116, 149, 182 and 215 um.
+Each cluster has a tie cell and 18 spares: three INVx2, three BUFx2, two
+NAND2x1, two NOR2x1, one AND2x2, two AOI21x1, two OAI21x1, two AO22x1 (the
+kit has no two-input multiplexer, so AO22 with an inverter on the select
+stands for one) and one SDFHx1. Every input but the flip-flop's clock and
+scan pins is tied to the cluster's tie cell, and the cells but the
+flip-flop are held by dont_touch. The spare flip-flop hangs on the free
+clock and sits on a scan chain, so it is timed and shifted like every other
+flop. The layout creates the spares after the first global placement,
+holds them in place through the timing-driven placement and then legalizes
+them with the rest. Release 2.0 uses none of them, so all 378 spares and
+21 tie cells are free. (Release 1.3 had taken seven of release 1.2's
+spares, in the metal layers alone, for CLEAR_COUNTERS and the ID, which
+release 2.0 has in its RTL.)
 
 Request and response ports are on the south edge within the spine, lane 0
 in the west half and lane 1 in the east half. The L2 port is on the north

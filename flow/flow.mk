@@ -190,6 +190,28 @@ eq-bank: $(BANK_BUILD)/place.odb
 	$(call equivalence_job,$(EQ_BANK_JOB),$(BANK_EQ)/job.yaml)
 	$(call prove,$(BANK_EQ),job.yaml) > $(BANK_EQ)/eq.log 2>&1 $(call log_tail,$(BANK_EQ)/eq.log)
 
+# Equivalence of the routed bank netlist with the RTL, for sign-off. The
+# routed netlist goes in under the job's name for the placed one.
+BANK_EQ_ROUTED = $(realpath $(BANK_BUILD))/eq_routed
+
+.PHONY: eq-bank-routed eq-bank-routed-bad
+eq-bank-routed: $(BANK_BUILD)/final.odb
+	rm -rf $(BANK_EQ_ROUTED) && mkdir -p $(BANK_EQ_ROUTED)/in
+	$(call reference,txc_bank,$(BANK_EQ_ROUTED)/in/ref.v,scan_out,,$(BANK_RTL_FILES)) \
+		> $(BANK_EQ_ROUTED)/ref.log 2>&1 $(call log_tail,$(BANK_EQ_ROUTED)/ref.log)
+	$(call strip_ports,$(BANK_BUILD)/final.v,$(BANK_EQ_ROUTED)/in/place.v,scan_out)
+	$(call equivalence_job,$(EQ_BANK_JOB),$(BANK_EQ_ROUTED)/job.yaml)
+	$(call prove,$(BANK_EQ_ROUTED),job.yaml) > $(BANK_EQ_ROUTED)/eq.log 2>&1 $(call log_tail,$(BANK_EQ_ROUTED)/eq.log)
+
+# The routed bank with its first NAND2 made a NOR2 must be found different
+eq-bank-routed-bad: eq-bank-routed
+	rm -rf $(BANK_EQ_ROUTED)_bad && mkdir -p $(BANK_EQ_ROUTED)_bad/in
+	cp $(BANK_EQ_ROUTED)/in/ref.v* $(BANK_EQ_ROUTED)/job.yaml $(BANK_EQ_ROUTED)_bad/
+	mv $(BANK_EQ_ROUTED)_bad/ref.v* $(BANK_EQ_ROUTED)_bad/in/
+	sed '0,/ NAND2x1_ASAP7_75t_\([RL]\|SL\) /s// NOR2x1_ASAP7_75t_\1 /' $(BANK_EQ_ROUTED)/in/place.v > $(BANK_EQ_ROUTED)_bad/in/place.v
+	! cmp -s $(BANK_EQ_ROUTED)/in/place.v $(BANK_EQ_ROUTED)_bad/in/place.v
+	$(call disprove,$(BANK_EQ_ROUTED)_bad,job.yaml,$(BANK_EQ_ROUTED)_bad/eq.log)
+
 # Equivalence of the routed top netlist with the RTL, the banks as black boxes
 TOP_EQ = $(realpath $(TOP_BUILD))/eq
 
@@ -304,3 +326,14 @@ pins-bank: $(BANK_BUILD)/txc_bank.pins.csv
 
 $(BANK_BUILD)/txc_bank.pins.csv: $(BANK_BUILD)/final.odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(BANK_BUILD)/final.def --csv $@ > /dev/null
+
+# Setup and hold of each routed level with and without crosstalk, by the
+# layout tool's coupling model (information; no limit applies)
+.PHONY: crosstalk-bank crosstalk-top
+crosstalk-bank: $(BANK_BUILD)/final.odb scripts/crosstalk.tcl
+	$(call lay_out,txc_bank,scripts/crosstalk.tcl,crosstalk)
+	grep '^crosstalk coupled:' $(BANK_BUILD)/crosstalk.log
+
+crosstalk-top: $(TOP_BUILD)/final.odb scripts/crosstalk.tcl
+	$(call lay_out,txc_top,scripts/crosstalk.tcl,crosstalk)
+	grep '^crosstalk coupled:' $(TOP_BUILD)/crosstalk.log

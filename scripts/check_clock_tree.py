@@ -14,10 +14,14 @@ CORNER = "SS"
 INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
 
-# Budgets of the clock tree plan, nominal, in ps
+# Budgets of the clock tree plan, nominal, in ps. The top's share ends at
+# the banks' clock pins. Its own registers are balanced on the banks'
+# registers, so they may take both shares. Their skew was planned again at
+# 30 ps for the 1.2 GHz grade (specification, section Partition budgets).
 TOP_INSERTION = 200.0
 BANK_INSERTION = 300.0
-TOP_SKEW = 25.0
+TOP_REGISTER_INSERTION = TOP_INSERTION + BANK_INSERTION
+TOP_SKEW = 30.0
 TOP_TO_BANK_SKEW = 15.0
 BANK_SKEW = 25.0
 
@@ -151,11 +155,15 @@ def main():
     print("per level, nominal (midway between early and late), against the clock tree plan (information):")
     print(f"  {'level':8s} {'sinks':>6s} {'insertion mean/max':>19s} {'budget':>7s} {'skew':>7s} {'budget':>7s}"
           f" {'to top':>7s} {'budget':>7s}")
-    print(f"  {'top':8s} {len(nominal['top']):6d} {top_mean:9.1f}/{max(nominal['top']):<9.1f} {TOP_INSERTION:7.0f}"
+    print(f"  {'top':8s} {len(nominal['top']):6d} {top_mean:9.1f}/{max(nominal['top']):<9.1f} {TOP_REGISTER_INSERTION:7.0f}"
           f" {spread(nominal['top']):7.1f} {TOP_SKEW:7.0f} {'':>7s} {'':>7s}")
+    pins = [sum(entries[bank][0]) / 2 for bank in BANKS]
+    print(f"  {'clk pins':8s} {len(pins):6d} {mean(pins):9.1f}/{max(pins):<9.1f} {TOP_INSERTION:7.0f}")
     notes = []
-    if max(nominal["top"]) > TOP_INSERTION:
-        notes.append(f"top insertion reaches {max(nominal['top']):.1f} ps, budget {TOP_INSERTION:.0f}")
+    if max(nominal["top"]) > TOP_REGISTER_INSERTION:
+        notes.append(f"top insertion reaches {max(nominal['top']):.1f} ps, budget {TOP_REGISTER_INSERTION:.0f}")
+    if max(pins) > TOP_INSERTION:
+        notes.append(f"the banks' clock pins are reached at up to {max(pins):.1f} ps, budget {TOP_INSERTION:.0f}")
     if spread(nominal["top"]) > TOP_SKEW:
         notes.append(f"top skew {spread(nominal['top']):.1f} ps, budget {TOP_SKEW:.0f}")
     for bank in BANKS:
@@ -171,7 +179,8 @@ def main():
             notes.append(f"{bank} skew {spread(inside):.1f} ps, budget {BANK_SKEW:.0f}")
         if abs(offset) > TOP_TO_BANK_SKEW:
             notes.append(f"{bank} mean arrival {offset:+.1f} ps from the top's, budget {TOP_TO_BANK_SKEW:.0f}")
-    print("  bank insertion counts from the bank's clk pin; 'to top' is the bank's mean arrival less the top's")
+    print("  'clk pins' are the banks' clock pins, the end of the top's share; bank insertion counts from there;")
+    print("  'to top' is the bank's mean arrival less the top's")
     for note in notes:
         print(f"  over budget: {note}")
     print(f"{time.time() - start:.0f} s in all")
