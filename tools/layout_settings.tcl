@@ -35,3 +35,12 @@ proc trial_start {} {
 proc trial_finish {keep} {
     if {$keep} { end_trial -keep } else { end_trial -undo }
 }
+
+# Timing with crosstalk (the crosstalk record): laypnr's coupling model puts
+# each net's late edge off and hastens its early edge by the wires around it
+# whose timing windows meet it. Every other factor of its sign-off aim is
+# held at the tables' own values, so that the two readings differ by
+# coupling alone.
+proc time_with_coupling {on} {
+    set_signoff_aim -share 1 -early 1 -stacks 0 -ports 0 -pins 0 -coupling [expr {$on ? 2 : 1}]
+}
