@@ -25,6 +25,13 @@ on the bank and die edges, the enable slack of the first-level clock gates,
 idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
 were checked too and showed no fault.
 
+Release 2.0 lays release 1.3's RTL out again at 833 ps. Every class of path
+met 833 ps at the first placement of both levels (run r20-01), and the
+layouts closed by layout means alone, so the RTL was not changed. No
+re-timing plan was therefore written, and the review that an RTL change
+for the new grade would have needed did not take place. No rows were added
+for release 2.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
