@@ -447,13 +447,27 @@ vertical axis keeps every pin's place on the spine edge. At the 1.125 GHz
 grade (889 ps) the same split gave 533 ps and 356 ps.
 
 The clock budget across the boundary is in the plan of the clock tree:
-nominal insertion 200 ps in the top up to the banks' clock pins and 300 ps
-in the bank, skew 25 ps among the top's registers, 15 ps from top to bank
+nominal insertion 220 ps in the top up to the banks' clock pins and 300 ps
+in the bank, skew 30 ps among the top's registers, 15 ps from top to bank
 and 25 ps inside the bank. The top's own registers are balanced on the
 banks' registers, so their insertion is the arrival at a bank's clock pin
-plus the bank's own, at most 500 ps by the plan. Up to release 1.3 the plan
-gave the top's registers 200 ps, which no tree balanced on the banks can
-meet, since the banks' registers are clocked about 150 ps after their pins.
+plus the bank's own, at most 520 ps by the plan, inside the limit of
+595 ps.
+
+Release 2.0 planned the top's shares again. Up to release 1.3 the plan
+gave the top 200 ps and 25 ps of skew, and counted the 200 ps at the top's
+registers, which no tree balanced on the banks can meet, since the banks'
+registers are clocked about 150 ps after their pins. The top's share now
+ends at the banks' clock pins. The clock enters at the middle of the west
+edge and reaches the east banks' pins across the spine, some 180 um, through
+a first-level clock gate beside each pin, which took 208 to 210 ps at SS in
+release 2.0's routed top, so the share is 220 ps. The routed tree of the
+top's 8,338 registers spread over 28.6 to 29.9 ps, and a tighter skew
+target for the tree builder and for the evening-out after global routing
+(15 ps in place of 25) gave the same skew and slacks after routing (run
+r20-02), so the
+top's skew share is 30 ps. The total of the plan (30 + 15 + 25 ps) stays
+far inside the limit of 100 ps.
 
 Fill distribution
 ~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ TOP_SETUP := $(COMMON_FLOW) flow/txc_top/setup.tcl constraints/txc_top.layout.sd
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top clock-bank clock-top
 .PHONY: eq-bank eq-top check-floorplan-bank check-floorplan-bank-bad check-floorplan-top
-.PHONY: scan-top grt-top route-top final-top gds-top
+.PHONY: scan-top grt-top route-top eco-top final-top gds-top
 .PHONY: grt-bank route-bank eco-bank final-bank gds-bank abstract-bank-early
 
 synth-bank: $(BANK_BUILD)/synth.odb
@@ -40,6 +40,7 @@ scan-top: $(TOP_BUILD)/scan.odb
 clock-top: $(TOP_BUILD)/cts.odb
 grt-top: $(TOP_BUILD)/grt.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 
@@ -160,7 +161,10 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/txc_top/global_route.tcl flow/tx
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/txc_top/detail_route.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/detail_route.tcl,route)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/txc_top/finish.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/txc_top/eco_routed.tcl $(TOP_SETUP)
+	$(call lay_out,txc_top,flow/txc_top/eco_routed.tcl,eco)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/txc_top/finish.tcl flow/txc_top/latency.tcl $(TOP_SETUP)
 	$(call lay_out,txc_top,flow/txc_top/finish.tcl,final)
 
 # GDS of the top with the kit's cells and the bank's own layout, which is a

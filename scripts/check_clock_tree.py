@@ -16,9 +16,10 @@ SKEW_LIMIT = 100.0
 
 # Budgets of the clock tree plan, nominal, in ps. The top's share ends at
 # the banks' clock pins. Its own registers are balanced on the banks'
-# registers, so they may take both shares. Their skew was planned again at
-# 30 ps for the 1.2 GHz grade (specification, section Partition budgets).
-TOP_INSERTION = 200.0
+# registers, so they may take both shares. The top's share and its skew were
+# planned again at 220 and 30 ps for the 1.2 GHz grade (specification,
+# section Partition budgets).
+TOP_INSERTION = 220.0
 BANK_INSERTION = 300.0
 TOP_REGISTER_INSERTION = TOP_INSERTION + BANK_INSERTION
 TOP_SKEW = 30.0

@@ -5,7 +5,7 @@ source flow/txc_top/setup.tcl
 source flow/txc_top/latency.tcl
 
 set ::clock_tree_built 1
-load_stage route {SS FF}
+load_stage eco {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill

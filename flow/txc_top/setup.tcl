@@ -44,6 +44,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 
+# ECO on the routed database, against the layout tool's extraction, which
+# read the routed top's hold 0.2 ps and its setup 7 ps below sign-off's at
+# 833 ps (run r20-02)
+set eco_setup_margin 10
+set eco_hold_margin 8
+
 # Placement
 set place_density 0.60
 set scan_lanes 8
