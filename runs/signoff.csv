@@ -16,6 +16,23 @@ txc_bank,setup_slack_ns,0.030954
 txc_bank,synth_cells,13328
 txc_bank,timed_endpoints,12862
 txc_bank,wire_length_um,163651
+txc_bank_1200,bench_cycles,6402
+txc_bank_1200,bench_idle_end_ns,1076.65
+txc_bank_1200,bench_idle_start_ns,743.452
+txc_bank_1200,bench_sustained_lane_req_per_kcycle,2000
+txc_bank_1200,bench_sustained_rsp_per_kcycle,2000
+txc_bank_1200,cell_area_um2,2522.51
+txc_bank_1200,core_area_um2,10873.1
+txc_bank_1200,die_area_um2,11328.2
+txc_bank_1200,excepted_endpoints,0
+txc_bank_1200,exceptions,2
+txc_bank_1200,hold_slack_ns,0.007756
+txc_bank_1200,period_ns,0.833
+txc_bank_1200,power_mw,47.4898
+txc_bank_1200,setup_slack_ns,0.023077
+txc_bank_1200,synth_cells,13602
+txc_bank_1200,timed_endpoints,12862
+txc_bank_1200,wire_length_um,172288
 txc_top,bench_cycles,5571
 txc_top,bench_idle_end_ns,1138.36
 txc_top,bench_idle_start_ns,782.764
@@ -34,6 +51,24 @@ txc_top,setup_slack_ns,0.047437
 txc_top,synth_cells,30883
 txc_top,timed_endpoints,38700
 txc_top,wire_length_um,473929
+txc_top_1200,bench_cycles,6402
+txc_top_1200,bench_idle_end_ns,1076.65
+txc_top_1200,bench_idle_start_ns,743.452
+txc_top_1200,bench_sustained_lane_req_per_kcycle,2000
+txc_top_1200,bench_sustained_rsp_per_kcycle,2000
+txc_top_1200,cell_area_um2,6165.15
+txc_top_1200,core_area_um2,66010.8
+txc_top_1200,die_area_um2,67130.1
+txc_top_1200,excepted_endpoints,8
+txc_top_1200,exceptions,6
+txc_top_1200,hold_slack_ns,0.010925
+txc_top_1200,max_delays_ns,0.833
+txc_top_1200,period_ns,0.833
+txc_top_1200,power_mw,245.18
+txc_top_1200,setup_slack_ns,0.048638
+txc_top_1200,synth_cells,32500
+txc_top_1200,timed_endpoints,39426
+txc_top_1200,wire_length_um,493693
 txc_top_eco,bench_cycles,6166
 txc_top_eco,bench_idle_end_ns,1149.03
 txc_top_eco,bench_idle_start_ns,793.432
