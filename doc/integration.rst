@@ -23,8 +23,8 @@ against release 1.2.
 What the core must provide
 --------------------------
 
-* One clock, ``clk``, at 1.125 GHz in functional use and 100 MHz for scan
-  shift, entering on the west edge at the mouth of the west channel. The
+* One clock, ``clk``, at 1.2 GHz (833 ps) in functional use and 100 MHz for
+  scan shift, entering on the west edge at the mouth of the west channel. The
   macro's own tree starts at that pin.
 * ``rst_n``, asynchronous, low across at least one rising edge of ``clk``.
   The macro synchronizes its release itself.
@@ -41,7 +41,7 @@ What the core must provide
 Every port is timed against a budget, the part of the cycle that the logic
 outside the macro may take. It counts from the mean clock arrival at the
 macro's registers. For a request input, for example, the data must arrive
-355 ps after that mean arrival. Every input is taken as driven by a
+333 ps after that mean arrival. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as loaded by 5 fF. The table gives
 each port's budget, the plain numbers of the standalone SDC that stand for
 it (see Constraints), and the budget in scan shift.
@@ -404,13 +404,14 @@ or less.
 Constraints
 -----------
 
-The constraints come in two modes. ``func`` runs ``clk`` at 889 ps with
-``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en`` held
-high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early and
-late derates on cells and nets (10% on the SRAM macros, whose views are
+The constraints of the top (``constraints/txc_top.func.sdc`` and
+``txc_top.shift.sdc``) come in two modes. ``func`` runs ``clk`` at 833 ps
+with ``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en``
+held high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early
+and late derates on cells and nets (10% on the SRAM macros, whose views are
 typical only). ``rst_n`` is asynchronous, bounded by a maximum delay of one
-period and free of hold checks, and its input delay of 0 counts from the
-edge at the ``clk`` port.
+functional period (833 ps) and free of hold checks, and its input delay of 0
+counts from the edge at the ``clk`` port.
 
 The project's constraints express each budget against a reference register
 of the layout, so that it follows the clock tree at every corner. They need
@@ -420,7 +421,7 @@ plus the mean clock arrival at the registers, and each output delay is the
 budget minus that mean, both counted from the edge at the ``clk`` port. The
 mean is the average over the registers' clock pins of the midpoint of early
 and late arrival, without SRAMs and clock gates, taken at SS for ``-max``
-and at FF for ``-min``. A request input, for example, has ``-max`` 355 ps
+and at FF for ``-min``. A request input, for example, has ``-max`` 333 ps
 plus the mean at SS. Setup is therefore timed as budgeted at SS and hold at
 FF, which are the corners of the specification's timing targets. Another
 corner needs the mean of its own, as in this table.
@@ -634,9 +635,10 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 Every bank port is registered just inside the bank. The top takes 60% of
-the period for its side, from its register to the bank's pin, and the bank
-40%, from the pin to its register. One set of budgets serves all four
-instances, because mirroring keeps every pin's place on the spine edge.
+the 833 ps period for its side, from its register to the bank's pin, and
+the bank 40%, from the pin to its register (``constraints/txc_bank.func.sdc``).
+One set of budgets serves all four instances, because mirroring keeps every
+pin's place on the spine edge.
 
 .. begin generated bank-budgets
 
@@ -668,9 +670,9 @@ instances, because mirroring keeps every pin's place on the spine edge.
 
 Flat timing reads both levels' netlists and sign-off parasitics together
 and measures each side of every bank port against the bank's mean clock
-arrival. The top side may take 533 ps and the bank side 329 ps (356 ps less
-the setup uncertainty). Each cell gives the worst bit of the port, and a
-figure in bold is over its budget. The scan ports lead to the top's scan
+arrival. The top side may take 500 ps and the bank side 306 ps (333 ps
+less the 27 ps setup uncertainty). Each cell gives the worst bit of the
+port, and a figure in bold is over its budget. The scan ports lead to the top's scan
 ports rather than to a register, so they are not judged.
 
 .. begin generated flat-budgets
