@@ -395,11 +395,13 @@ under a 16 um pad.
 
 .. end generated top-supply
 
-For static IR analysis we take 5 mW for each 256x128 SRAM, 3 mW for each
-128x64 register file, 2 mW for each 256x64 SRAM and 1 mW for each 64x28
-SRAM at full rate. The drop is shared as 2.1% in the top and 0.4% in each
-bank, 2.5% per rail in all, with the bumps of each rail at a pitch of 50 um
-or less.
+For static IR analysis we take 5.34 mW for each 256x128 SRAM, 3.2 mW for
+each 128x64 register file, 2.14 mW for each 256x64 SRAM and 1.07 mW for
+each 64x28 SRAM at full rate, the figures of the 1.125 GHz grade scaled to
+1.2 GHz (``signoff/txc_top_1200.limits.toml`` and
+``txc_bank_1200.limits.toml``). The drop is shared as 2.1% in the top and
+0.4% in each bank, 2.5% per rail in all, with the bumps of each rail at a
+pitch of 50 um or less.
 
 Constraints
 -----------
