@@ -64,63 +64,63 @@ it (see Constraints), and the budget in scan shift.
      - in
      - north
      - M5 and M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``clk``
      - in
      - west
      - M4
-     - clock, 889 ps
+     - clock, 833 ps
      - 
      - 
      - 
@@ -128,49 +128,49 @@ it (see Constraints), and the budget in scan shift.
      - out
      - west
      - M4
-     - 400
-     - 64.4
-     - -201.1
+     - 375
+     - 16.5
+     - -205.2
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
-     - 400
-     - 64.4
-     - -201.1
+     - 375
+     - 16.5
+     - -205.2
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``rst_n``
      - in
@@ -184,105 +184,105 @@ it (see Constraints), and the budget in scan shift.
      - in
      - west
      - M4
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
 
 .. end generated top-ports
@@ -438,13 +438,13 @@ corner needs the mean of its own, as in this table.
      - TT (ps)
      - FF (ps)
    * - ``txc_bank``
-     - 174.2
-     - 127.4
-     - 101.2
+     - 163.1
+     - 120.7
+     - 96.8
    * - ``txc_top``
-     - 335.6
-     - 249.5
-     - 201.1
+     - 358.5
+     - 260.3
+     - 205.2
 
 .. end generated mean-arrival
 
@@ -509,14 +509,14 @@ command's extraction instead, which gives less net capacitance.
      - sign-off (pF)
      - difference
    * - ``txc_bank``
-     - 19003
-     - 30.93
-     - 29.12
-     - +6.2%
+     - 19235
+     - 32.87
+     - 30.98
+     - +6.1%
    * - ``txc_top``
-     - 42161
-     - 95.20
-     - 87.86
+     - 42270
+     - 95.47
+     - 88.19
      - +8.3%
 
 .. end generated spef
@@ -653,11 +653,11 @@ pin's place on the spine edge.
      - -min (ps)
    * - func
      - input delay
-     - 533
+     - 500
      - 0
    * - func
      - output delay
-     - 533
+     - 500
      - 0
    * - shift
      - input delay
@@ -691,58 +691,58 @@ ports rather than to a register, so they are not judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 341.0
-     - 339.3
-     - 338.9
-     - 335.3
+     - 356.4
+     - 361.1
+     - 358.4
+     - 359.7
    * - ``fill_data``
      - in
-     - 415.6 / 260.6
-     - 471.1 / 262.0
-     - 445.4 / 259.1
-     - 476.9 / 262.1
+     - 409.5 / 230.9
+     - 430.3 / 228.2
+     - 440.7 / 223.7
+     - 453.2 / 229.4
    * - ``fill_valid``
      - in
-     - 468.0 / 275.9
-     - 335.0 / 288.4
-     - 418.3 / 276.7
-     - 395.8 / 288.2
+     - 400.1 / 273.6
+     - 364.2 / 281.2
+     - 388.7 / 264.5
+     - 299.6 / 282.0
    * - ``flush_entry``
      - in
-     - 206.7 / 216.7
-     - 413.4 / 235.0
-     - 189.7 / 208.0
-     - 320.6 / 233.0
+     - 237.6 / 188.0
+     - 344.0 / 190.0
+     - 206.5 / 176.5
+     - 293.2 / 200.8
    * - ``flush_line``
      - in
-     - 227.6 / 208.2
-     - 415.2 / 213.2
-     - 188.7 / 191.1
-     - 358.5 / 217.2
+     - 280.2 / 198.0
+     - 352.4 / 197.8
+     - 224.9 / 183.1
+     - 377.8 / 208.6
    * - ``flush_valid``
      - in
-     - 209.2 / 261.3
-     - 288.0 / 268.7
-     - 227.6 / 257.9
-     - 293.2 / 272.7
+     - 216.6 / 260.5
+     - 249.5 / 252.7
+     - 208.3 / 249.5
+     - 245.4 / 266.9
    * - ``inval_req``
      - in
-     - 280.7 / 179.0
-     - 303.9 / 185.9
-     - 282.8 / 178.9
-     - 306.7 / 185.6
+     - 207.5 / 135.5
+     - 330.3 / 136.9
+     - 205.4 / 135.2
+     - 332.8 / 135.7
    * - ``rsp_credit``
      - in
-     - 210.1 / 168.1
-     - 283.2 / 182.3
-     - 205.8 / 152.9
-     - 227.8 / 170.7
+     - 261.7 / 139.5
+     - 234.9 / 136.8
+     - 227.8 / 140.2
+     - 279.7 / 141.3
    * - ``rst_n``
      - in
-     - 206.3 / 178.0
-     - 421.8 / 178.8
-     - 157.5 / 168.7
-     - 169.8 / 160.5
+     - 233.0 / 173.2
+     - 185.5 / 165.5
+     - 217.3 / 162.6
+     - 182.4 / 170.5
    * - ``scan_en``
      - in
      - not judged
@@ -757,46 +757,46 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 329.0 / 220.4
-     - 375.3 / 204.4
-     - 326.5 / 224.6
-     - 378.0 / 189.2
+     - 288.2 / 172.3
+     - 356.8 / 168.2
+     - 295.9 / 180.2
+     - 362.8 / 165.4
    * - ``flush_credit``
      - out
-     - 105.0 / 229.8
-     - 248.2 / 233.4
-     - 74.5 / 221.9
-     - 262.2 / 247.1
+     - 65.7 / 190.6
+     - 218.6 / 191.3
+     - 29.0 / 185.1
+     - 178.3 / 192.0
    * - ``inval_done``
      - out
-     - 340.8 / 206.3
-     - 370.3 / 184.1
-     - 283.9 / 197.5
-     - 361.1 / 187.6
+     - 262.8 / 173.4
+     - 282.9 / 177.4
+     - 273.2 / 176.6
+     - 288.6 / 180.1
    * - ``miss_line``
      - out
-     - 247.8 / 277.6
-     - 389.6 / 310.9
-     - 150.3 / 276.3
-     - 374.4 / 319.7
+     - 166.2 / 269.4
+     - 344.6 / 278.1
+     - 152.6 / 258.4
+     - 289.6 / 265.2
    * - ``miss_valid``
      - out
-     - 120.0 / 205.7
-     - 286.1 / 207.4
-     - 89.0 / 191.5
-     - 184.1 / 197.2
+     - 131.2 / 218.5
+     - 223.7 / 226.0
+     - 81.9 / 211.2
+     - 178.3 / 231.1
    * - ``rsp_data``
      - out
-     - 242.4 / 278.2
-     - 86.8 / 270.0
-     - 102.9 / 259.1
-     - 94.5 / 259.8
+     - 113.9 / 215.8
+     - 93.6 / 213.0
+     - 102.0 / 211.2
+     - 102.9 / 211.6
    * - ``rsp_valid``
      - out
-     - 137.5 / 230.9
-     - 94.5 / 204.1
-     - 152.3 / 213.0
-     - 92.5 / 191.8
+     - 104.7 / 195.3
+     - 87.9 / 187.9
+     - 112.3 / 184.4
+     - 101.3 / 186.9
    * - ``scan_out``
      - out
      - not judged
@@ -813,20 +813,20 @@ ports rather than to a register, so they are not judged.
      - hold slack (ps)
    * - func
      - SS
-     - 34.3
-     - 28.9
+     - 42.3
+     - 27.3
    * - func
      - FF
-     - 263.3
-     - 10.4
+     - 240.2
+     - 10.6
    * - shift
      - SS
-     - 739.9
-     - 28.9
+     - 674.3
+     - 27.3
    * - shift
      - FF
-     - 811.8
-     - 10.4
+     - 750.1
+     - 10.6
 
 .. end generated flat-budgets
 
@@ -855,39 +855,39 @@ from its ``clk`` pin.
      - bank mean less top mean (ps)
    * - top registers
      - 8338
-     - 339.1
-     - 357.1
-     - 26.7
+     - 362.1
+     - 379.4
+     - 29.9
      - 
-   * - ``u_bank0`` from its clk pin (181.0)
+   * - ``u_bank0`` from its clk pin (205.7)
      - 2834
-     - 160.0
-     - 167.2
-     - 15.5
-     - +1.9
-   * - ``u_bank1`` from its clk pin (178.7)
+     - 150.7
+     - 161.9
+     - 16.4
+     - -5.7
+   * - ``u_bank1`` from its clk pin (208.7)
      - 2834
-     - 160.6
-     - 167.8
-     - 15.5
-     - +0.2
-   * - ``u_bank2`` from its clk pin (180.0)
+     - 152.4
+     - 163.7
+     - 16.4
+     - -1.0
+   * - ``u_bank2`` from its clk pin (208.3)
      - 2834
-     - 158.9
-     - 166.1
-     - 15.5
-     - -0.2
-   * - ``u_bank3`` from its clk pin (176.3)
+     - 150.1
+     - 161.3
+     - 16.4
+     - -3.7
+   * - ``u_bank3`` from its clk pin (209.6)
      - 2834
-     - 159.0
-     - 166.2
-     - 15.5
-     - -3.8
+     - 150.1
+     - 161.3
+     - 16.4
+     - -2.4
    * - both levels, late arrivals
      - 19674
      - 
-     - 384.4
-     - 31.2
+     - 405.5
+     - 28.9
      - 
 
 .. end generated clock
@@ -918,8 +918,8 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - u_bank0 chain 0, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -942,14 +942,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - u_bank1 chain 0, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - u_bank1 chain 1, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -972,14 +972,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[9]``
      - ``scan_out[9]``
      - u_bank2 chain 1, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - u_bank2 chain 2, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
@@ -990,14 +990,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[12]``
      - ``scan_out[12]``
      - u_bank3 chain 0, then txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - u_bank3 chain 1, then txc_top
-     - 980
-     - no
+     - 981
+     - yes
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
@@ -1014,14 +1014,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[16]``
      - ``scan_out[16]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
@@ -1032,8 +1032,8 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[19]``
      - ``scan_out[19]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
 
 .. end generated scan
 
