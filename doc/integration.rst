@@ -12,13 +12,19 @@ Tables whose title ends in "generated" are written by
 views, ``signoff/txc_top_1200.toml`` and the logs of the project's own
 checks. ``make integration-tables`` writes them again from the views under
 ``build/``, and it refuses a log or view that is older than the layout it
-describes. The figures in them come from the
-layouts of release 1.3 (commit 032fd17) and its sign-off run. The top of
-release 1.3 is release 1.2's with CLEAR_COUNTERS made in the metal layers,
-and release 1.2's is release 1.1's with the ECO of the flush cause
-counters, so its ports, pins, outline and supplies are those of release
-1.1. Release 1.3 moved the top side of the bank port paths by up to 2.6 ps
-against release 1.2.
+describes. The figures in them come from the layouts and sign-off runs of
+release 2.0 (run r20-02).
+
+Release 2.0 has release 1.3's function, laid out anew from the RTL at both
+levels for 1.2 GHz. It drops into release 1.3's place in the core, because
+its top keeps release 1.3's ports, pin shapes, pin order and outline. The
+sign-off command's frozen check compares the top with the outline, rows and
+pins of release 1.3's routed top (``releases/1.3/txc_top.pins.def``), and in
+run r20-02 it found no change to the ports, pins, pin order or outline. The
+top carries 399 spare cells in 21 clusters for later metal-only fixes
+(specification, section Floorplan). None of them is in use in release 2.0.
+In the routed DEF no spare output drives a functional input, and the spare
+flip-flops' outputs reach scan inputs only.
 
 What the core must provide
 --------------------------
