@@ -456,8 +456,8 @@ corner needs the mean of its own, as in this table.
 
 Note that the timer derates the reference register's clock path like any
 other, so the project's constraints are tighter than these numbers by the
-derate of the clock tree. In this build that was 30 ps on input paths at
-SS and 18 ps on hold at FF.
+derate of the clock tree (5% early and 5% late, as set in
+``constraints/txc_top.common.sdc``).
 
 Hand-off views
 --------------
