@@ -679,9 +679,11 @@ pin's place on the spine edge.
 Flat timing reads both levels' netlists and sign-off parasitics together
 and measures each side of every bank port against the bank's mean clock
 arrival. The top side may take 500 ps and the bank side 306 ps (333 ps
-less the 27 ps setup uncertainty). Each cell gives the worst bit of the
-port, and a figure in bold is over its budget. The scan ports lead to the top's scan
-ports rather than to a register, so they are not judged.
+less the 27 ps setup uncertainty), the limits that the flat timing check
+holds them to (``scripts/check_flat_timing.py``). Each cell gives the worst
+bit of the port, and a figure in bold is over its budget. The scan ports
+lead to the top's scan ports rather than to a register, so they are not
+judged.
 
 .. begin generated flat-budgets
 
@@ -835,6 +837,10 @@ ports rather than to a register, so they are not judged.
      - 10.6
 
 .. end generated flat-budgets
+
+No side is over its budget. The bank side comes closest at ``u_bank3``'s
+``fill_valid``, 282.0 of 306 ps, and the top side at ``u_bank3``'s
+``fill_data``, 453.2 of 500 ps.
 
 Clock
 -----
