@@ -920,10 +920,12 @@ mean arrival against the top's (5.7 ps at most) are within their plan.
 Scan
 ----
 
-There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
-0 to 15 pass the banks (chains 4b to 4b + 3 in bank b) and then about 266 of
-the top's flip-flops each, and chains 16 to 19 hold the rest of the top's
-flip-flops, so that every chain is 970 or 971 long. The two stages of the reset synchronizer are not
+There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``.
+Chains 0 to 15 pass the banks (chains 4b to 4b + 3 in bank b, 704 or 705
+flip-flops each) and then 275 or 276 of the top's flip-flops each, and
+chains 16 to 19 hold the rest of the top's flip-flops, so that every chain
+is 979 to 981 long. The top's share includes its 21 spare flip-flops. The
+two stages of the reset synchronizer are not
 on any chain, because they have an asynchronous clear. ``scan_en`` also
 opens every clock gate. A scan flip-flop drives only the complement of its
 state, so a chain with an odd length gives out its input inverted.
