@@ -642,9 +642,9 @@ south.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank port is registered just inside the bank. The top takes 60% of
-the 833 ps period for its side, from its register to the bank's pin, and
-the bank 40%, from the pin to its register (``constraints/txc_bank.func.sdc``).
+Every bank port is registered just inside the bank. The top takes 60% of the
+833 ps period for its side, from its register to the bank's pin, and the
+bank 40%, from the pin to its register (``constraints/txc_bank.func.sdc``).
 One set of budgets serves all four instances, because mirroring keeps every
 pin's place on the spine edge.
 
@@ -920,15 +920,15 @@ mean arrival against the top's (5.7 ps at most) are within their plan.
 Scan
 ----
 
-There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``.
-Chains 0 to 15 pass the banks (chains 4b to 4b + 3 in bank b, 704 or 705
-flip-flops each) and then 275 or 276 of the top's flip-flops each, and
-chains 16 to 19 hold the rest of the top's flip-flops, so that every chain
-is 979 to 981 long. The top's share includes its 21 spare flip-flops. The
-two stages of the reset synchronizer are not
-on any chain, because they have an asynchronous clear. ``scan_en`` also
-opens every clock gate. A scan flip-flop drives only the complement of its
-state, so a chain with an odd length gives out its input inverted.
+There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
+0 to 15 pass the banks (chains 4b to 4b + 3 in bank b, 704 or 705 flip-flops
+each) and then 275 or 276 of the top's flip-flops each, and chains 16 to 19
+hold the rest of the top's flip-flops, so that every chain is 979 to 981
+long. The top's share includes its 21 spare flip-flops. The two stages of
+the reset synchronizer are not on any chain, because they have an
+asynchronous clear. ``scan_en`` also opens every clock gate. A scan
+flip-flop drives only the complement of its state, so a chain with an odd
+length gives out its input inverted.
 
 .. begin generated scan
 
@@ -1070,6 +1070,6 @@ Estimates
 The kit's SRAM views are typical only, and serve every corner with a 10%
 derate. Every figure that involves an SRAM is therefore an estimate: the
 slack of paths that start or end at an SRAM, the clock arrival at the SRAM
-clock pins, and the SRAM
-power that the static IR analysis assumes. The port budgets, the outlines,
-the pin order and the scan chains do not depend on them.
+clock pins, and the SRAM power that the static IR analysis assumes. The port
+budgets, the outlines, the pin order and the scan chains do not depend on
+them.
