@@ -422,9 +422,10 @@ functional period (833 ps) and free of hold checks, and its input delay of 0
 counts from the edge at the ``clk`` port.
 
 The project's constraints express each budget against a reference register
-of the layout, so that it follows the clock tree at every corner. They need
-a helper of the sign-off command for that. The standalone SDC of the views
-gives every budget as a plain number instead. Each input delay is the budget
+of the layout, so that it follows the clock tree at every corner. They take
+that from the sign-off command's ``at_mean_arrival`` procedure
+(``/opt/signoff/sdc.tcl``). The standalone SDC of the views gives every
+budget as a plain number instead. Each input delay is the budget
 plus the mean clock arrival at the registers, and each output delay is the
 budget minus that mean, both counted from the edge at the ``clk`` port. The
 mean is the average over the registers' clock pins of the midpoint of early
