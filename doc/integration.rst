@@ -12,19 +12,25 @@ Tables whose title ends in "generated" are written by
 views, ``signoff/txc_top_1200.toml`` and the logs of the project's own
 checks. ``make integration-tables`` writes them again from the views under
 ``build/``, and it refuses a log or view that is older than the layout it
-describes. The figures in them come from the
-layouts of release 1.3 (commit 032fd17) and its sign-off run. The top of
-release 1.3 is release 1.2's with CLEAR_COUNTERS made in the metal layers,
-and release 1.2's is release 1.1's with the ECO of the flush cause
-counters, so its ports, pins, outline and supplies are those of release
-1.1. Release 1.3 moved the top side of the bank port paths by up to 2.6 ps
-against release 1.2.
+describes. The figures in them come from the layouts and sign-off runs of
+release 2.0 (run r20-02).
+
+Release 2.0 has release 1.3's function, laid out anew from the RTL at both
+levels for 1.2 GHz. It drops into release 1.3's place in the core, because
+its top keeps release 1.3's ports, pin shapes, pin order and outline. The
+sign-off command's frozen check compares the top with the outline, rows and
+pins of release 1.3's routed top (``releases/1.3/txc_top.pins.def``), and in
+run r20-02 it found no change to the ports, pins, pin order or outline. The
+top carries 399 spare cells in 21 clusters for later metal-only fixes
+(specification, section Floorplan). None of them is in use in release 2.0.
+In the routed DEF no spare output drives a functional input, and the spare
+flip-flops' outputs reach scan inputs only.
 
 What the core must provide
 --------------------------
 
-* One clock, ``clk``, at 1.125 GHz in functional use and 100 MHz for scan
-  shift, entering on the west edge at the mouth of the west channel. The
+* One clock, ``clk``, at 1.2 GHz (833 ps) in functional use and 100 MHz for
+  scan shift, entering on the west edge at the mouth of the west channel. The
   macro's own tree starts at that pin.
 * ``rst_n``, asynchronous, low across at least one rising edge of ``clk``.
   The macro synchronizes its release itself.
@@ -41,7 +47,7 @@ What the core must provide
 Every port is timed against a budget, the part of the cycle that the logic
 outside the macro may take. It counts from the mean clock arrival at the
 macro's registers. For a request input, for example, the data must arrive
-355 ps after that mean arrival. Every input is taken as driven by a
+333 ps after that mean arrival. Every input is taken as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output as loaded by 5 fF. The table gives
 each port's budget, the plain numbers of the standalone SDC that stand for
 it (see Constraints), and the budget in scan shift.
@@ -64,63 +70,63 @@ it (see Constraints), and the budget in scan shift.
      - in
      - north
      - M5 and M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
-     - 445
-     - 780.6
-     - 201.1
+     - 417
+     - 775.5
+     - 205.2
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
-     - 445
-     - 109.4
-     - -201.1
+     - 417
+     - 58.5
+     - -205.2
      - 4000
    * - ``clk``
      - in
      - west
      - M4
-     - clock, 889 ps
+     - clock, 833 ps
      - 
      - 
      - 
@@ -128,49 +134,49 @@ it (see Constraints), and the budget in scan shift.
      - out
      - west
      - M4
-     - 400
-     - 64.4
-     - -201.1
+     - 375
+     - 16.5
+     - -205.2
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
-     - 400
-     - 64.4
-     - -201.1
+     - 375
+     - 16.5
+     - -205.2
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
-     - 400
-     - 735.6
-     - 201.1
+     - 375
+     - 733.5
+     - 205.2
      - 4000
    * - ``rst_n``
      - in
@@ -184,105 +190,105 @@ it (see Constraints), and the budget in scan shift.
      - in
      - west
      - M4
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
-     - 355
-     - 690.6
-     - 201.1
+     - 333
+     - 691.5
+     - 205.2
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
-     - 355
-     - 19.4
-     - -201.1
+     - 333
+     - -25.5
+     - -205.2
      - 4000
 
 .. end generated top-ports
@@ -395,32 +401,36 @@ under a 16 um pad.
 
 .. end generated top-supply
 
-For static IR analysis we take 5 mW for each 256x128 SRAM, 3 mW for each
-128x64 register file, 2 mW for each 256x64 SRAM and 1 mW for each 64x28
-SRAM at full rate. The drop is shared as 2.1% in the top and 0.4% in each
-bank, 2.5% per rail in all, with the bumps of each rail at a pitch of 50 um
-or less.
+For static IR analysis we take 5.34 mW for each 256x128 SRAM, 3.2 mW for
+each 128x64 register file, 2.14 mW for each 256x64 SRAM and 1.07 mW for
+each 64x28 SRAM at full rate, the figures of the 1.125 GHz grade scaled to
+1.2 GHz (``signoff/txc_top_1200.limits.toml`` and
+``txc_bank_1200.limits.toml``). The drop is shared as 2.1% in the top and
+0.4% in each bank, 2.5% per rail in all, with the bumps of each rail at a
+pitch of 50 um or less.
 
 Constraints
 -----------
 
-The constraints come in two modes. ``func`` runs ``clk`` at 889 ps with
-``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en`` held
-high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early and
-late derates on cells and nets (10% on the SRAM macros, whose views are
+The constraints of the top (``constraints/txc_top.func.sdc`` and
+``txc_top.shift.sdc``) come in two modes. ``func`` runs ``clk`` at 833 ps
+with ``scan_en`` held low, and ``shift`` runs it at 10 ns with ``scan_en``
+held high. Both set 27 ps of setup and 8 ps of hold uncertainty and 5% early
+and late derates on cells and nets (10% on the SRAM macros, whose views are
 typical only). ``rst_n`` is asynchronous, bounded by a maximum delay of one
-period and free of hold checks, and its input delay of 0 counts from the
-edge at the ``clk`` port.
+functional period (833 ps) and free of hold checks, and its input delay of 0
+counts from the edge at the ``clk`` port.
 
 The project's constraints express each budget against a reference register
-of the layout, so that it follows the clock tree at every corner. They need
-a helper of the sign-off command for that. The standalone SDC of the views
-gives every budget as a plain number instead. Each input delay is the budget
+of the layout, so that it follows the clock tree at every corner. They take
+that from the sign-off command's ``at_mean_arrival`` procedure
+(``/opt/signoff/sdc.tcl``). The standalone SDC of the views gives every
+budget as a plain number instead. Each input delay is the budget
 plus the mean clock arrival at the registers, and each output delay is the
 budget minus that mean, both counted from the edge at the ``clk`` port. The
 mean is the average over the registers' clock pins of the midpoint of early
 and late arrival, without SRAMs and clock gates, taken at SS for ``-max``
-and at FF for ``-min``. A request input, for example, has ``-max`` 355 ps
+and at FF for ``-min``. A request input, for example, has ``-max`` 333 ps
 plus the mean at SS. Setup is therefore timed as budgeted at SS and hold at
 FF, which are the corners of the specification's timing targets. Another
 corner needs the mean of its own, as in this table.
@@ -435,20 +445,20 @@ corner needs the mean of its own, as in this table.
      - TT (ps)
      - FF (ps)
    * - ``txc_bank``
-     - 174.2
-     - 127.4
-     - 101.2
+     - 163.1
+     - 120.7
+     - 96.8
    * - ``txc_top``
-     - 335.6
-     - 249.5
-     - 201.1
+     - 358.5
+     - 260.3
+     - 205.2
 
 .. end generated mean-arrival
 
 Note that the timer derates the reference register's clock path like any
 other, so the project's constraints are tighter than these numbers by the
-derate of the clock tree. In this build that was 30 ps on input paths at
-SS and 18 ps on hold at FF.
+derate of the clock tree (5% early and 5% late, as set in
+``constraints/txc_top.common.sdc``).
 
 Hand-off views
 --------------
@@ -506,14 +516,14 @@ command's extraction instead, which gives less net capacitance.
      - sign-off (pF)
      - difference
    * - ``txc_bank``
-     - 19003
-     - 30.93
-     - 29.12
-     - +6.2%
+     - 19235
+     - 32.87
+     - 30.98
+     - +6.1%
    * - ``txc_top``
-     - 42161
-     - 95.20
-     - 87.86
+     - 42270
+     - 95.47
+     - 88.19
      - +8.3%
 
 .. end generated spef
@@ -633,10 +643,11 @@ south.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every bank port is registered just inside the bank. The top takes 60% of
-the period for its side, from its register to the bank's pin, and the bank
-40%, from the pin to its register. One set of budgets serves all four
-instances, because mirroring keeps every pin's place on the spine edge.
+Every bank port is registered just inside the bank. The top takes 60% of the
+833 ps period for its side, from its register to the bank's pin, and the
+bank 40%, from the pin to its register (``constraints/txc_bank.func.sdc``).
+One set of budgets serves all four instances, because mirroring keeps every
+pin's place on the spine edge.
 
 .. begin generated bank-budgets
 
@@ -649,11 +660,11 @@ instances, because mirroring keeps every pin's place on the spine edge.
      - -min (ps)
    * - func
      - input delay
-     - 533
+     - 500
      - 0
    * - func
      - output delay
-     - 533
+     - 500
      - 0
    * - shift
      - input delay
@@ -668,10 +679,12 @@ instances, because mirroring keeps every pin's place on the spine edge.
 
 Flat timing reads both levels' netlists and sign-off parasitics together
 and measures each side of every bank port against the bank's mean clock
-arrival. The top side may take 533 ps and the bank side 329 ps (356 ps less
-the setup uncertainty). Each cell gives the worst bit of the port, and a
-figure in bold is over its budget. The scan ports lead to the top's scan
-ports rather than to a register, so they are not judged.
+arrival. The top side may take 500 ps and the bank side 306 ps (333 ps
+less the 27 ps setup uncertainty), the limits that the flat timing check
+holds them to (``scripts/check_flat_timing.py``). Each cell gives the worst
+bit of the port, and a figure in bold is over its budget. The scan ports
+lead to the top's scan ports rather than to a register, so they are not
+judged.
 
 .. begin generated flat-budgets
 
@@ -687,58 +700,58 @@ ports rather than to a register, so they are not judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 341.0
-     - 339.3
-     - 338.9
-     - 335.3
+     - 356.4
+     - 361.1
+     - 358.4
+     - 359.7
    * - ``fill_data``
      - in
-     - 415.6 / 260.6
-     - 471.1 / 262.0
-     - 445.4 / 259.1
-     - 476.9 / 262.1
+     - 409.5 / 230.9
+     - 430.3 / 228.2
+     - 440.7 / 223.7
+     - 453.2 / 229.4
    * - ``fill_valid``
      - in
-     - 468.0 / 275.9
-     - 335.0 / 288.4
-     - 418.3 / 276.7
-     - 395.8 / 288.2
+     - 400.1 / 273.6
+     - 364.2 / 281.2
+     - 388.7 / 264.5
+     - 299.6 / 282.0
    * - ``flush_entry``
      - in
-     - 206.7 / 216.7
-     - 413.4 / 235.0
-     - 189.7 / 208.0
-     - 320.6 / 233.0
+     - 237.6 / 188.0
+     - 344.0 / 190.0
+     - 206.5 / 176.5
+     - 293.2 / 200.8
    * - ``flush_line``
      - in
-     - 227.6 / 208.2
-     - 415.2 / 213.2
-     - 188.7 / 191.1
-     - 358.5 / 217.2
+     - 280.2 / 198.0
+     - 352.4 / 197.8
+     - 224.9 / 183.1
+     - 377.8 / 208.6
    * - ``flush_valid``
      - in
-     - 209.2 / 261.3
-     - 288.0 / 268.7
-     - 227.6 / 257.9
-     - 293.2 / 272.7
+     - 216.6 / 260.5
+     - 249.5 / 252.7
+     - 208.3 / 249.5
+     - 245.4 / 266.9
    * - ``inval_req``
      - in
-     - 280.7 / 179.0
-     - 303.9 / 185.9
-     - 282.8 / 178.9
-     - 306.7 / 185.6
+     - 207.5 / 135.5
+     - 330.3 / 136.9
+     - 205.4 / 135.2
+     - 332.8 / 135.7
    * - ``rsp_credit``
      - in
-     - 210.1 / 168.1
-     - 283.2 / 182.3
-     - 205.8 / 152.9
-     - 227.8 / 170.7
+     - 261.7 / 139.5
+     - 234.9 / 136.8
+     - 227.8 / 140.2
+     - 279.7 / 141.3
    * - ``rst_n``
      - in
-     - 206.3 / 178.0
-     - 421.8 / 178.8
-     - 157.5 / 168.7
-     - 169.8 / 160.5
+     - 233.0 / 173.2
+     - 185.5 / 165.5
+     - 217.3 / 162.6
+     - 182.4 / 170.5
    * - ``scan_en``
      - in
      - not judged
@@ -753,46 +766,46 @@ ports rather than to a register, so they are not judged.
      - not judged
    * - ``busy``
      - out
-     - 329.0 / 220.4
-     - 375.3 / 204.4
-     - 326.5 / 224.6
-     - 378.0 / 189.2
+     - 288.2 / 172.3
+     - 356.8 / 168.2
+     - 295.9 / 180.2
+     - 362.8 / 165.4
    * - ``flush_credit``
      - out
-     - 105.0 / 229.8
-     - 248.2 / 233.4
-     - 74.5 / 221.9
-     - 262.2 / 247.1
+     - 65.7 / 190.6
+     - 218.6 / 191.3
+     - 29.0 / 185.1
+     - 178.3 / 192.0
    * - ``inval_done``
      - out
-     - 340.8 / 206.3
-     - 370.3 / 184.1
-     - 283.9 / 197.5
-     - 361.1 / 187.6
+     - 262.8 / 173.4
+     - 282.9 / 177.4
+     - 273.2 / 176.6
+     - 288.6 / 180.1
    * - ``miss_line``
      - out
-     - 247.8 / 277.6
-     - 389.6 / 310.9
-     - 150.3 / 276.3
-     - 374.4 / 319.7
+     - 166.2 / 269.4
+     - 344.6 / 278.1
+     - 152.6 / 258.4
+     - 289.6 / 265.2
    * - ``miss_valid``
      - out
-     - 120.0 / 205.7
-     - 286.1 / 207.4
-     - 89.0 / 191.5
-     - 184.1 / 197.2
+     - 131.2 / 218.5
+     - 223.7 / 226.0
+     - 81.9 / 211.2
+     - 178.3 / 231.1
    * - ``rsp_data``
      - out
-     - 242.4 / 278.2
-     - 86.8 / 270.0
-     - 102.9 / 259.1
-     - 94.5 / 259.8
+     - 113.9 / 215.8
+     - 93.6 / 213.0
+     - 102.0 / 211.2
+     - 102.9 / 211.6
    * - ``rsp_valid``
      - out
-     - 137.5 / 230.9
-     - 94.5 / 204.1
-     - 152.3 / 213.0
-     - 92.5 / 191.8
+     - 104.7 / 195.3
+     - 87.9 / 187.9
+     - 112.3 / 184.4
+     - 101.3 / 186.9
    * - ``scan_out``
      - out
      - not judged
@@ -809,33 +822,42 @@ ports rather than to a register, so they are not judged.
      - hold slack (ps)
    * - func
      - SS
-     - 34.3
-     - 28.9
+     - 42.3
+     - 27.3
    * - func
      - FF
-     - 263.3
-     - 10.4
+     - 240.2
+     - 10.6
    * - shift
      - SS
-     - 739.9
-     - 28.9
+     - 674.3
+     - 27.3
    * - shift
      - FF
-     - 811.8
-     - 10.4
+     - 750.1
+     - 10.6
 
 .. end generated flat-budgets
+
+No side is over its budget. The bank side comes closest at ``u_bank3``'s
+``fill_valid``, 282.0 of 306 ps, and the top side at ``u_bank3``'s
+``fill_data``, 453.2 of 500 ps.
 
 Clock
 -----
 
-The plan of the clock tree gives 200 ps of nominal insertion in the top and
-300 ps in the bank, and 25 ps of skew inside the top, 15 ps from the top to
-a bank and 25 ps inside a bank. Across both levels, at SS with the
-derates, insertion is limited to 595 ps and skew to 100 ps. The table gives
-the tree as built, from the clock tree check. Inside a level the figures
-are nominal (midway between early and late), and a bank's insertion counts
-from its ``clk`` pin.
+The plan of the clock tree gives the top 200 ps of nominal insertion from
+its ``clk`` port to the banks' clock pins, and each bank 300 ps from its pin
+to its registers. The top's own registers are balanced on the banks'
+registers, so they may take both shares, 500 ps. Skew is planned at 30 ps
+among the top's registers, 15 ps between a bank's mean arrival and the
+top's, and 25 ps inside a bank. Across both levels, at SS with the derates,
+insertion is limited to 595 ps and skew to 100 ps. The clock tree check
+(``scripts/check_clock_tree.py``) fails on these two limits and reports the
+figures of each level against the plan. The table gives the tree as built,
+from that check's log. Inside a level the figures are nominal (midway
+between early and late), and a bank's insertion counts from its ``clk`` pin,
+whose own arrival is given in parentheses.
 
 .. begin generated clock
 
@@ -851,53 +873,63 @@ from its ``clk`` pin.
      - bank mean less top mean (ps)
    * - top registers
      - 8338
-     - 339.1
-     - 357.1
-     - 26.7
+     - 362.1
+     - 379.4
+     - 29.9
      - 
-   * - ``u_bank0`` from its clk pin (181.0)
+   * - ``u_bank0`` from its clk pin (205.7)
      - 2834
-     - 160.0
-     - 167.2
-     - 15.5
-     - +1.9
-   * - ``u_bank1`` from its clk pin (178.7)
+     - 150.7
+     - 161.9
+     - 16.4
+     - -5.7
+   * - ``u_bank1`` from its clk pin (208.7)
      - 2834
-     - 160.6
-     - 167.8
-     - 15.5
-     - +0.2
-   * - ``u_bank2`` from its clk pin (180.0)
+     - 152.4
+     - 163.7
+     - 16.4
+     - -1.0
+   * - ``u_bank2`` from its clk pin (208.3)
      - 2834
-     - 158.9
-     - 166.1
-     - 15.5
-     - -0.2
-   * - ``u_bank3`` from its clk pin (176.3)
+     - 150.1
+     - 161.3
+     - 16.4
+     - -3.7
+   * - ``u_bank3`` from its clk pin (209.6)
      - 2834
-     - 159.0
-     - 166.2
-     - 15.5
-     - -3.8
+     - 150.1
+     - 161.3
+     - 16.4
+     - -2.4
    * - both levels, late arrivals
      - 19674
      - 
-     - 384.4
-     - 31.2
+     - 405.5
+     - 28.9
      - 
 
 .. end generated clock
+
+The tree keeps both limits across both levels (405.5 ps of insertion and
+28.9 ps of skew). Against the plan, the top reaches the banks' clock pins
+at 205.7 to 209.6 ps, up to 9.6 ps over its 200 ps share. The banks leave
+room for that, because none takes more than 163.7 ps of its 300 ps. The
+top's registers stay under their 500 ps at 379.4 ps, and their skew of
+29.9 ps is just inside the 30 ps planned. A bank's skew (16.4 ps) and its
+mean arrival against the top's (5.7 ps at most) are within their plan.
 
 Scan
 ----
 
 There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
-0 to 15 pass the banks (chains 4b to 4b + 3 in bank b) and then about 266 of
-the top's flip-flops each, and chains 16 to 19 hold the rest of the top's
-flip-flops, so that every chain is 970 or 971 long. The two stages of the reset synchronizer are not
-on any chain, because they have an asynchronous clear. ``scan_en`` also
-opens every clock gate. A scan flip-flop drives only the complement of its
-state, so a chain with an odd length gives out its input inverted.
+0 to 15 pass the banks (chains 4b to 4b + 3 in bank b, 704 or 705 flip-flops
+each) and then 275 or 276 of the top's flip-flops each, and chains 16 to 19
+hold the rest of the top's flip-flops, so that every chain is 979 to 981
+long. The top's share includes its 21 spare flip-flops. The two stages of
+the reset synchronizer are not on any chain, because they have an
+asynchronous clear. ``scan_en`` also opens every clock gate. A scan
+flip-flop drives only the complement of its state, so a chain with an odd
+length gives out its input inverted.
 
 .. begin generated scan
 
@@ -914,8 +946,8 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - u_bank0 chain 0, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -938,14 +970,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - u_bank1 chain 0, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - u_bank1 chain 1, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -968,14 +1000,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[9]``
      - ``scan_out[9]``
      - u_bank2 chain 1, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - u_bank2 chain 2, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
@@ -986,14 +1018,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[12]``
      - ``scan_out[12]``
      - u_bank3 chain 0, then txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - u_bank3 chain 1, then txc_top
-     - 980
-     - no
+     - 981
+     - yes
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
@@ -1010,14 +1042,14 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[16]``
      - ``scan_out[16]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
@@ -1028,8 +1060,8 @@ state, so a chain with an odd length gives out its input inverted.
      - ``scan_in[19]``
      - ``scan_out[19]``
      - txc_top
-     - 979
-     - yes
+     - 980
+     - no
 
 .. end generated scan
 
@@ -1039,6 +1071,6 @@ Estimates
 The kit's SRAM views are typical only, and serve every corner with a 10%
 derate. Every figure that involves an SRAM is therefore an estimate: the
 slack of paths that start or end at an SRAM, the clock arrival at the SRAM
-clock pins, and the SRAM
-power that the static IR analysis assumes. The port budgets, the outlines,
-the pin order and the scan chains do not depend on them.
+clock pins, and the SRAM power that the static IR analysis assumes. The port
+budgets, the outlines, the pin order and the scan chains do not depend on
+them.
