@@ -284,8 +284,8 @@ def flat_budgets(layouts, checks):
                 cells.append("-")
             else:
                 top, inside = row["top"][0], row["bank"][0]
-                top_text = f"**{top:.1f}**" if top > 533 else f"{top:.1f}"
-                inside_text = f"**{inside:.1f}**" if inside > 329 else f"{inside:.1f}"
+                top_text = f"**{top:.1f}**" if top > 500 else f"{top:.1f}"
+                inside_text = f"**{inside:.1f}**" if inside > 306 else f"{inside:.1f}"
                 cells.append(f"{top_text} / {inside_text}")
         body.append([f"``{group}``", direction[:3] if direction == "output" else "in"] + cells)
     summary = []
