@@ -56,3 +56,8 @@ r13-06,2026-12-23,txc_top,bench,,,,,,,make probes on release 1.3's bench (patche
 r13-07,2026-12-23,txc_top,bench,,,,,,,bench patch 05 with the testbench review's fixes: both probes pass 11 of 11 (latency 10 and 11 cycles); lost event fails in 9 runs; function checks pass at both levels; top draws 29/27/26/28 of 30 and bank 30 of 30 each
 r13-08,2026-12-24,both,signoff,59.4,0.0,10.4,0,0,6150,bench patch 05 with random phases 5 and 6 and rsp 3 and 4 rebuilt and reads across 2^16 in split and miss 4: top draws 29/27/26/29 of 30 (seed 4 #6 and #95 killed); sequential proofs of seed 2 #23 and seed 3 #22; make signoff --release from a clean clone of 199f44e: SIGNOFF PASS at both levels and every own check passes
 r13-09,2026-12-24,txc_top,bench,,,,,,,fragment count runs of every unit from the split unit to the tracker (split and tracker / bins and flush / routes / bank / credit rules / response unit) prove the release rule of the tracker runs: seed 2 #0 and seed 4 #27 proved equal at the ports from the first reset; every bad input fails; function checks pass at both levels on the unchanged bench
+r20-01,2026-12-24,both,place,36.4,0.0,,,,,release 1.3's RTL placed at 833 ps: bank +36.4 ps and top +49.1 ps; every path class meets 833 ps so no RTL change
+r20-02,2026-12-24,both,signoff,23.1,0.0,7.8,0,0,,routed at 833 ps with the bank in release 1.3's outline and 399 top spares: bank +23.1/+7.8 ps and top +48.6/+10.9 ps in sign-off; flat +42.3/+10.6 ps; top ECO stage passes the routed top on unchanged
+r20-03,2026-12-24,both,crosstalk,-317.1,,-37.2,,,,coupling model of the layout tool: bank -157.5/-37.2 ps and top -317.1/-34.5 ps; coupling-aware trial missed 833 ps quiet at the top and was dropped
+r20-04,2026-12-24,txc_top,rebuild,,,,,,,release 1.3's top rebuilt twice from 032fd17: checksums of 1.1 and 1.2 pass and both builds agree byte for byte (releases/release-1.3.md5)
+rel-2.0,2026-12-24,both,signoff,48.6,0.0,10.9,0,0,67130,make signoff SIGNOFF_FLAGS=--release from a clean clone of d0f0b01 (70 min): SIGNOFF PASS at txc_bank_1200 and txc_top_1200 and every own check passes; routed DEFs equal to r20-02
