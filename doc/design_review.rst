@@ -354,7 +354,7 @@ for release 2.0.
      - The reference model counts the causes, and the bench checks the
        counters after every phase, against exact figures where the phase
        fixes the cause and against the model's bounds elsewhere
-       (``eco/patches/02-bench.patch``).
+       (bench patch 02 of commit c8916e0, now in the tree).
      - the ECO's sign-off bench, coverage and mutants checks; in release
        1.2 its own counter mutant script (616 of 750 mutants killed, the
        134 others listed with their reason), which release 1.3 takes out
@@ -405,7 +405,7 @@ for release 2.0.
        after a write there where 288 was expected. The patch list took the
        missing file out without an error.
      - high
-     - The bench patch (``eco/patches/04-bench.patch``) gives the model
+     - The bench patch (04 of commit 032fd17, now in the tree) gives the model
        CLEAR_COUNTERS and the new ID, moves the unused address to 0x20C and
        adds the cases of CLEAR_COUNTERS. The make rules list the four
        patches by name, so a missing one stops the build.
