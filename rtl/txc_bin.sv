@@ -1,6 +1,7 @@
 // Binning unit. Both lanes' tile requests are matched against the open bins in
 // one cycle, each joins its line's bin or takes the lowest free one, and the
-// bin counts move by up to two. The slot gives the register file and row of the
+// bin counts move by up to two. Two lanes that need the last free bin take
+// turns. The slot gives the register file and row of the
 // entry, which is registered here for txc_bin_store. A bin closes when it is
 // full, when its age reaches the timeout, or when a lane needs a bin and none
 // is free, and once its writes have drained it is offered to txc_flush as the
@@ -166,17 +167,31 @@ module txc_bin
 
   assign valid = tile_valid & ~wr_hold;
 
+  // When both lanes need a new bin, for different lines, and only one bin is
+  // free, lane 0 takes it unless lane 1 lost the last such contest. Lane 1 is
+  // preferred from the edge at which lane 0 took the last free bin that lane 1
+  // also needed until the edge at which lane 1's tile request is accepted, so
+  // the lanes take turns and neither waits for bins without bound.
+  logic                prefer1;
+  logic                need1;
+  logic                yield0;
+
+  assign need1 = valid[1] & ~any_hit[1] & ~same_line;
+  assign yield0 = prefer1 & need1 & ~has_two;
+
   // Lane 0 joins its line's bin or takes the lowest free bin.
+  logic                free0;
   logic                go0;
   logic                alloc0;
   logic [4:0]          slot0;
   logic [NUM_BINS-1:0] join0;
 
-  assign tile_ready[0] = (any_hit[0] | has_free) & ~wr_hold[0];
-  assign go0 = valid[0] & (any_hit[0] | has_free);
-  assign alloc0 = valid[0] & ~any_hit[0] & has_free;
+  assign free0 = has_free & ~yield0;
+  assign tile_ready[0] = (any_hit[0] | free0) & ~wr_hold[0];
+  assign go0 = valid[0] & (any_hit[0] | free0);
+  assign alloc0 = valid[0] & ~any_hit[0] & free0;
   assign slot0 = any_hit[0] ? hit_count[0] : 5'd0;
-  assign join0 = valid[0] ? (hit[0] | (any_hit[0] ? '0 : first_free)) : '0;
+  assign join0 = valid[0] ? (hit[0] | (alloc0 ? first_free : '0)) : '0;
 
   // Lane 1 follows lane 0 into a shared bin unless that bin just filled.
   logic                share_old;
@@ -227,7 +242,23 @@ module txc_bin
 
   assign closed_rest = is_closed & ~(is_closed & (~is_closed + NUM_BINS'(1)));
   assign closed_two = |closed_rest;
-  assign starved = (valid[0] & ~any_hit[0] & ~has_free) | (valid[1] & own1 & ~own_ok1);
+  assign starved = (valid[0] & ~any_hit[0] & ~free0) | (valid[1] & own1 & ~own_ok1);
+
+  // Lane 1 lost a contest when it needed a bin of its own and lane 0 took the
+  // last free one.
+  logic lost1;
+
+  assign lost1 = valid[1] & own1 & alloc0 & ~has_two;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer1 <= 1'b0;
+    end else if (lost1) begin
+      prefer1 <= 1'b1;
+    end else if (go1) begin
+      prefer1 <= 1'b0;
+    end
+  end
 
   // Flush side
   logic [NUM_BINS-1:0] take_now;
@@ -528,6 +559,7 @@ module txc_bin
         assert (!was_open[b] || is_open[b] || is_closed[b]);
       end
       assert ((by_forced & (by_forced - NUM_BINS'(1))) == '0);
+      assert (!(prefer1 && lost1));
       assert (NUM_BINS >= 2 && NUM_BINS <= 16);
     end
   end

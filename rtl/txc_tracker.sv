@@ -3,6 +3,7 @@
 // split unit in every cycle from registers. The search for the next offers
 // takes the lowest and the highest free entry and runs on registered state
 // only, so an entry is offered from the cycle after the one that freed it.
+// Two offers that wait for the last free entry get it in turn.
 module txc_tracker
   import txc_pkg::*;
 (
@@ -96,6 +97,21 @@ module txc_tracker
   assign take[0] = alloc[0] | ~free_valid[0];
   assign take[1] = alloc[1] | ~free_valid[1];
 
+  // When both offers are replaced and only one entry is free, the lanes take
+  // turns: lane 1 gets it when lane 0 got the last one so contested.
+  logic turn1;
+  logic contest;
+
+  assign contest = first_valid & ~second_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn1 <= 1'b0;
+    end else if (take == 2'b11 && contest) begin
+      turn1 <= ~turn1;
+    end
+  end
+
   // The late alloc inputs only steer these muxes.
   always_comb begin
     free_valid_next = free_valid;
@@ -103,12 +119,21 @@ module txc_tracker
     offer_mask_next = offer_mask;
     case (take)
       2'b11: begin
-        free_valid_next[0] = first_valid;
-        free_index_next[0] = first_index;
-        offer_mask_next[0] = first_mask;
-        free_valid_next[1] = second_valid;
-        free_index_next[1] = second_index;
-        offer_mask_next[1] = second_mask;
+        if (contest && turn1) begin
+          free_valid_next[0] = 1'b0;
+          free_index_next[0] = first_index;
+          offer_mask_next[0] = '0;
+          free_valid_next[1] = 1'b1;
+          free_index_next[1] = first_index;
+          offer_mask_next[1] = first_mask;
+        end else begin
+          free_valid_next[0] = first_valid;
+          free_index_next[0] = first_index;
+          offer_mask_next[0] = first_mask;
+          free_valid_next[1] = second_valid;
+          free_index_next[1] = second_index;
+          offer_mask_next[1] = second_mask;
+        end
       end
       2'b01: begin
         free_valid_next[0] = first_valid;
