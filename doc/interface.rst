@@ -197,10 +197,18 @@ raise and lower ``reqN_ready`` in any cycle, and the core must not wait for
 ``reqN_ready`` before it raises ``reqN_valid``. Ready is low during reset.
 
 A lane stalls (ready low) while its request needs a fragment tracker entry
-or a bin and none is free, while the bin store write buffer that its entry
-needs is still full, and for the cycle in which a descriptor is written.
-With coherent requests that all hit, both lanes can transfer in every cycle
-(see the specification, section Throughput and latency).
+or a bin and none is free for it, while the bin store write buffer that its
+entry needs is still full, for the cycle in which a descriptor is written,
+and for one cycle per extra tile request of a split request. Outside reset,
+ready is low only for these reasons. When both lanes need the last free
+tracker entry, or both need a new bin for different lines and one bin is
+free, the lanes get it in turn (specification, sections Binning and
+Responses). With coherent requests that all hit, both lanes can transfer in
+every cycle (see the specification, section Throughput and latency).
+
+Every request that transfers is answered, whatever the other lane sends. No
+bound is given on the time from the transfer to the response with ``last``,
+since it grows with the misses, TIMEOUT and the traffic of both lanes.
 
 The ray ID must be unique among all outstanding requests of both lanes. A
 request is outstanding from its transfer until the response that carries
@@ -318,9 +326,19 @@ high, not counting the edge that completes the previous transfer. The
 master can therefore start the next transfer in the cycle after an ack.
 Only one transfer is in progress at a time. ``ctl_ack`` rises after the
 edge that follows the sampling edge at the earliest, and a transfer takes
-three cycles or more. The ack of an INVALIDATE write comes only when the
-invalidate is done, which can take hundreds of cycles if a bank waits for
-a fill. In an idle cache, with no request in flight, no outstanding miss
+three cycles or more. Every transfer but an INVALIDATE write takes exactly
+three cycles: ``ctl_ack`` is high at the third rising edge, counting the
+sampling edge as the first.
+
+The ack of an INVALIDATE write comes only when every bank is idle. While
+the invalidate runs, the flush streams still send the bins that they hold,
+so a bank can meet the lines of up to ten bins (eight entries in its input
+queue, and the current and next bin of the stream that serves it). Each of
+these can miss once, and the misses of one bank come one after another.
+With an L2 that takes every request at once and answers within 500 cycles,
+the ack therefore comes at most 5,200 cycles after the sampling edge, a
+bound derived from these sizes and not measured. There is no bound while
+the L2 holds ``l2_req_ready`` low. In an idle cache, with no request in flight, no outstanding miss
 and no response in the last 16 cycles, an INVALIDATE write takes eight
 cycles: ``ctl_ack`` is high at the eighth rising edge, counting the
 sampling edge as the first.
@@ -368,39 +386,39 @@ Register map
        busy, [6] invalidate running (reads 0, see below), [31:7] 0
    * - 0x204
      - REQUESTS
-     - RC
+     - R, W clears
      - 0
      - lane requests accepted on both lanes
    * - 0x205
      - RESPONSES
-     - RC
+     - R, W clears
      - 0
      - responses sent on both lanes
    * - 0x206
      - L2_REQUESTS
-     - RC
+     - R, W clears
      - 0
      - L2 requests sent
    * - 0x207
      - FILLS_DROPPED
-     - RC
+     - R, W clears
      - 0
      - fills dropped, during the drain or for a bank with no miss
        outstanding
    * - 0x208
      - FLUSH_FULL
-     - RC
+     - R, W clears
      - 0
      - bins that became flush-ready by holding 32 entries, counted as
        they close
    * - 0x209
      - FLUSH_TIMEOUT
-     - RC
+     - R, W clears
      - 0
      - bins that became flush-ready because their age reached TIMEOUT
    * - 0x20A
      - FLUSH_FORCED
-     - RC
+     - R, W clears
      - 0
      - bins closed because a lane needed a bin and none was free
    * - 0x20B
@@ -427,7 +445,7 @@ responses. STATUS shows the state in the cycle after the read is sampled.
 Because the port takes no other transfer while an INVALIDATE write waits
 for its ack, a read never finds bit 6 set.
 
-The seven counters (access RC) are 32 bits wide and wrap. REQUESTS counts
+The seven counters are 32 bits wide and wrap. A read does not clear them. REQUESTS counts
 transfers on both request lanes, RESPONSES the responses on both response
 lanes (so both can go up by 2 in one cycle), L2_REQUESTS the transfers on
 the L2 request port and FILLS_DROPPED the fills that are dropped. The edge
@@ -600,8 +618,9 @@ When both lanes carry a tile request for the same line in one cycle, both
 entries join that line's open bin in the same cycle, or share one new bin if
 no open bin has the line. Lane 0's entry takes the lower slot. If lane 0's
 entry fills the bin (slot 31), lane 1's entry opens a new bin instead. The
-entries of one bin reach the bank in slot order. Responses of different
-bins, banks and lanes come in any order.
+entries of one bin reach the bank in slot order, and the responses of one
+bin come in slot order. Responses of different bins, banks and lanes come in
+any order.
 
 Descriptor write during requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +696,8 @@ The number of edges from a lane transfer to the edge at which its tile
 request is matched against the open bins is the design's own choice. It
 must be the same for every request that is not split, on both lanes, except
 where a request or one ahead of it on its lane waits for a bin, a tracker
-entry or a write buffer, or for a descriptor write (see Request lanes).
+entry or a write buffer, or for a descriptor write (see Request lanes), or
+a split request ahead of it on its lane.
 Requests therefore meet in the bins with the spacing that they had at the
 ports.
 
@@ -685,7 +705,11 @@ We ask this because the flush causes follow from it. Which requests share a
 bin, and whether a bin fills, times out or is closed for a lane, then depend
 only on the request times at the ports and on TIMEOUT, so software that
 tunes TIMEOUT from the flush cause counters sees the same counts on every
-design of this interface. For example, with TIMEOUT at 300 and sixteen
+design of this interface. The exception is a lane that finds no free bin.
+It closes the oldest open bins, one per edge, until two closed bins wait
+for the flush streams, so how many bins it closes depends on when the
+streams take closed bins, and so does which later requests share a bin
+because of it and which lane gets the next free bin. For example, with TIMEOUT at 300 and sixteen
 bins open, a request for a new line that transfers 301 cycles after the
 first entry of the oldest bin reaches binning at the edge at which that bin
 times out, and the bin counts as a timeout. One that transfers 300 cycles

@@ -125,7 +125,7 @@ width (e = 31) it is the top level below. Otherwise the level is
 every level at least one tile wide and high.
 
 Note that m[9:6] is a linear approximation of the fraction of log2(1 + m).
-The error is below 0.09 of a level and only moves the boundaries between
+The error is below 0.15 of a level and only moves the boundaries between
 levels.
 
 Texel coordinates
@@ -239,6 +239,9 @@ allocates the lowest free bin, and both lanes can join or allocate in the
 same cycle. When both lanes carry the same line and no open bin has it, they
 share one new bin. Lane 0's entry takes the lower slot. The count of a bin
 goes up by the number of entries that join it in that cycle (0, 1 or 2).
+A request joins the open bin of its line whatever the bank of its tile, and
+that bin's bank serves it. This happens when two descriptors reach one line
+from tiles of different banks.
 
 An open bin becomes flush-ready when it holds 32 entries, when its age
 reaches the timeout setting, or when a lane needs a new bin and none is
@@ -246,9 +249,19 @@ free. The age is 0 in the cycle after the first entry and saturates at
 1,023, so a timeout of T closes the bin T + 1 cycles after its first entry,
 and lowering the timeout closes every older bin. When a lane needs a bin
 and none is free, the oldest open bin is closed, one bin per cycle, for as
-long as fewer than two closed bins wait for a flush stream. A flush-ready bin takes no more entries, and a later request for the
-same line opens a new bin. A lane stalls while it needs a bin and none is
+long as fewer than two closed bins wait for a flush stream. A flush-ready
+bin takes no more entries, and a later request for the same line opens a
+new bin. A lane stalls while it needs a bin and none is
 free, or while its entry's bin store write buffer is full.
+
+When both lanes need a new bin in one cycle, for different lines, and only
+one bin is free, one lane takes it and the other stalls as if no bin were
+free, closing the oldest open bin as above. Lane 0 takes it unless lane 1
+is preferred. Lane 1 becomes preferred at an edge at which lane 0 took the
+last free bin while lane 1 needed a new bin of its own, and stays preferred
+until the edge at which its tile request is accepted. Lanes that compete
+for the last free bin therefore take it in turn, and neither waits for bins
+while the other keeps bringing new lines.
 
 Bin store
 ~~~~~~~~~
@@ -337,7 +350,9 @@ lines and one miss outstanding.
      - {set, way}
 
 Valid bits (one per line) and the pseudo-LRU state (three bits per set) are
-flip-flops. The pipeline runs one entry per cycle at hit:
+flip-flops. The three bits form a binary tree: bit 0 picks ways 0 and 1 or
+ways 2 and 3, bits 1 and 2 pick the way within each pair, and a hit points
+every bit on its path away from the hit way. The pipeline runs one entry per cycle at hit:
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +523,10 @@ unsplit request's entry carries tracker index 0),
 and ``last`` is set on the response that takes it to 0. When both lanes
 carry fragments of the same request in one cycle the count falls by 2, and
 only lane 1 can carry ``last``. The tracker has 32 entries. ``txc_split``
-stalls a lane whose request needs an entry while none is free.
+stalls a lane whose request needs an entry while none is free. The tracker
+offers each lane a free entry from a register. When both offers are refilled
+in one cycle and only one entry is free, the lanes get it in turn, lane 0
+first after reset.
 
 Throughput and latency
 ----------------------
