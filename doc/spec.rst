@@ -303,7 +303,7 @@ already hold.
 Flush cause counters
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 counts the bins that close, by cause, for software
+The cache counts the bins that close, by cause, for software
 that tunes TIMEOUT. The register map and the rules of reading and clearing
 are in the interface specification (section Control port). ``txc_bin``
 keeps two flags for each bin on its own clock, ``was_open`` (the bin was
@@ -469,20 +469,15 @@ banks' registers, so their insertion is the arrival at a bank's clock pin
 plus the bank's own, at most 520 ps by the plan, inside the limit of
 595 ps.
 
-Release 2.0 planned the top's shares again. Up to release 1.3 the plan
-gave the top 200 ps and 25 ps of skew, and counted the 200 ps at the top's
-registers, which no tree balanced on the banks can meet, since the banks'
-registers are clocked about 150 ps after their pins. The top's share now
-ends at the banks' clock pins. The clock enters at the middle of the west
-edge and reaches the east banks' pins across the spine, some 180 um, through
-a first-level clock gate beside each pin, which took 208 to 210 ps at SS in
-release 2.0's routed top, so the share is 220 ps. The routed tree of the
-top's 8,338 registers spread over 28.6 to 29.9 ps, and a tighter skew
-target for the tree builder and for the evening-out after global routing
-(15 ps in place of 25) gave the same skew and slacks after routing (run
-r20-02), so the
-top's skew share is 30 ps. The total of the plan (30 + 15 + 25 ps) stays
-far inside the limit of 100 ps.
+The top's share ends at the banks' clock pins, not at the top's registers,
+since the banks' registers are clocked about 150 ps after their pins and no
+tree balanced on them could meet a share counted at the top's registers. The
+clock enters at the middle of the west edge and reaches the east banks' pins
+across the spine, some 180 um, through a first-level clock gate beside each
+pin. The routed top reaches the banks' pins in 187.7 ps at most and spreads
+its 8,340 registers over 17.0 ps (nominal, run r21-01), inside the shares of
+220 ps and 30 ps. The total of the plan (30 + 15 + 25 ps) stays far inside
+the limit of 100 ps.
 
 Fill distribution
 ~~~~~~~~~~~~~~~~~
@@ -680,8 +675,7 @@ because the added connections reach only scan inputs.
 The flush cause counters add 171 scan flip-flops to the top, and the 21
 spare flip-flops (section Floorplan) 21 more. They are stitched by location
 with the rest, and every chain is 979 to 981 flip-flops long, as the scan
-shift check counts them. Release 1.2 had put the same flops on the standing
-chains of release 1.1 in runs of 9 or 10.
+shift check counts them.
 
 Floorplan
 ---------
@@ -709,28 +703,26 @@ above and below for the port logic. The spine takes the width that is left.
    * - ``txc_bank``
      - 106.5 x 106.4
      - 104.3 x 104.2
-     - 52.0% of the core outside the SRAMs
+     - 52.8% of the core outside the SRAMs
 
-The figures are those of the final layouts of release 1.1 (run top-28 and,
-unchanged since release 1.0, bank-08). The
-bank's core is sized for 45% at the floorplan, and the port buffers, repair
-and the clock tree take it to 52.0% when routed, which the floorplan check
+The figures are those of the delivered layouts (run r21-01). The bank's
+core is sized for 45% at the floorplan, and the port buffers, repair and
+the clock tree take it to 52.8% when routed, which the floorplan check
 holds to 51% to 53%. The top's die follows from the banks, the channels and
 the 1.2 aspect ratio, and its area of 67,130 um2 lies inside the outline
-goal of 65,760 to 68,440 um2 that 52% partition utilization gives. The channels between the west banks and between the east banks are
-10.74 um wide, under the 12 um limit.
+goal of 65,760 to 68,440 um2 that 52% partition utilization gives. The
+channels between the west banks and between the east banks are 10.74 um
+wide, under the 12 um limit.
 
 The requirements estimate about 24,000 cells for each bank and 18,000 for
 the top, about 114,000 as placed in all. Both estimates are off, at any bin
-count. The bank's datapath is narrow, so it synthesizes to 13,328 cells and
-holds 17,049 logic cells when routed. The top holds the landing FIFOs, the
+count. The bank's datapath is narrow, so it synthesizes to 13,602 cells and
+holds 17,304 logic cells when routed. The top holds the landing FIFOs, the
 lane pipelines, the bin store's buffers and the fill port, so it
-synthesizes to 30,883 cells. In release 1.0 its layout added about 8,500
-buffers for slew and load (nearly all of them against crosstalk, which no
-limit asks for), 7,100 hold buffers and 4,200 timing buffers, for 52,784
-logic cells; since release 1.1 it adds about 6,300 in all, for about 38,700
-(the README gives the release's counts). The bank is not padded, and the
-top's function is not cut, to meet the estimates. The sign-off
+synthesizes to 32,249 cells, and its layout adds repair, hold and clock
+buffers and the 399 spares, for 41,033 logic cells. The whole design holds
+110,249 (run r21-01). The bank is not padded, and the top's function is not
+cut, to meet the estimates. The sign-off
 configuration's ``cells`` setting (48,000 for the bank, 36,000 for the top)
 is not the estimate but a ceiling for the synthesized netlist at twice it,
 since synthesis settings alone move the count by about half; the sign-off
@@ -758,10 +750,8 @@ flip-flop are held by dont_touch. The spare flip-flop hangs on the free
 clock and sits on a scan chain, so it is timed and shifted like every other
 flop. The layout creates the spares after the first global placement,
 holds them in place through the timing-driven placement and then legalizes
-them with the rest. Release 2.0 uses none of them, so all 378 spares and
-21 tie cells are free. (Release 1.3 had taken seven of release 1.2's
-spares, in the metal layers alone, for CLEAR_COUNTERS and the ID, which
-release 2.0 has in its RTL.)
+them with the rest. The delivered layout uses none of them, so all 378
+spares and 21 tie cells are free.
 
 Request and response ports are on the south edge within the spine, lane 0
 in the west half and lane 1 in the east half. The L2 port is on the north
