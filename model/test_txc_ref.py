@@ -458,6 +458,37 @@ def test_model_forced_close_at_the_timeout_edge():
         assert causes(model) == expected
 
 
+def test_model_lanes_take_turns_for_the_last_bin():
+    # Every request needs a bin of its own, so once the sixteen are taken
+    # the lanes meet at each bin that frees.
+    model = ref.TxcModel()
+    model.set_descriptor(0, Descriptor(base=0x1000, log2_width=6, log2_height=6,
+                                       max_level=0))
+    phase = []
+    for n in range(40):
+        for lane in (0, 1):
+            k = 2 * n + lane
+            phase.append(LaneRequest(lane, 0, aimed(k, 4 * (k % 16) + 1, 0, 4 * (k // 16) + 1, 0,
+                                                    log2_size=6)))
+    responses = model.run_phase(phase)
+    assert [r.lane for r in responses] == [0, 1] * 40
+    assert not model.prefer1
+    assert causes(model)[0] == 0 and sum(causes(model)) == 80
+
+
+def test_model_lanes_take_turns_for_the_last_tracker_entry():
+    # One entry free, and both lanes send two split requests. Lane 0 gets
+    # the first contest after reset, lane 1 the second.
+    model = model_with_texture()
+    model.tracker.count = [1] * (ref.NUM_TRACK - 1) + [0]
+    phase = [LaneRequest(lane, 0, aimed(10 * lane + n, 3, 0, 4 * n + 1, 0))
+             for lane in (0, 1) for n in range(2)]
+    responses = model.run_phase(phase)
+    order = [r.ray for r in responses if r.last]
+    assert order == [0, 10, 1, 11]
+    assert model.tracker.turn == 1
+
+
 def test_model_cause_counters_clear_and_reset():
     model = model_with_texture()
     model.run_phase([LaneRequest(0, 0, aimed(1, 5, 0, 5, 0))])

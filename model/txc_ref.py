@@ -427,6 +427,8 @@ class BankCache:
 class Tracker:
     def __init__(self):
         self.count = [0] * NUM_TRACK
+        # lane that gets the next entry that both lanes wait for
+        self.turn = 0
 
     def free_indices(self):
         return [k for k in range(NUM_TRACK) if self.count[k] == 0]
@@ -503,6 +505,7 @@ class TxcModel:
         self.timeout = TIMEOUT_RESET
         self.banks = [BankCache(self.policy) for _ in range(NUM_BANKS)]
         self.bins = [Bin(k) for k in range(NUM_BINS)]
+        self.prefer1 = False
         self.tracker = Tracker()
         self.counters = {name: 0 for name in COUNTER_NAMES.values()}
 
@@ -610,17 +613,43 @@ class TxcModel:
         return responses
 
     def _lane_step(self, cycle, lanes):
-        for lane in (0, 1):
+        # Acceptance. When both lanes wait for the last free tracker entry,
+        # they get it in turn.
+        waiting = [lane for lane in (0, 1) if not lanes[lane]["tiles"] and lanes[lane]["queue"]
+                   and lanes[lane]["next_time"] <= cycle]
+        order = (0, 1)
+        splits = [lane for lane in waiting
+                  if len(self.tile_requests(lanes[lane]["queue"][0].request)) > 1]
+        if len(splits) == 2 and len(self.tracker.free_indices()) == 1:
+            order = (self.tracker.turn, 1 - self.tracker.turn)
+            self.tracker.turn ^= 1
+        for lane in order:
             state = lanes[lane]
-            if not state["tiles"] and state["queue"] and state["next_time"] <= cycle:
-                if self._accept(state["queue"][0], state):
-                    state["queue"].pop(0)
-                    gap = state["queue"][0].gap if state["queue"] else 0
-                    state["next_time"] = cycle + 1 + gap
+            if lane in waiting and self._accept(state["queue"][0], state):
+                state["queue"].pop(0)
+                gap = state["queue"][0].gap if state["queue"] else 0
+                state["next_time"] = cycle + 1 + gap
 
-            if state["tiles"]:
-                if self._bin_append(cycle, state["tiles"][0]):
-                    state["tiles"].pop(0)
+        # Binning. When both lanes need a new bin for different lines and one
+        # bin is free, lane 0 takes it unless lane 1 lost the last such contest.
+        heads = [lanes[lane]["tiles"][0] if lanes[lane]["tiles"] else None for lane in (0, 1)]
+        contest = (heads[0] is not None and heads[1] is not None
+                   and heads[0]["line"] != heads[1]["line"]
+                   and self._open_bin(heads[0]["line"]) is None
+                   and self._open_bin(heads[1]["line"]) is None
+                   and sum(b.state == "free" for b in self.bins) == 1)
+        for lane in (0, 1):
+            if heads[lane] is None:
+                continue
+            if lane == 0 and contest and self.prefer1:
+                self._starve(cycle)
+                continue
+            if self._bin_append(cycle, heads[lane]):
+                lanes[lane]["tiles"].pop(0)
+                if lane == 1:
+                    self.prefer1 = False
+            elif lane == 1 and contest:
+                self.prefer1 = True
 
     def _accept(self, item, state):
         request = item.request
@@ -638,16 +667,22 @@ class TxcModel:
                                        lane=item.lane, fragments=len(tiles)))
         return True
 
+    def _open_bin(self, line):
+        for b in self.bins:
+            if b.state == "open" and b.line == line:
+                return b
+        return None
+
     def _bin_append(self, cycle, tile):
         # Lane 0 is served first, so two entries for one new line share a
         # bin, and lane 1 opens a new bin when lane 0's entry fills the last
         # slot of the old one.
-        for b in self.bins:
-            if b.state == "open" and b.line == tile["line"]:
-                b.entries.append(tile)
-                if len(b.entries) == BIN_SLOTS:
-                    self._close(b, "full")
-                return True
+        b = self._open_bin(tile["line"])
+        if b is not None:
+            b.entries.append(tile)
+            if len(b.entries) == BIN_SLOTS:
+                self._close(b, "full")
+            return True
 
         free = [b for b in self.bins if b.state == "free"]
         if free:
@@ -660,14 +695,18 @@ class TxcModel:
             b.sent = 0
             return True
 
-        # No free bin. We close the oldest open bin only when no bin is
-        # already closed and on its way out, since that one frees a bin soon.
+        self._starve(cycle)
+        return False
+
+    def _starve(self, cycle):
+        """A lane needs a bin and gets none. We close the oldest open bin
+        only when no bin is already closed and on its way out, since that one
+        frees a bin soon."""
         if not any(b.state in ("ready", "flushing") for b in self.bins):
             open_bins = [b for b in self.bins if b.state == "open"]
             if open_bins:
                 oldest = min(open_bins, key=lambda b: (b.first_cycle, b.index))
                 self._close(oldest, "timeout" if self._timed_out(oldest, cycle) else "forced")
-        return False
 
     # The age is 0 in the cycle after the first entry, so a bin times out
     # T + 1 cycles after it and takes entries in T + 2 cycles.
