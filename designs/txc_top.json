@@ -67,7 +67,8 @@
       "+test=ctl",
       "+test=reset",
       "+test=rsp",
-      "+test=random"
+      "+test=random",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -251,8 +251,12 @@ class Case:
         return width, bias & 0xFF
 
     def aim(self, lane, texture, x0, y0, fx=None, fy=None, level=0, gap=0, style=None,
-            hold=False, code=0):
-        """Request whose footprint starts at texel (x0, y0) of a level."""
+            hold=False, code=0, width=None):
+        """Request whose footprint starts at texel (x0, y0) of a level.
+
+        width: a cone width word that gives the level with no LOD bias, in
+        place of a random one.
+        """
         desc = self.textures[texture]
         assert 0 <= x0 < 1 << (desc.log2_width - level)
         assert 0 <= y0 < 1 << (desc.log2_height - level)
@@ -265,7 +269,11 @@ class Case:
             shift = 16 - log2_size + level
             top = ((c0 * 256 + f + 128) % (256 << (log2_size - level))) << shift
             fractions.append(top | self.rng.getrandbits(shift))
-        width, bias = self.cone_width(level, desc)
+        if width is None:
+            width, bias = self.cone_width(level, desc)
+        else:
+            bias = 0
+            assert ref.mip_level(width, bias, desc) == level
         request = self.raw(lane, texture, self.axis_bits(fractions[0], style),
                            self.axis_bits(fractions[1], style), width, bias, gap, hold, code)
         foot = ref.footprint(request, desc)
@@ -1734,6 +1742,42 @@ def tracker_phases(case):
     case.end_phase()
 
 
+# Lane fairness: requests per lane in the bin phase and in the tracker
+# phase, and the base of the 4096 x 4096 texture
+LANES_BINS = 180
+LANES_TRACKER = 80
+LANES_BASE = 0x400000
+
+
+def lanes():
+    """Both lanes compete for the last free bin, then for the last free
+    fragment tracker entry."""
+    case = Case("lanes", 12)
+    rng = case.rng
+    case.texture(0, LANES_BASE, 12, 12, 0)
+
+    # Every request brings a new line, so that it needs a bin of its own and
+    # misses. Request k names tile (k mod 1024, 3 floor(k / 1024) mod 1024).
+    # The lanes take k in groups of four, lane 0 first, so that they never
+    # share a line and each lane visits the four banks in turn.
+    for n in range(LANES_BINS):
+        for lane in (0, 1):
+            k = 8 * (n // 4) + 4 * lane + n % 4
+            tx, ty = k % 1024, 3 * (k // 1024) % 1024
+            case.aim(lane, 0, 4 * tx + rng.randint(1, 2), 4 * ty + rng.randint(1, 2), width=0)
+    case.end_phase()
+
+    # Split requests in a chain along a row of new lines, row 1 for lane 0
+    # and row 3 for lane 1. Request n covers tiles n and n + 1, so each bin
+    # holds two entries and each fill completes one request. The 32 tracker
+    # entries then run out before the bins do, and entries free one at a time.
+    for n in range(LANES_TRACKER):
+        for lane in (0, 1):
+            case.aim(lane, 0, 4 * n + 3, 4 * (1 + 2 * lane) + rng.randint(1, 2), width=0)
+    case.end_phase()
+    return case
+
+
 CLEAR_TIMEOUT = 40
 # In smoke phase 5 the bins that fill take 94 cycles from lane 0's first
 # request, which comes MEET_LEAD cycles after the phase starts.
@@ -1868,6 +1912,7 @@ TESTS = {
     "reset": reset,
     "rsp": rsp,
     "random": random_test,
+    "lanes": lanes,
 }
 
 

@@ -13,6 +13,17 @@ module txc_tb;
   localparam int CTL_CYCLES = 3000;
   localparam int SUSTAINED_GOAL = 2000;
 
+  // Bounds of the lanes test. Four banks with one miss each at the L2 free
+  // about one bin, or one tracker entry in the chain of split requests, per
+  // 25 cycles, so each lane of a fair cache gets one about every 50 cycles.
+  // A request waits at its port for at most two of them, which can free one
+  // fill (about 110 cycles) apart, and we allow twice that. About 75
+  // requests are in flight (ten in each lane's front end, the 16 bins and
+  // nine in each bank), so one takes about 1,850 cycles from its transfer to
+  // last, and we allow 3,000 for a bank whose queue runs longer.
+  localparam int PORT_WAIT_LIMIT = 500;
+  localparam int TO_LAST_LIMIT = 3000;
+
   // reset timing at the ports, in edges after the release of rst_n
   localparam int REQ_FIRST_EDGE = 3;
   localparam int CTL_SAMPLE_EDGE = 3;
@@ -152,6 +163,8 @@ module txc_tb;
   int  output_room_phase = -1;
   int  drain_probe_phase = -1;
   int  stray_fill_phase = -1;
+  bit  fair_test = 1'b0;
+  string fair_label [MAX_PHASE];
 
   // case files
   logic [127:0] req_mem [MAX_REQ];
@@ -647,6 +660,18 @@ module txc_tb;
         foreach (phase_latency_min[p]) begin
           phase_latency_min[p] = 1;
           phase_latency_max[p] = 400;
+        end
+      end
+      "lanes": begin
+        // traffic from the end of the drain, each fill sampled 100 edges
+        // after its request
+        fair_test = 1'b1;
+        fair_label[0] = "bins";
+        fair_label[1] = "tracker";
+        idle_before[0] = DRAIN_CYCLES;
+        foreach (phase_latency_min[p]) begin
+          phase_latency_min[p] = 99;
+          phase_latency_max[p] = 99;
         end
       end
       default: begin
@@ -2027,6 +2052,84 @@ module txc_tb;
     $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
+  // Lane fairness
+  bit     fair_running = 1'b0;
+  longint port_wait [2] = '{0, 0};
+  longint worst_wait [2] = '{0, 0};
+
+  // edges with valid high and ready low since the lane's last transfer
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fair_running && rst_n === 1'b1 && req_valid[lane] === 1'b1 && req_ready[lane] !== 1'b1) begin
+        port_wait[lane]++;
+        if (port_wait[lane] > worst_wait[lane]) begin
+          worst_wait[lane] = port_wait[lane];
+        end
+        if (port_wait[lane] == PORT_WAIT_LIMIT + 1) begin
+          fail($sformatf("lane %0d: a request has waited at the port for more than %0d cycles",
+                         lane, PORT_WAIT_LIMIT));
+        end
+      end else begin
+        port_wait[lane] = 0;
+      end
+    end
+  end
+
+  // The stretch in which both lanes competed ends with the last transfer of
+  // the lane that ran out of requests first.
+  task automatic report_fairness(input int phase);
+    longint last_transfer [2] = '{0, 0};
+    longint both_until;
+    longint to_last;
+    longint worst_to_last [2] = '{0, 0};
+    longint total_to_last [2] = '{0, 0};
+    int taken [2] = '{0, 0};
+    int count [2] = '{0, 0};
+    int late [2] = '{0, 0};
+    logic [15:0] ray;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (lane_list[lane][n]) begin
+        ray = req_mem[lane_list[lane][n]][15:0];
+        if (int'(req_mem[lane_list[lane][n]][115:113]) == phase && accepted_at[ray] > last_transfer[lane]) begin
+          last_transfer[lane] = accepted_at[ray];
+        end
+      end
+    end
+    both_until = last_transfer[0] < last_transfer[1] ? last_transfer[0] : last_transfer[1];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (lane_list[lane][n]) begin
+        ray = req_mem[lane_list[lane][n]][15:0];
+        if (int'(req_mem[lane_list[lane][n]][115:113]) != phase) begin
+          continue;
+        end
+        count[lane]++;
+        taken[lane] += int'(accepted_at[ray] <= both_until);
+        to_last = score.answered_cycle(ray) - 1 - accepted_at[ray];
+        total_to_last[lane] += to_last;
+        if (to_last > worst_to_last[lane]) begin
+          worst_to_last[lane] = to_last;
+        end
+        late[lane] += int'(to_last > TO_LAST_LIMIT);
+      end
+      if (late[lane] > 0) begin
+        fail($sformatf("lane %0d: %0d requests waited more than %0d cycles from transfer to last, the longest %0d",
+                       lane, late[lane], TO_LAST_LIMIT, worst_to_last[lane]));
+      end
+    end
+
+    $display("phase %0d (%0s): both lanes competed for %0d cycles, lane 0 took %0d requests and lane 1 %0d; worst port wait %0d and %0d, worst transfer to last %0d and %0d, mean %0d and %0d cycles",
+             phase, fair_label[phase], both_until - phase_start[phase], taken[0], taken[1], worst_wait[0],
+             worst_wait[1], worst_to_last[0], worst_to_last[1], total_to_last[0] / (count[0] > 0 ? count[0] : 1),
+             total_to_last[1] / (count[1] > 0 ? count[1] : 1));
+    $display("FIGURE %0s_taken %0d/%0d", fair_label[phase], taken[0], taken[1]);
+    $display("FIGURE %0s_port_wait %0d", fair_label[phase], worst_wait[0] > worst_wait[1] ? worst_wait[0] : worst_wait[1]);
+    $display("FIGURE %0s_to_last %0d", fair_label[phase],
+             worst_to_last[0] > worst_to_last[1] ? worst_to_last[0] : worst_to_last[1]);
+    worst_wait = '{0, 0};
+  endtask
+
   task automatic report_throughput(input int phase);
     longint start;
     longint stop;
@@ -2100,6 +2203,7 @@ module txc_tb;
         ctl_actions(phase, KIND_SETUP);
       end
       watched_phase = phase;
+      fair_running = fair_test;
       l2.stray_fills = phase == stray_fill_phase || stray_bank[phase] >= 0;
       l2.stray_only = stray_bank[phase];
       if (phase == output_room_phase) begin
@@ -2129,6 +2233,10 @@ module txc_tb;
         wait_phase(phase);
       end
       end_declared(phase);
+      if (fair_test) begin
+        fair_running = 1'b0;
+        report_fairness(phase);
+      end
       // The sequences with resets take their figures after each round.
       if (phase != reset_phase && !(drain_probe_phase >= 0 && phase >= drain_probe_phase)) begin
         add_figures(phase);
