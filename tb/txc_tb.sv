@@ -13,14 +13,7 @@ module txc_tb;
   localparam int CTL_CYCLES = 3000;
   localparam int SUSTAINED_GOAL = 2000;
 
-  // Bounds of the lanes test. Four banks with one miss each at the L2 free
-  // about one bin, or one tracker entry in the chain of split requests, per
-  // 25 cycles, so each lane of a fair cache gets one about every 50 cycles.
-  // A request waits at its port for at most two of them, which can free one
-  // fill (about 110 cycles) apart, and we allow twice that. About 75
-  // requests are in flight (ten in each lane's front end, the 16 bins and
-  // nine in each bank), so one takes about 1,850 cycles from its transfer to
-  // last, and we allow 3,000 for a bank whose queue runs longer.
+  // lanes test bounds, derived in tb/README.rst (Lane fairness)
   localparam int PORT_WAIT_LIMIT = 500;
   localparam int TO_LAST_LIMIT = 3000;
 
