@@ -2116,7 +2116,8 @@ module txc_tb;
              phase, fair_label[phase], both_until - phase_start[phase], taken[0], taken[1], worst_wait[0],
              worst_wait[1], worst_to_last[0], worst_to_last[1], total_to_last[0] / (count[0] > 0 ? count[0] : 1),
              total_to_last[1] / (count[1] > 0 ? count[1] : 1));
-    $display("FIGURE %0s_taken %0d/%0d", fair_label[phase], taken[0], taken[1]);
+    $display("FIGURE %0s_lane0_taken %0d", fair_label[phase], taken[0]);
+    $display("FIGURE %0s_lane1_taken %0d", fair_label[phase], taken[1]);
     $display("FIGURE %0s_port_wait %0d", fair_label[phase], worst_wait[0] > worst_wait[1] ? worst_wait[0] : worst_wait[1]);
     $display("FIGURE %0s_to_last %0d", fair_label[phase],
              worst_to_last[0] > worst_to_last[1] ? worst_to_last[0] : worst_to_last[1]);
