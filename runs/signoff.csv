@@ -56,19 +56,19 @@ txc_top_1200,bench_idle_end_ns,1076.65
 txc_top_1200,bench_idle_start_ns,743.452
 txc_top_1200,bench_sustained_lane_req_per_kcycle,2000
 txc_top_1200,bench_sustained_rsp_per_kcycle,2000
-txc_top_1200,cell_area_um2,6165.15
+txc_top_1200,cell_area_um2,6187.65
 txc_top_1200,core_area_um2,66010.8
 txc_top_1200,die_area_um2,67130.1
 txc_top_1200,excepted_endpoints,8
 txc_top_1200,exceptions,6
-txc_top_1200,hold_slack_ns,0.010925
+txc_top_1200,hold_slack_ns,0.010946
 txc_top_1200,max_delays_ns,0.833
 txc_top_1200,period_ns,0.833
-txc_top_1200,power_mw,245.18
-txc_top_1200,setup_slack_ns,0.048638
-txc_top_1200,synth_cells,32500
-txc_top_1200,timed_endpoints,39426
-txc_top_1200,wire_length_um,493693
+txc_top_1200,power_mw,245.366
+txc_top_1200,setup_slack_ns,0.046215
+txc_top_1200,synth_cells,32249
+txc_top_1200,timed_endpoints,39434
+txc_top_1200,wire_length_um,491462
 txc_top_eco,bench_cycles,6166
 txc_top_eco,bench_idle_end_ns,1149.03
 txc_top_eco,bench_idle_start_ns,793.432
