@@ -2082,7 +2082,7 @@ module txc_tb;
     logic [15:0] ray;
 
     for (int lane = 0; lane < 2; lane++) begin
-      foreach (lane_list[lane][n]) begin
+      for (int n = 0; n < lane_list[lane].size(); n++) begin
         ray = req_mem[lane_list[lane][n]][15:0];
         if (int'(req_mem[lane_list[lane][n]][115:113]) == phase && accepted_at[ray] > last_transfer[lane]) begin
           last_transfer[lane] = accepted_at[ray];
@@ -2092,7 +2092,7 @@ module txc_tb;
     both_until = last_transfer[0] < last_transfer[1] ? last_transfer[0] : last_transfer[1];
 
     for (int lane = 0; lane < 2; lane++) begin
-      foreach (lane_list[lane][n]) begin
+      for (int n = 0; n < lane_list[lane].size(); n++) begin
         ray = req_mem[lane_list[lane][n]][15:0];
         if (int'(req_mem[lane_list[lane][n]][115:113]) != phase) begin
           continue;
