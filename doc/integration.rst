@@ -13,16 +13,16 @@ views, ``signoff/txc_top_1200.toml`` and the logs of the project's own
 checks. ``make integration-tables`` writes them again from the views under
 ``build/``, and it refuses a log or view that is older than the layout it
 describes. The figures in them come from the layouts and sign-off runs of
-release 2.0 (run r20-02).
+release 2.1 (run r21-01).
 
-Release 2.0 has release 1.3's function, laid out anew from the RTL at both
-levels for 1.2 GHz. It drops into release 1.3's place in the core, because
-its top keeps release 1.3's ports, pin shapes, pin order and outline. The
+Release 2.1 is the 1.2 GHz grade, laid out from the RTL at both levels. It
+drops into release 1.3's place in the core, because its top keeps release
+1.3's ports, pin shapes, pin order and outline. The
 sign-off command's frozen check compares the top with the outline, rows and
 pins of release 1.3's routed top (``releases/1.3/txc_top.pins.def``), and in
-run r20-02 it found no change to the ports, pins, pin order or outline. The
+run r21-01 it found no change to the ports, pins, pin order or outline. The
 top carries 399 spare cells in 21 clusters for later metal-only fixes
-(specification, section Floorplan). None of them is in use in release 2.0.
+(specification, section Floorplan). None of them is in use.
 In the routed DEF no spare output drives a functional input, and the spare
 flip-flops' outputs reach scan inputs only.
 
@@ -71,56 +71,56 @@ it (see Constraints), and the budget in scan shift.
      - north
      - M5 and M7
      - 417
-     - 775.5
-     - 205.2
+     - 748.6
+     - 196.2
      - 4000
    * - ``l2_fill_id[1:0]``
      - in
      - north
      - M5 and M7
      - 417
-     - 775.5
-     - 205.2
+     - 748.6
+     - 196.2
      - 4000
    * - ``l2_fill_valid``
      - in
      - north
      - M5
      - 417
-     - 775.5
-     - 205.2
+     - 748.6
+     - 196.2
      - 4000
    * - ``l2_req_addr[33:0]``
      - out
      - north
      - M5 and M7
      - 417
-     - 58.5
-     - -205.2
+     - 85.4
+     - -196.2
      - 4000
    * - ``l2_req_id[1:0]``
      - out
      - north
      - M5 and M7
      - 417
-     - 58.5
-     - -205.2
+     - 85.4
+     - -196.2
      - 4000
    * - ``l2_req_ready``
      - in
      - north
      - M7
      - 417
-     - 775.5
-     - 205.2
+     - 748.6
+     - 196.2
      - 4000
    * - ``l2_req_valid``
      - out
      - north
      - M5
      - 417
-     - 58.5
-     - -205.2
+     - 85.4
+     - -196.2
      - 4000
    * - ``clk``
      - in
@@ -135,48 +135,48 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 375
-     - 16.5
-     - -205.2
+     - 43.4
+     - -196.2
      - 4000
    * - ``ctl_addr[11:0]``
      - in
      - west
      - M4 and M6
      - 375
-     - 733.5
-     - 205.2
+     - 706.6
+     - 196.2
      - 4000
    * - ``ctl_rdata[31:0]``
      - out
      - west
      - M4 and M6
      - 375
-     - 16.5
-     - -205.2
+     - 43.4
+     - -196.2
      - 4000
    * - ``ctl_req``
      - in
      - west
      - M6
      - 375
-     - 733.5
-     - 205.2
+     - 706.6
+     - 196.2
      - 4000
    * - ``ctl_wdata[31:0]``
      - in
      - west
      - M4 and M6
      - 375
-     - 733.5
-     - 205.2
+     - 706.6
+     - 196.2
      - 4000
    * - ``ctl_we``
      - in
      - west
      - M4
      - 375
-     - 733.5
-     - 205.2
+     - 706.6
+     - 196.2
      - 4000
    * - ``rst_n``
      - in
@@ -191,104 +191,104 @@ it (see Constraints), and the budget in scan shift.
      - west
      - M4
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``scan_in[19:0]``
      - in
      - west
      - M4 and M6
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``scan_out[19:0]``
      - out
      - west
      - M4 and M6
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``req0_data[111:0]``
      - in
      - south
      - M5 and M7
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``req0_ready``
      - out
      - south
      - M5
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``req0_valid``
      - in
      - south
      - M7
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``req1_data[111:0]``
      - in
      - south
      - M5 and M7
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``req1_ready``
      - out
      - south
      - M5
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``req1_valid``
      - in
      - south
      - M7
      - 333
-     - 691.5
-     - 205.2
+     - 664.6
+     - 196.2
      - 4000
    * - ``rsp0_data[80:0]``
      - out
      - south
      - M5 and M7
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``rsp0_valid``
      - out
      - south
      - M7
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``rsp1_data[80:0]``
      - out
      - south
      - M5 and M7
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
    * - ``rsp1_valid``
      - out
      - south
      - M7
      - 333
-     - -25.5
-     - -205.2
+     - 1.4
+     - -196.2
      - 4000
 
 .. end generated top-ports
@@ -449,9 +449,9 @@ corner needs the mean of its own, as in this table.
      - 120.7
      - 96.8
    * - ``txc_top``
-     - 358.5
-     - 260.3
-     - 205.2
+     - 331.6
+     - 245.1
+     - 196.2
 
 .. end generated mean-arrival
 
@@ -521,10 +521,10 @@ command's extraction instead, which gives less net capacitance.
      - 30.98
      - +6.1%
    * - ``txc_top``
-     - 42270
-     - 95.47
-     - 88.19
-     - +8.3%
+     - 42384
+     - 95.11
+     - 87.88
+     - +8.2%
 
 .. end generated spef
 
@@ -700,58 +700,58 @@ judged.
      - ``u_bank3``
    * - mean clock arrival
      - 
-     - 356.4
-     - 361.1
-     - 358.4
-     - 359.7
+     - 335.3
+     - 338.8
+     - 335.6
+     - 337.5
    * - ``fill_data``
      - in
-     - 409.5 / 230.9
-     - 430.3 / 228.2
-     - 440.7 / 223.7
-     - 453.2 / 229.4
+     - 382.4 / 232.9
+     - 416.6 / 232.5
+     - 393.4 / 231.4
+     - 403.1 / 232.4
    * - ``fill_valid``
      - in
-     - 400.1 / 273.6
-     - 364.2 / 281.2
-     - 388.7 / 264.5
-     - 299.6 / 282.0
+     - 373.1 / 277.9
+     - 323.7 / 278.5
+     - 353.6 / 271.7
+     - 273.8 / 281.0
    * - ``flush_entry``
      - in
-     - 237.6 / 188.0
-     - 344.0 / 190.0
-     - 206.5 / 176.5
-     - 293.2 / 200.8
+     - 263.6 / 187.2
+     - 365.1 / 192.4
+     - 173.1 / 182.7
+     - 313.2 / 201.4
    * - ``flush_line``
      - in
-     - 280.2 / 198.0
-     - 352.4 / 197.8
-     - 224.9 / 183.1
-     - 377.8 / 208.6
+     - 256.4 / 198.3
+     - 368.9 / 197.6
+     - 212.7 / 188.6
+     - 355.0 / 205.4
    * - ``flush_valid``
      - in
-     - 216.6 / 260.5
-     - 249.5 / 252.7
-     - 208.3 / 249.5
-     - 245.4 / 266.9
+     - 216.0 / 261.1
+     - 253.4 / 264.0
+     - 171.3 / 254.0
+     - 230.8 / 268.4
    * - ``inval_req``
      - in
-     - 207.5 / 135.5
-     - 330.3 / 136.9
-     - 205.4 / 135.2
-     - 332.8 / 135.7
+     - 255.1 / 137.6
+     - 310.0 / 135.2
+     - 250.7 / 137.1
+     - 309.4 / 134.9
    * - ``rsp_credit``
      - in
-     - 261.7 / 139.5
-     - 234.9 / 136.8
-     - 227.8 / 140.2
-     - 279.7 / 141.3
+     - 228.3 / 139.8
+     - 281.4 / 143.7
+     - 203.0 / 131.2
+     - 267.4 / 143.7
    * - ``rst_n``
      - in
-     - 233.0 / 173.2
-     - 185.5 / 165.5
-     - 217.3 / 162.6
-     - 182.4 / 170.5
+     - 175.1 / 177.5
+     - 149.9 / 171.9
+     - 210.7 / 170.4
+     - 140.7 / 173.0
    * - ``scan_en``
      - in
      - not judged
@@ -766,46 +766,46 @@ judged.
      - not judged
    * - ``busy``
      - out
-     - 288.2 / 172.3
-     - 356.8 / 168.2
-     - 295.9 / 180.2
-     - 362.8 / 165.4
+     - 269.3 / 174.1
+     - 315.6 / 167.0
+     - 266.4 / 176.8
+     - 285.8 / 170.7
    * - ``flush_credit``
      - out
-     - 65.7 / 190.6
-     - 218.6 / 191.3
-     - 29.0 / 185.1
-     - 178.3 / 192.0
+     - 96.1 / 189.5
+     - 182.5 / 191.7
+     - 43.2 / 185.2
+     - 241.0 / 190.8
    * - ``inval_done``
      - out
-     - 262.8 / 173.4
-     - 282.9 / 177.4
-     - 273.2 / 176.6
-     - 288.6 / 180.1
+     - 240.5 / 174.4
+     - 350.9 / 169.9
+     - 232.5 / 172.5
+     - 306.4 / 174.1
    * - ``miss_line``
      - out
-     - 166.2 / 269.4
-     - 344.6 / 278.1
-     - 152.6 / 258.4
-     - 289.6 / 265.2
+     - 221.0 / 257.5
+     - 336.4 / 278.2
+     - 108.0 / 257.2
+     - 326.1 / 269.9
    * - ``miss_valid``
      - out
-     - 131.2 / 218.5
-     - 223.7 / 226.0
-     - 81.9 / 211.2
-     - 178.3 / 231.1
+     - 121.7 / 217.6
+     - 210.1 / 221.1
+     - 124.8 / 209.6
+     - 172.6 / 217.2
    * - ``rsp_data``
      - out
-     - 113.9 / 215.8
-     - 93.6 / 213.0
-     - 102.0 / 211.2
-     - 102.9 / 211.6
+     - 126.3 / 216.3
+     - 113.1 / 212.9
+     - 119.6 / 210.0
+     - 111.4 / 210.0
    * - ``rsp_valid``
      - out
-     - 104.7 / 195.3
-     - 87.9 / 187.9
-     - 112.3 / 184.4
-     - 101.3 / 186.9
+     - 153.7 / 193.4
+     - 125.4 / 187.9
+     - 128.6 / 191.9
+     - 127.6 / 184.6
    * - ``scan_out``
      - out
      - not judged
@@ -826,22 +826,22 @@ judged.
      - 27.3
    * - func
      - FF
-     - 240.2
+     - 239.0
      - 10.6
    * - shift
      - SS
-     - 674.3
+     - 597.8
      - 27.3
    * - shift
      - FF
-     - 750.1
+     - 722.9
      - 10.6
 
 .. end generated flat-budgets
 
 No side is over its budget. The bank side comes closest at ``u_bank3``'s
-``fill_valid``, 282.0 of 306 ps, and the top side at ``u_bank3``'s
-``fill_data``, 453.2 of 500 ps.
+``fill_valid``, 281.0 of 306 ps, and the top side at ``u_bank1``'s
+``fill_data``, 416.6 of 500 ps.
 
 Clock
 -----
@@ -873,60 +873,59 @@ whose own arrival is given in parentheses.
      - skew (ps)
      - bank mean less top mean (ps)
    * - top registers
-     - 8338
-     - 362.1
-     - 379.4
-     - 29.9
+     - 8340
+     - 335.3
+     - 347.2
+     - 17.0
      - 
-   * - ``u_bank0`` from its clk pin (205.7)
+   * - ``u_bank0`` from its clk pin (184.7)
      - 2834
      - 150.7
      - 161.9
      - 16.4
-     - -5.7
-   * - ``u_bank1`` from its clk pin (208.7)
+     - +0.1
+   * - ``u_bank1`` from its clk pin (187.7)
      - 2834
-     - 152.4
-     - 163.7
+     - 151.1
+     - 162.3
      - 16.4
-     - -1.0
-   * - ``u_bank2`` from its clk pin (208.3)
-     - 2834
-     - 150.1
-     - 161.3
-     - 16.4
-     - -3.7
-   * - ``u_bank3`` from its clk pin (209.6)
+     - +3.5
+   * - ``u_bank2`` from its clk pin (185.5)
      - 2834
      - 150.1
      - 161.3
      - 16.4
-     - -2.4
+     - +0.3
+   * - ``u_bank3`` from its clk pin (187.5)
+     - 2834
+     - 150.0
+     - 161.3
+     - 16.4
+     - +2.2
    * - both levels, late arrivals
-     - 19674
+     - 19676
      - 
-     - 405.5
-     - 28.9
+     - 377.6
+     - 20.8
      - 
 
 .. end generated clock
 
-The tree keeps both limits across both levels (405.5 ps of insertion and
-28.9 ps of skew). Against the plan, the top reaches the banks' clock pins
-at 205.7 to 209.6 ps, inside its 220 ps share, and no bank takes more than
-163.7 ps of its 300 ps. The top's registers stay under their 520 ps at
-379.4 ps, and their skew of
-29.9 ps is just inside the 30 ps planned. A bank's skew (16.4 ps) and its
-mean arrival against the top's (5.7 ps at most) are within their plan.
+The tree keeps both limits across both levels (377.6 ps of insertion and
+20.8 ps of skew). Against the plan, the top reaches the banks' clock pins
+at 184.7 to 187.7 ps, inside its 220 ps share, and no bank takes more than
+162.3 ps of its 300 ps. The top's registers stay under their 520 ps at
+347.2 ps, and their skew of 17.0 ps is inside the 30 ps planned. A bank's
+skew (16.4 ps) and its mean arrival against the top's (3.5 ps at most) are
+within their plan.
 
 Scan
 ----
 
 There are twenty chains from ``scan_in[19:0]`` to ``scan_out[19:0]``. Chains
 0 to 15 pass the banks (chains 4b to 4b + 3 in bank b, 704 or 705 flip-flops
-each) and then 275 or 276 of the top's flip-flops each, and chains 16 to 19
-hold the rest of the top's flip-flops, so that every chain is 979 to 981
-long. The top's share includes its 21 spare flip-flops. The two stages of
+each) and then some of the top's flip-flops, and chains 16 to 19 hold the
+rest of the top's flip-flops, so that every chain is 979 to 981 long. The top's share includes its 21 spare flip-flops. The two stages of
 the reset synchronizer are not on any chain, because they have an
 asynchronous clear. ``scan_en`` also opens every clock gate. A scan
 flip-flop drives only the complement of its state, so a chain with an odd
@@ -947,8 +946,8 @@ length gives out its input inverted.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - u_bank0 chain 0, then txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
@@ -959,8 +958,8 @@ length gives out its input inverted.
      - ``scan_in[2]``
      - ``scan_out[2]``
      - u_bank0 chain 2, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
@@ -977,8 +976,8 @@ length gives out its input inverted.
      - ``scan_in[5]``
      - ``scan_out[5]``
      - u_bank1 chain 1, then txc_top
-     - 980
-     - no
+     - 981
+     - yes
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -989,26 +988,26 @@ length gives out its input inverted.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - u_bank1 chain 3, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - u_bank2 chain 0, then txc_top
-     - 980
-     - no
+     - 979
+     - yes
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - u_bank2 chain 1, then txc_top
-     - 980
-     - no
+     - 981
+     - yes
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - u_bank2 chain 2, then txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
@@ -1025,20 +1024,20 @@ length gives out its input inverted.
      - ``scan_in[13]``
      - ``scan_out[13]``
      - u_bank3 chain 1, then txc_top
-     - 981
-     - yes
+     - 980
+     - no
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - u_bank3 chain 2, then txc_top
-     - 979
-     - yes
+     - 980
+     - no
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - u_bank3 chain 3, then txc_top
-     - 980
-     - no
+     - 981
+     - yes
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``

@@ -98,5 +98,17 @@ pass on the new RTL, and the bad inputs of ``mutant-seq`` fail as they
 should, as do those of ``mutant-cons-bins`` and ``mutant-cons-lanes``.
 The bank's runs, which ``mutant-seq`` includes, pass as well.
 
-Not run here: crosstalk (run r20-03 read release 2.0), and the mutant
-draws with seeds 2 to 4.
+Crosstalk of the new top by the layout tool's coupling model (``make
+crosstalk-top``): setup -241.4 ps and hold -34.5 ps coupled, against +39.5
+and +11.4 ps quiet (release 2.0's top read -317.1 and -34.5 ps in run
+r20-03). The bank is release 2.0's and was not read again.
+
+The top testbench also ran in the simulator. In its first run the runner
+failed all 12 top runs, on a warning that the simulator printed after
+``BENCH PASS``: the
+``lanes`` report iterated a queue of a fixed lane with ``foreach``, which
+the simulator reads as a loop over both indices. The loops became plain
+``for`` loops, and all 17 runs then passed in the simulator and in
+Verilator.
+
+Not run here: the mutant draws with seeds 2 to 4.
