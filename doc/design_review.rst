@@ -30,7 +30,9 @@ met 833 ps at the first placement of both levels (run r20-01), and the
 layouts closed by layout means alone, so the RTL was not changed. No
 re-timing plan was therefore written, and the review that an RTL change
 for the new grade would have needed did not take place. No rows were added
-for release 2.0.
+for release 2.0. Row L1 is a fault of the plan and the RTL that none of the
+reviews found, shown by a failing case after release 2.0 and mended in
+release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +566,16 @@ for release 2.0.
        check was written for (draw 3, 18) stays under the interface's free
        response cycle.
      - rsp test; the copy passes it (run r13-06)
+   * - L1
+     - With both lanes bringing a new line in every cycle, the binning unit
+       gave every freed bin to lane 0. In the lanes test lane 1 had 18
+       requests taken while lane 0 had 180, and one request waited 3,934
+       cycles at its port. The tracker gave a single free entry to lane 0
+       in the same way.
+     - high
+     - The lanes take the last free bin and the last free tracker entry
+       in turn (specification, sections Binning and Responses).
+     - lanes test; release 2.0's RTL fails it (run r21-01)
 
 A row counts as closed only when the test or run in its last column has
 passed. The results are kept in runs/.

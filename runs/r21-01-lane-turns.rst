@@ -5,11 +5,8 @@ Release 2.0's binning unit gave a free bin to lane 0 whenever both lanes
 needed a new bin for different lines. Bins free one at a time, after a
 stream's last read, so while lane 0 kept bringing new lines every freed bin
 went to lane 0, and lane 1's accepted requests waited behind its stalled
-tile request without bound. With both lanes sending a new line in every
-cycle and fills after 100 cycles, lane 0 had 467 requests taken and lane 1
-had 18 in 12,000 cycles, all of lane 1's in the first 80 cycles. The
-fragment tracker had the same fixed order: with both offers empty and one
-entry free, lane 0 got it. The bin store's write buffers already let a held
+tile request without bound. The fragment tracker had the same fixed
+order: with both offers empty and one entry free, lane 0 got it. The bin store's write buffers already let a held
 lane write first in the next cycle.
 
 The fix (specification, sections Binning and Responses) keeps the match
@@ -23,6 +20,43 @@ The first version wrote lane 0's join mask without the yield, so both
 lanes wrote one bin. The top testbench failed it in six of eleven runs
 (wrong sums in ``miss``, ``bins``, ``ctl`` and ``random``, and ``smoke``
 and ``split`` stopped) before it was committed.
+
+The ``lanes`` test
+------------------
+
+The top testbench's new test drives both lanes with valid high in every
+cycle, with fills 100 cycles after each L2 request. Its first phase brings
+180 requests per lane, each on a new line, so that every request needs a
+new bin. Its second brings 80 split requests per lane in a chain of new
+lines, so that the 32 tracker entries run out before the bins. It fails
+when a request waits more than 500 cycles at its port or more than 3,000
+cycles from its transfer to its response with ``last`` (``tb/README.rst``,
+section Lane fairness, derives both).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - bins: taken per lane, worst port wait, worst to ``last``
+     - tracker: taken per lane, worst port wait, worst to ``last``
+     - result
+   * - release 2.0
+     - 180 and 18, 3,934, 5,514
+     - 80 and 23, 887, 2,867
+     - fails
+   * - bin rule only, release 2.0's tracker
+     - 180 and 179, 108, 1,975
+     - 80 and 28, 981, 2,957
+     - fails (port bound)
+   * - release 2.1
+     - 180 and 179, 108, 1,975
+     - 80 and 77, 204, 1,438
+     - passes
+
+The reference model takes the same turn rules. Its timeline changed the
+order of records in six expected-response files (smoke, miss, split, bins,
+ctl, random) and no figure or control record. The bench matches responses
+by ray ID, so the checks are unchanged.
 
 Layout and sign-off
 -------------------
