@@ -130,7 +130,9 @@ control, which changes only power). The sequential runs on the tracker and
 the binning unit (``make mutant-seq mutant-cons-bins mutant-cons-lanes``)
 pass on the new RTL, and the bad inputs of ``mutant-seq`` fail as they
 should, as do those of ``mutant-cons-bins`` and ``mutant-cons-lanes``.
-The bank's runs, which ``mutant-seq`` includes, pass as well.
+The bank's runs, which ``mutant-seq`` includes, pass as well, and so do
+``mutant-cons-credit`` and ``mutant-cons-rsp`` (their bad inputs were not
+run again).
 
 Crosstalk of the new top by the layout tool's coupling model (``make
 crosstalk-top``): setup -241.4 ps and hold -34.5 ps coupled, against +39.5
@@ -145,4 +147,8 @@ the simulator reads as a loop over both indices. The loops became plain
 ``for`` loops, and all 17 runs then passed in the simulator and in
 Verilator.
 
-Not run here: the mutant draws with seeds 2 to 4.
+The mutant draws with ``--seed 2``, ``3`` and ``4`` (``signoff run
+signoff/txc_top_1200.toml --only mutants --seed N -j 3``) left the
+survivors of run r13-08. Only the numbering moved: the seed-3 survivor that
+holds ``flush_chosen[2]`` at 0 in a bank's clock enable is #10 here and was
+#9 there.
