@@ -51,11 +51,19 @@ txc_top,setup_slack_ns,0.047437
 txc_top,synth_cells,30883
 txc_top,timed_endpoints,38700
 txc_top,wire_length_um,473929
+txc_top_1200,bench_bins_lane0_taken,180
+txc_top_1200,bench_bins_lane1_taken,179
+txc_top_1200,bench_bins_port_wait,108
+txc_top_1200,bench_bins_to_last,1975
 txc_top_1200,bench_cycles,6402
 txc_top_1200,bench_idle_end_ns,1076.65
 txc_top_1200,bench_idle_start_ns,743.452
 txc_top_1200,bench_sustained_lane_req_per_kcycle,2000
 txc_top_1200,bench_sustained_rsp_per_kcycle,2000
+txc_top_1200,bench_tracker_lane0_taken,80
+txc_top_1200,bench_tracker_lane1_taken,77
+txc_top_1200,bench_tracker_port_wait,204
+txc_top_1200,bench_tracker_to_last,1438
 txc_top_1200,cell_area_um2,6187.65
 txc_top_1200,core_area_um2,66010.8
 txc_top_1200,die_area_um2,67130.1
