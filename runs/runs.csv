@@ -62,3 +62,4 @@ r20-03,2026-12-24,both,crosstalk,-317.1,,-37.2,,,,coupling model of the layout t
 r20-04,2026-12-24,txc_top,rebuild,,,,,,,release 1.3's top rebuilt twice from 032fd17: checksums of 1.1 and 1.2 pass and both builds agree byte for byte (releases/release-1.3.md5)
 rel-2.0,2026-12-24,both,signoff,48.6,0.0,10.9,0,0,67130,make signoff SIGNOFF_FLAGS=--release from a clean clone of d0f0b01 (70 min): SIGNOFF PASS at txc_bank_1200 and txc_top_1200 and every own check passes; routed DEFs equal to r20-02
 r21-01,2026-12-24,both,signoff,23.1,0.0,7.8,0,0,67130,lanes take turns for the last free bin and tracker entry; top laid out anew (ECO stage added 625 hold buffers): bank +23.1/+7.8 ps and top +46.2/+10.9 ps in sign-off with --release; flat +42.3/+10.6 ps; every own check passes
+rel-2.1,2026-12-24,both,signoff,46.2,0.0,10.9,0,0,67130,make signoff SIGNOFF_FLAGS=--release on a clean clone laid out at e97acc5 (68 min) and signed off at 41e3b18 (82 min): SIGNOFF PASS at txc_bank_1200 and txc_top_1200 and every own check passes; routed DEFs equal to r21-01
