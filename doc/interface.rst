@@ -336,12 +336,14 @@ so a bank can meet the lines of up to ten bins (eight entries in its input
 queue, and the current and next bin of the stream that serves it). Each of
 these can miss once, and the misses of one bank come one after another.
 With an L2 that takes every request at once and answers within 500 cycles,
-the ack therefore comes at most 5,200 cycles after the sampling edge, a
-bound derived from these sizes and not measured. There is no bound while
-the L2 holds ``l2_req_ready`` low. In an idle cache, with no request in flight, no outstanding miss
-and no response in the last 16 cycles, an INVALIDATE write takes eight
-cycles: ``ctl_ack`` is high at the eighth rising edge, counting the
-sampling edge as the first.
+the ack therefore comes at most 5,200 cycles after the sampling edge, or
+after R514 for a write sampled during the drain after a reset, because no
+bank sends its first L2 request before the drain ends (see L2 drain after
+reset). The bound is derived from these sizes and was not measured. There
+is no bound while the L2 holds ``l2_req_ready`` low. In an idle cache, with
+no request in flight, no outstanding miss and no response in the last 16
+cycles, an INVALIDATE write takes eight cycles: ``ctl_ack`` is high at the
+eighth rising edge, counting the sampling edge as the first.
 
 Every address is acknowledged. Addresses that the map below does not name
 read 0 and ignore writes.
