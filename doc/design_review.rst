@@ -1,38 +1,23 @@
 Picabo-TXC design review
 ========================
 
-The plan was reviewed against the requirements before design work started.
-The review worked concrete cases through the plan step by step (data flow,
-limits and errors, mode changes, budgets) and kept only faults that could be
-shown with a failing case. Rows R1 to R13 come from the first plan. The
-changed plan was reviewed the same way, which gave rows S1 to S6. A review
-of the first full pass against the requirements gave rows C1 to C7, and the
-south fill stage that C1 brought was reviewed on its own, which gave rows F1
-to F3. The flush cause counters of release 1.2 and the plan of their ECO
-were reviewed against the requirements, the specification and the plan by
-working cases through the RTL patch and the ECO scripts, some of them in
-simulation, which gave rows E1 to E8. Release 1.3's CLEAR_COUNTERS and its
-metal-only patch on the spare cells were reviewed against the
-requirements, the specification and the patch's plan by working the RTL
-patch, the spares taken, the nets cut and trimmed, the new paths and the
-frozen layers through the scripts and their outputs, which gave rows G1 to
-G7. The top testbench of release 1.3, after its checks were made to rest on
-the interface specification alone, was reviewed against the requirements
-and that specification by working cases through the bench's code and by
-running copies of the RTL changed in small ways through its eleven runs,
-which gave rows H1 to H9. Pin counts
-on the bank and die edges, the enable slack of the first-level clock gates,
-idle leakage at the SLVT limit and the 40 to 60% split of bank port paths
-were checked too and showed no fault.
+The plan was reviewed against the requirements by working concrete cases
+through it step by step (data flow, limits and errors, mode changes,
+budgets), and so were the first full pass, the south fill stage, the flush
+cause counters and their ECO, CLEAR_COUNTERS and its metal-only patch, and
+the top testbench. Only faults that could be shown with a failing case are
+kept. Rows R1 to R13 and S1 to S6 cover the plan, C1 to C7 the first full
+pass, F1 to F3 the south fill stage, E1 to E8 the counters and their ECO,
+G1 to G7 CLEAR_COUNTERS and its patch, and H1 to H9 the testbench. Pin
+counts on the bank and die edges, the enable slack of the first-level clock
+gates, idle leakage at the SLVT limit and the 40 to 60% split of bank port
+paths were checked too and showed no fault. Row L1 is a fault of the plan
+and the RTL that none of these reviews found, and the lanes test shows it
+(run r21-01).
 
-Release 2.0 lays release 1.3's RTL out again at 833 ps. Every class of path
-met 833 ps at the first placement of both levels (run r20-01), and the
-layouts closed by layout means alone, so the RTL was not changed. No
-re-timing plan was therefore written, and the review that an RTL change
-for the new grade would have needed did not take place. No rows were added
-for release 2.0. Row L1 is a fault of the plan and the RTL that none of the
-reviews found, shown by a failing case after release 2.0 and mended in
-release 2.1.
+The 1.2 GHz grade changed no RTL, because every class of path met 833 ps at
+the first placement of both levels (run r20-01). It has no rows, and no
+re-timing review took place.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +49,8 @@ release 2.1.
      - Four consecutive slots share a row. A one-entry write buffer per
        register file takes the second append, a lane stalls only while the
        buffer it needs is full, and a bin is flush-ready only after its
-       buffered writes are made. The four-slot flush read of this fix was
-       later replaced (see S1 and S5).
+       buffered writes are made. S1 and S5 replace this fix's four-slot
+       flush read.
      - bins, sustained at 2,000 responses per 1,000 cycles
    * - R3
      - With the request stage gated off and ready high, a request completes
@@ -281,7 +266,7 @@ release 2.1.
    * - C7
      - Files outside tools/ named the equivalence tool.
      - low
-     - They now say "the equivalence checker".
+     - They say "the equivalence checker".
      - a search of every file outside tools/ for the four tool names
    * - F1
      - The south stage adds 514 flops, and the top's 8,136 scan flops no
@@ -322,7 +307,7 @@ release 2.1.
        reading and 1 by the first.
      - medium
      - The counters count a bin as it closes, which is what the RTL does.
-       The interface and the specification now say so, and that the bin
+       The interface and the specification say so, and that the bin
        becomes flush-ready once its buffered writes are made.
      - the interface specification, section Control port. No test reads
        at the second edge after a close: the bench reads the counters with
@@ -333,10 +318,10 @@ release 2.1.
        since their last clear. A bin that closes, then three clears, then
        the bin's flush gives a sum of 0 with one bin flushed since.
      - medium
-     - The interface now says that the sum counts bins closed since the
+     - The interface says that the sum counts bins closed since the
        clears, and equals the bins flushed when the clears and the read are
-       made while STATUS bit 5 reads 0. The sentence that counted a bin
-       across a reset is gone.
+       made while STATUS bit 5 reads 0. No sentence counts a bin across a
+       reset.
      - testbench ctl phase 5 (clear with a bin open), the final clear and
        reset of every run
    * - E3
@@ -356,7 +341,7 @@ release 2.1.
      - The reference model counts the causes, and the bench checks the
        counters after every phase, against exact figures where the phase
        fixes the cause and against the model's bounds elsewhere
-       (bench patch 02 of commit c8916e0, now in the tree).
+       (bench patch 02 of commit c8916e0, in the tree since release 2.0).
      - the ECO's sign-off bench, coverage and mutants checks; in release
        1.2 its own counter mutant script (616 of 750 mutants killed, the
        134 others listed with their reason), which release 1.3 takes out
@@ -365,7 +350,7 @@ release 2.1.
      - The ECO's clock rule in the plan differed from its script, and the
        top's own skew rose from 18.3 to 29.2 ps, over the plan's 25 ps.
      - medium
-     - The plan now gives the script's rule (nearest leaf, a copy of the
+     - The plan gives the script's rule (nearest leaf, a copy of the
        leaf's driver for a leaf that would take more than 16). Copies of
        six or fewer registers each loaded the parent nets and gave 31.5 to
        49 ps, so the rule stands and the skew is listed as margin given
@@ -394,9 +379,9 @@ release 2.1.
        the frozen check. The specification still gave the chain lengths of
        release 1.1.
      - low
-     - The plan follows the scripts. Repair now holds the feed buffers. The
-       own comparison is gone. The specification gives the chains of the
-       release 1.2 layout.
+     - The plan follows the scripts, repair holds the feed buffers and the
+       ECO has no comparison of its own. The specification gives the chains
+       of the release 1.2 layout.
      - the ECO's route log (feed buffers kept); the specification, section
        Scan
    * - G1
@@ -407,7 +392,8 @@ release 2.1.
        after a write there where 288 was expected. The patch list took the
        missing file out without an error.
      - high
-     - The bench patch (04 of commit 032fd17, now in the tree) gives the model
+     - The bench patch (04 of commit 032fd17, in the tree since release
+       2.0) gives the model
        CLEAR_COUNTERS and the new ID, moves the unused address to 0x20C and
        adds the cases of CLEAR_COUNTERS. The make rules list the four
        patches by name, so a missing one stops the build.
@@ -420,7 +406,7 @@ release 2.1.
        the first branch point.
      - medium
      - They stay, because their removal would change M5 and M6, and the
-       plan and the run record now say so. They are neither opens nor
+       plan and the run record say so. They are neither opens nor
        shorts.
      - sign-off routing and LVS checks of release 1.3; run r13-04
    * - G3
@@ -543,7 +529,7 @@ release 2.1.
      - medium
      - The TIMEOUT 0 write comes 40 edges after the transfer of the last
        of the second sixteen, so all sixteen bins time out at one edge.
-     - smoke test; the copy now fails it, and miss as before (run r13-06)
+     - smoke and miss tests; the copy fails both (run r13-06)
    * - H8
      - A correct design with sixteen more lane stages ran the miss test
        past the 1,500,000-cycle watchdog, since phase 7 restored TIMEOUT a
@@ -561,7 +547,7 @@ release 2.1.
        specification gives and the interface does not. A copy with one
        more response route stage for banks 1 and 3 failed the rsp test.
      - high
-     - The check is gone from the top bench. The latency check judges
+     - The top bench has no such check. The latency check judges
        the latency against its limit of 13 cycles, and the mutant that the
        check was written for (draw 3, 18) stays under the interface's free
        response cycle.

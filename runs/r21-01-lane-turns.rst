@@ -53,6 +53,11 @@ section Lane fairness, derives both).
      - 80 and 77, 204, 1,438
      - passes
 
+A copy of the bench that counted the cycles in which every tracker entry
+was in use (not kept) ran the tracker phase with 240 requests a lane on
+commit 7d9df5f. The tracker was full in 11,643 of about 12,000 cycles, so
+the phase does contest the tracker and not the bins.
+
 The reference model takes the same turn rules. Its timeline changed the
 order of records in six expected-response files (smoke, miss, split, bins,
 ctl, random) and no figure or control record. The bench matches responses

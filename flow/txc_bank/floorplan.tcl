@@ -9,10 +9,10 @@ swap_scan_flops scan_en
 
 # Outline
 # Release 1.3's core, 104.328 x 104.220 um, so that the bank and the top drop
-# into its place. Release 1.3 sized it about square from the cell area after
-# the scan swap, the taps (about 2%) and the macros, never lower than the data
-# SRAMs over the tag block nor narrower than the SRAM row and the flush input
-# strip. Those floors are still checked here.
+# into its place. It is about square, sized from the cell area after the scan
+# swap, the taps (about 2%) and the macros, and it must be no lower than the
+# data SRAMs over the tag block nor narrower than the SRAM row and the flush
+# input strip, which is checked here.
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_64x28] tag_width tag_height
 set cells_with_taps [expr {[cell_area] * 1.02}]
@@ -88,8 +88,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The bank may drop 0.4% of the supply (2.8 mV). A tag SRAM draws 3.2 mW from
 # eight 96 nm M4 stripes, and each M5 strap reaches a stripe through one via
 # of two cuts, so the drop there follows the number of straps over the SRAM.
-# With straps every 5.4 um it was 1.4%, every 1.35 um 0.5%, and the tag SRAMs
-# now have their own straps every 0.48 um (0.35%).
+# Straps every 5.4 um give 1.4% there and every 1.35 um 0.5%, so the tag
+# SRAMs have their own straps every 0.48 um (0.35%).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
